@@ -1,0 +1,506 @@
+Pambiche-ACT specification
+==========================
+
+Pambiche-ACT is the accumulate completion tracker of an HPC network adapter.
+It records the progress of RMA accumulate operations, each named by a 10-bit
+request handle and split into 1 to 64 fragments, and emits one completion
+event when every fragment of an operation has been acknowledged by the remote
+side. It also keeps per-target and per-window counts of outstanding
+operations, so that software can flush a target (flush-local) or a window
+(flush) and learn when every operation opened before the flush has finished.
+
+The block is implemented in ASAP7 at 850 MHz (1.176 ns). The top level,
+``act_top``, holds four copies of the hardened partition ``act_tracker`` and
+18 SRAM macros of type ``fakeregfile_128x64``. Every timing figure holds at
+SS (0.63 V, 100 C) with 5% OCV, and hold also closes at FF.
+
+Ports, event formats and registers are specified in the interface
+specification (Pambiche-ACT interface, all sections). This document describes
+the behaviour behind them and the structure that implements it.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - Handles
+     - 1,024
+     - 4 partitions x 2 banks x 128 rows
+   * - Fragments per operation
+     - 1 to 64
+     - one ack bitmap word of 64 bits per handle
+   * - Local and remote counts
+     - 7 bits
+     - hold 0 to 64
+   * - Targets
+     - 512
+     - two targets per 64-bit word, 128 words in each of two macros
+   * - Windows
+     - 32
+     - registers at the top
+   * - Target count
+     - 16 bits per epoch
+     - four 16-bit counts per macro word
+   * - Window count
+     - 11 bits per epoch
+     - at most 1,024 open handles plus the rejected opens in flight
+   * - Event queue depth
+     - ``EVENT_QUEUE_DEPTH`` = 16
+     - 8 to 32 allowed; sets the same-bank burst absorbed without back-pressure
+   * - Flush requests pending
+     - 8
+     - pending table at the top
+   * - Cookie
+     - 25 bits
+     - fills the 57-bit state word
+
+The handle is decoded as follows. Bits [1:0] select the partition, bit [2] the
+bank and bits [9:3] the row, so consecutive handles fall in different banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Handle bits [1:0]
+     - Partition instance
+   * - 0
+     - ``u_tracker_se``
+   * - 1
+     - ``u_tracker_ne``
+   * - 2
+     - ``u_tracker_sw``
+   * - 3
+     - ``u_tracker_nw``
+
+Operation life cycle
+--------------------
+
+An operation is opened by a transmit event of kind open. The open carries the
+fragment count, target, window and cookie. The steering logic at the top reads
+the current epoch bits of the target and the window, increments the open's
+target count and window count in those epochs, and attaches the two epoch bits
+to the event. The bank then loads both outstanding counts with the fragment
+count, writes the ack bitmap with ones at every index at or above the count,
+and records target, window, epochs and cookie.
+
+Each fragment sent decrements the local count. When it reaches zero the
+operation is locally complete, and a decrement of the target count in the
+recorded target epoch is sent to the top.
+
+Each remote acknowledgement sets its fragment's bitmap bit and decrements the
+remote count. When it reaches zero the operation is remotely complete. The
+handle is closed, a completion event is emitted, and a decrement of the window
+count in the recorded window epoch is sent to the top. If the local count is
+still above zero at that point, the target decrement is sent with it, so that
+the target count never keeps an operation that is closed. A fragment sent
+event that arrives after the handle is closed is then a protocol error.
+
+A fragment resent event marks the handle as retransmitted. The flag is
+reported in the completion event.
+
+Stale events
+~~~~~~~~~~~~
+
+An acknowledgement or resend is stale when its handle is closed, its cookie
+differs from the handle's cookie, or its fragment's bitmap bit is already set.
+The last case covers a duplicate acknowledgement and an index at or above the
+fragment count, because the open set those bits. A stale event changes no
+handle state and increments the stale event counter.
+
+Protocol errors
+~~~~~~~~~~~~~~~
+
+The following transmit events are protocol errors. They change no handle
+state and increment the protocol error counter.
+
+* An open for a handle that is open.
+* An open whose fragment count is 0 or above 64.
+* A fragment sent for a handle that is closed.
+* A fragment sent for a handle whose local count is already zero.
+
+An open that is a protocol error is a rejected open. Its target and window
+counts were already incremented at steering, so the bank sends back a
+decrement of both, in the epochs that the open carried.
+
+Order of events
+~~~~~~~~~~~~~~~
+
+Every bank applies its events one at a time in queue order. Events that the
+steering logic takes at one clock edge and that fall in one bank are queued in
+the order transmit, receive, retransmit. Events taken at different edges are
+applied in the order in which they were taken. An update that follows another
+update to the same handle sees the result of the first, however close they
+are.
+
+Handle state word
+-----------------
+
+The handle state macro holds one 64-bit word for each row: 57 data bits and a
+7-bit SEC-DED check field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - open
+   * - 7:1
+     - local count (fragments not yet sent)
+   * - 14:8
+     - remote count (fragments not yet acknowledged)
+   * - 23:15
+     - target
+   * - 28:24
+     - window
+   * - 29
+     - target epoch
+   * - 30
+     - window epoch
+   * - 31
+     - retransmitted
+   * - 56:32
+     - cookie
+   * - 62:57
+     - Hamming check bits c0 to c5
+   * - 63
+     - overall parity
+
+The code is an extended Hamming code. The 57 data bits take, in order, the
+positions 1 to 63 of a 63-bit codeword that are not powers of two. Check bit
+``c[k]`` is the XOR of the data bits whose position has bit ``k`` set. The
+overall parity bit is the XOR of all 63 other bits. On a read the syndrome and
+the overall parity are recomputed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Syndrome
+     - Overall parity
+     - Outcome
+   * - zero
+     - even
+     - no error
+   * - non-zero
+     - odd
+     - single-bit error at the position that the syndrome gives, corrected
+   * - zero
+     - odd
+     - single-bit error in the parity bit, corrected
+   * - non-zero
+     - even
+     - double-bit error
+
+The all-zero word is a valid
+closed handle, so the row clear writes zeros.
+
+A corrected word is used for the update and written back with it, and the
+ECC corrected counter is incremented. A double-bit error drops the event,
+closes the handle (a zero word is written), emits a completion event with the
+error bit set, increments the ECC uncorrected counter and records the handle
+in the sticky ECC status register if it is empty. No count is decremented,
+because the target and window fields cannot be trusted.
+
+The ack bitmap word has no code.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+The ``ECC_INJECT`` register arms an injection for one handle with a 7-bit
+mask. The next write-back of that handle's state word, whatever event causes
+it, XORs the mask into bits [63:57], and the injection is then disarmed. One
+mask bit gives a correctable error on the next read of the handle, and two
+give a double-bit error. Writing the register again before the injection has
+happened replaces it.
+
+Flush counts and epochs
+-----------------------
+
+Each target and each window has a current epoch bit and one outstanding count
+for each epoch. The counts are incremented only by the steering logic, when it
+takes an open, in the epoch that it attaches to the open. They are decremented
+by local completions (targets), remote completions (windows) and rejected
+opens (both), in the epoch that the operation carried.
+
+A flush request names a target (flush-local) or a window (flush), and carries
+a 6-bit tag. When the steering logic takes it, it toggles the object's epoch
+bit at the same clock edge, so every open taken before the flush counts in the
+old epoch and every later one in the new epoch. An open taken at the same edge
+as a flush of its target or window counts in the old epoch. The flush is
+answered when the old epoch's count is zero, which can be at once. It
+therefore waits only for operations opened before it.
+
+Window counts are registers and are checked directly. Target counts live in
+the two target macros, so the check of a target flush is a read-modify-write
+in the target's fold pipeline, queued behind every increment taken before it.
+Decrements may reach the fold pipeline before the matching increment. Counts
+are modulo 2^16 and are only compared with zero after the check has been
+applied, so a transient negative count has no effect.
+
+A flush whose object already has a flush pending is not taken until the
+pending flush is answered, so the flush request stream stalls behind it.
+Responses carry the tag and a status and can leave in any order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 0
+     - every operation opened before the flush has completed (locally for a target, remotely for a window)
+   * - 1
+     - released by software after an ECC double-bit error
+   * - 2
+     - malformed request (window index above 31); no epoch is toggled
+
+Release after a double-bit error
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An operation lost to a double-bit error keeps one count of its target and of
+its window that nothing will decrement. Software knows the target and window
+that it opened on the handle named in the sticky ECC status. A write to
+``FLUSH_RELEASE`` naming an object that has a flush pending decrements the
+count of the pending flush's epoch by one and marks the flush as released. The
+flush is then answered with status 1 when its count reaches zero, which is at
+once if the lost operation was the last. A release for an object with no
+flush pending has no effect. Software must release only an operation that was
+opened before the pending flush, otherwise the count of that epoch is left one
+too low.
+
+Completions
+-----------
+
+A completion event carries the handle, the cookie, the target, the
+retransmitted flag and the error flag. An error completion (double-bit error)
+carries the handle and the error flag, and zeros in the other fields.
+
+Each bank places what it produces (completion events and count decrements)
+in an output queue of four entries, bypassed when empty. A bank issues an event
+from its queue only while the output queue has room for every event between
+issue and write-back. The partition merges its two banks round-robin into one
+retire record a cycle, and the top merges the four partitions round-robin into
+the completion port. The top keeps a retire queue of eight records for each
+partition, and the partition sends a record only against a credit of that
+queue.
+
+Pipeline and latency
+--------------------
+
+Latency is counted from the rising edge at which an event is accepted at its
+pin to the rising edge at which its completion is accepted at the north pins,
+with empty queues and ``cpl_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Level
+   * - 0
+     - input register at the south pins
+     - top
+   * - 1
+     - steering and credit check, lane register that drives the spine
+     - top
+   * - 2
+     - lane register at the partition boundary
+     - partition
+   * - 3
+     - queue write
+     - partition
+   * - 4
+     - macro samples the read address from the queue head
+     - partition
+   * - 5
+     - read data register, with no logic after the macro
+     - partition
+   * - 6
+     - update register: ECC decode, forward, merge, decrement, zero detect
+     - partition
+   * - 7
+     - write-back to the macros, retire register at the partition boundary
+     - partition
+   * - 8
+     - completion merge and output register at the north pins
+     - top
+
+The completion launched at edge 8 is accepted at edge 9, so the idle latency is
+9 cycles against the limit of 10.
+
+Bank update loop
+~~~~~~~~~~~~~~~~
+
+The update register closes the loop in one cycle. A macro write samples its
+data at the edge after the update register is loaded, so an event that reads
+a row within three cycles of an update to the same row sees stale or undefined
+read data. The forwarding network keeps the last three updates (the update
+register and two write-back registers behind it) with their rows, and an
+event whose row matches takes the newest matching state in place of the read
+data. The third covers a read and a write of one row at one edge, whose read
+data the macro does not define. ECC decode sits before the forwarding mux and
+ECC encode after the update register, so neither is in the loop. The pipeline
+never holds: when the output queue cannot take more, the bank simply issues no
+event, and bubbles pass through the forwarding registers like events.
+
+The fold pipeline at the top has the same structure and the same forwarding
+depth.
+
+Credits and back-pressure
+-------------------------
+
+The top keeps a credit count for each of the eight event queues, starting at
+``EVENT_QUEUE_DEPTH``. Steering sends an event only against a credit, and each
+bank returns one credit for each event that it issues. A stream is held
+(ready low) when its input register is full, which happens when its head event
+has no credit in its queue. The transmit stream is also held when an open has
+no room in its target's fold queue. A bank that cannot retire returns no
+credits, so back-pressure at ``cpl_ready`` reaches the streams without loss.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` drives every register. ``axi_clk`` is ``core_clk`` divided by
+two by a clock gate that a toggle register enables on alternate cycles. The
+``axi_phase`` output is the toggle register, so a rising edge of ``core_clk``
+at which ``axi_phase`` was 1 is also a rising edge of ``axi_clk``. In shift
+mode ``scan_mode`` holds the gate open.
+
+Both resets are active low and synchronous. ``rst_n`` resets the core domain
+and ``axi_rst_n`` the AXI4-Lite interface and its own registers. The toggle
+register is reset only while both are asserted, and the gate is held open
+while it is, so the AXI logic sees clock edges during its own reset. A reset of
+one domain alone leaves ``axi_clk`` and ``axi_phase`` running.
+
+A core reset clears every handle: each bank writes zeros to both macros, one
+row a cycle, for 128 cycles. The event streams and the flush request stream
+stay not ready until the clear is done, which ``STATUS.init_done`` shows. The
+flush and target counts and the epoch bits are cleared by the same reset. An
+AXI reset clears only the AXI4-Lite interface and the registers that it holds
+(``ECC_INJECT`` and ``FLUSH_RELEASE`` commands not yet passed on). Counters,
+status and BIST results are core-domain state and survive it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk``
+     - ``axi_clk``
+     - Case analysis
+   * - ``func``
+     - 1.176 ns
+     - 2.352 ns
+     - ``scan_en``, ``scan_mode``, ``bist_mode`` at 0
+   * - ``shift``
+     - 10 ns
+     - not divided
+     - ``scan_en``, ``scan_mode`` at 1
+   * - ``mbist``
+     - 1.176 ns
+     - 2.352 ns
+     - ``bist_mode`` at 1, ``scan_en``, ``scan_mode`` at 0
+
+Memories and BIST
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro instances
+     - Level
+     - Use
+     - BIST index
+   * - ``u_bank0_state``, ``u_bank0_acks``, ``u_bank1_state``, ``u_bank1_acks``
+     - each partition
+     - handle state and ack bitmaps
+     - 4 x partition + 0 to 3, in the order listed
+   * - ``u_target_lo``, ``u_target_hi``
+     - top
+     - targets 0 to 255 and 256 to 511
+     - 16, 17
+
+Each macro is a 1R1W 128 x 64 register file with separate read and write
+clocks, both driven by ``core_clk``. A read that samples the row being written
+at the same edge returns undefined data. Each macro sits behind a collar that
+puts one 2:1 mux on every macro input, selected by ``bist_mode``, and nothing
+on the read data.
+
+Five BIST controllers (one in each partition and one at the top) run March C-
+on their macros one after another: w0 up, r0w1 up, r1w0 up, r0w1 down, r1w0
+down, r0 either way, with the data backgrounds all zeros and all ones. A
+controller starts when ``bist_start`` is high while ``bist_mode`` is 1. It
+records a fail bit for each macro, and its done bit rises when every macro has
+been tested. ``bist_done`` is the AND and ``bist_fail`` the OR over the
+controllers. A BIST pass leaves the macros' contents undefined, so a core reset
+must follow before functional use. While ``bist_mode`` is 1 no event or flush
+request is accepted.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop with a synchronous reset. Chains hold at
+most 400 flip-flops and stay inside one level. Each partition has
+``TRACKER_SCAN_CHAINS`` chains and the top ``TOP_SCAN_CHAINS``. Every chain
+has its own ``scan_in`` and ``scan_out`` bit at the top's west edge. The RTL
+declares the scan ports, with the outputs tied low, and chains are stitched on
+the placed database.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Level
+     - Contents
+   * - ``act_top``
+     - top
+     - integration of the units below
+   * - ``act_ingress``
+     - top
+     - south input registers, steering, epochs read, queue credits, lane registers
+   * - ``act_flush``
+     - top
+     - flush request intake, epoch bits, window counts, pending table, responses, release
+   * - ``act_fold``
+     - top
+     - fold queue and read-modify-write pipeline of one target macro
+   * - ``act_retire``
+     - top
+     - retire queues and credits, completion merge and skid buffer, decrement dispatch
+   * - ``act_axi_regs``
+     - top
+     - AXI4-Lite slave, registers, counters
+   * - ``act_clock_div``
+     - top
+     - ``axi_clk`` toggle register and clock gate, ``axi_phase``
+   * - ``act_tracker``
+     - partition
+     - lane registers, two banks, retire merge, credit returns, BIST controller
+   * - ``act_bank``
+     - partition
+     - event queue, update pipeline, forwarding, output queue, row clear
+   * - ``act_event_queue``
+     - partition
+     - queue with three writes and one read a cycle
+   * - ``act_ecc_encode``, ``act_ecc_decode``
+     - partition
+     - SEC-DED
+   * - ``act_mbist``
+     - both
+     - March C- controller
+   * - ``act_mem_collar``
+     - both
+     - BIST muxes and the SRAM wrapper
+   * - ``act_sram_128x64``
+     - both
+     - wrapper of ``fakeregfile_128x64``
+   * - ``act_clock_gate``
+     - top
+     - wrapper of the kit's integrated clock gate
+   * - ``act_fifo``
+     - both
+     - small synchronous FIFO
