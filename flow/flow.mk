@@ -1,0 +1,3 @@
+.PHONY: place
+place:
+	@echo "flow not written yet"; exit 1
