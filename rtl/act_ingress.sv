@@ -1,0 +1,234 @@
+module act_ingress
+  import act_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       init_done,
+  input  logic                       bist_mode,
+  input  logic                       tx_valid,
+  output logic                       tx_ready,
+  input  logic [63:0]                tx_data,
+  input  logic                       rx_valid,
+  output logic                       rx_ready,
+  input  logic [63:0]                rx_data,
+  input  logic                       rt_valid,
+  output logic                       rt_ready,
+  input  logic [63:0]                rt_data,
+  input  logic [3:0][1:0]            credit_return,
+  output logic [3:0]                 lane_tx_valid,
+  output logic [TX_LANE_W-1:0]       lane_tx_data,
+  output logic [3:0]                 lane_rx_valid,
+  output logic [RX_LANE_W-1:0]       lane_rx_data,
+  output logic [3:0]                 lane_rt_valid,
+  output logic [RX_LANE_W-1:0]       lane_rt_data,
+  output logic [8:0]                 open_target,
+  output logic [4:0]                 open_window,
+  input  logic                       epoch_t,
+  input  logic                       epoch_w,
+  output logic                       open_take,
+  input  logic [1:0]                 fold_inc_room
+);
+
+  localparam int STREAMS = 3;
+  localparam int TX = 0;
+  localparam int RX = 1;
+  localparam int RT = 2;
+  localparam int QUEUES = 8;
+  localparam int ENTRY_W = TX_LANE_W - 2;
+  localparam int CREDIT_W = $clog2(EVENT_QUEUE_DEPTH + 1);
+
+  logic [STREAMS-1:0] in_valid;
+  logic [STREAMS-1:0][ENTRY_W-1:0] in_entry;
+  logic [STREAMS-1:0] ready;
+  logic [STREAMS-1:0] accept;
+  logic active;
+
+  // two entries per stream; older counts the entries of each later stream
+  // that were accepted strictly before the entry and are still waiting
+  logic [STREAMS-1:0] head_valid;
+  logic [STREAMS-1:0][ENTRY_W-1:0] head_entry;
+  logic [STREAMS-1:0][STREAMS-1:0][1:0] head_older;
+  logic [STREAMS-1:0] spare_valid;
+  logic [STREAMS-1:0][ENTRY_W-1:0] spare_entry;
+  logic [STREAMS-1:0][STREAMS-1:0][1:0] spare_older;
+
+  logic [STREAMS-1:0][9:0] handle;
+  logic [STREAMS-1:0][2:0] queue;
+  logic [STREAMS-1:0][1:0] waiting;
+  logic [STREAMS-1:0] go;
+
+  logic [QUEUES-1:0][CREDIT_W-1:0] credit;
+  logic [QUEUES-1:0] has_one;
+  logic [QUEUES-1:0] has_two;
+  logic [QUEUES-1:0] has_three;
+  logic [QUEUES-1:0] returned;
+
+  logic tx_open;
+  logic tx_fold_room;
+  logic tx_blocked;
+  logic rx_blocked;
+  logic rt_blocked;
+  logic same_handle_tx_rx;
+  logic same_handle_tx_rt;
+  logic same_handle_rx_rt;
+  logic rx_older_than_tx;
+  logic rt_older_than_tx;
+  logic rt_older_than_rx;
+  logic [1:0] rt_ahead;
+  logic rx_credit;
+  logic rt_credit;
+
+  // input formats
+  assign in_valid = {rt_valid, rx_valid, tx_valid};
+  assign in_entry[TX] = tx_data[ENTRY_W-1:0];
+  assign in_entry[RX] = ENTRY_W'({rx_data[EV_COOKIE_LSB +: COOKIE_W], rx_data[15:0]});
+  assign in_entry[RT] = ENTRY_W'({rt_data[EV_COOKIE_LSB +: COOKIE_W], rt_data[15:0]});
+  assign {rt_ready, rx_ready, tx_ready} = ready;
+  assign accept = in_valid & ready;
+  assign active = init_done && !bist_mode;
+
+  // input registers
+  for (genvar s = 0; s < STREAMS; s++) begin : g_stream
+    logic advance;
+    logic [STREAMS-1:0][1:0] arrival_older;
+    logic [STREAMS-1:0][1:0] head_aged;
+    logic [STREAMS-1:0][1:0] spare_aged;
+    logic spare_next;
+
+    assign advance = go[s] || !head_valid[s];
+    assign spare_next = advance ? 1'b0 : spare_valid[s] || accept[s];
+
+    always_comb begin
+      for (int y = 0; y < STREAMS; y++) begin
+        if (y <= s) begin
+          arrival_older[y] = '0;
+          head_aged[y] = '0;
+          spare_aged[y] = '0;
+        end else begin
+          arrival_older[y] = waiting[y] - 2'(go[y]);
+          head_aged[y] = head_older[s][y] - 2'(go[y] && head_older[s][y] != '0);
+          spare_aged[y] = spare_older[s][y] - 2'(go[y] && spare_older[s][y] != '0);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_valid[s] <= 1'b0;
+        spare_valid[s] <= 1'b0;
+        ready[s] <= 1'b0;
+      end else begin
+        if (advance) begin
+          head_valid[s] <= spare_valid[s] || accept[s];
+        end
+        spare_valid[s] <= spare_next;
+        ready[s] <= active && !spare_next;
+      end
+    end
+
+    // a full spare holds ready low, so no event arrives while it moves up
+    always_ff @(posedge clk) begin
+      if (advance && spare_valid[s]) begin
+        head_entry[s] <= spare_entry[s];
+        head_older[s] <= spare_aged;
+      end else if (advance) begin
+        head_entry[s] <= in_entry[s];
+        head_older[s] <= arrival_older;
+      end else begin
+        head_older[s] <= head_aged;
+      end
+      if (!advance && !spare_valid[s] && accept[s]) begin
+        spare_entry[s] <= in_entry[s];
+        spare_older[s] <= arrival_older;
+      end else begin
+        spare_older[s] <= spare_aged;
+      end
+    end
+
+    assign waiting[s] = 2'(head_valid[s]) + 2'(spare_valid[s]);
+    assign handle[s] = head_entry[s][9:0];
+    assign queue[s] = {handle[s][1:0], handle[s][2]};
+  end
+
+  // credits
+  assign returned = credit_return;
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_credit
+    logic [1:0] taken;
+
+    assign has_one[q] = credit[q] >= CREDIT_W'(1);
+    assign has_two[q] = credit[q] >= CREDIT_W'(2);
+    assign has_three[q] = credit[q] >= CREDIT_W'(3);
+
+    always_comb begin
+      taken = '0;
+      for (int s = 0; s < STREAMS; s++) begin
+        taken = taken + 2'(go[s] && queue[s] == 3'(q));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit[q] <= CREDIT_W'(EVENT_QUEUE_DEPTH);
+      end else begin
+        credit[q] <= credit[q] - CREDIT_W'(taken) + CREDIT_W'(returned[q]);
+      end
+    end
+  end
+
+  // order between streams for one handle
+  assign same_handle_tx_rx = head_valid[TX] && head_valid[RX] && handle[TX] == handle[RX];
+  assign same_handle_tx_rt = head_valid[TX] && head_valid[RT] && handle[TX] == handle[RT];
+  assign same_handle_rx_rt = head_valid[RX] && head_valid[RT] && handle[RX] == handle[RT];
+  assign rx_older_than_tx = head_older[TX][RX] != '0;
+  assign rt_older_than_tx = head_older[TX][RT] != '0;
+  assign rt_older_than_rx = head_older[RX][RT] != '0;
+
+  // steering, one credit per event in the order tx, rx, rt
+  assign tx_open = head_entry[TX][TX_KIND_BIT];
+  assign tx_fold_room = fold_inc_room[head_entry[TX][TX_TARGET_LSB + 8]];
+  assign tx_blocked = (same_handle_tx_rx && rx_older_than_tx) || (same_handle_tx_rt && rt_older_than_tx);
+  assign go[TX] = head_valid[TX] && has_one[queue[TX]] && (!tx_open || tx_fold_room) && !tx_blocked;
+
+  assign rx_credit = (go[TX] && queue[TX] == queue[RX]) ? has_two[queue[RX]] : has_one[queue[RX]];
+  assign rx_blocked = (same_handle_tx_rx && !rx_older_than_tx && !go[TX]) || (same_handle_rx_rt && rt_older_than_rx);
+  assign go[RX] = head_valid[RX] && rx_credit && !rx_blocked;
+
+  assign rt_ahead = 2'(go[TX] && queue[TX] == queue[RT]) + 2'(go[RX] && queue[RX] == queue[RT]);
+  assign rt_credit = rt_ahead == 2'd0 ? has_one[queue[RT]] : rt_ahead == 2'd1 ? has_two[queue[RT]] : has_three[queue[RT]];
+  assign rt_blocked = (same_handle_tx_rt && !rt_older_than_tx && !go[TX]) || (same_handle_rx_rt && !rt_older_than_rx && !go[RX]);
+  assign go[RT] = head_valid[RT] && rt_credit && !rt_blocked;
+
+  // epoch lookup for the open at the head
+  assign open_target = head_entry[TX][TX_TARGET_LSB +: 9];
+  assign open_window = head_entry[TX][TX_WINDOW_LSB +: 5];
+  assign open_take = go[TX] && tx_open;
+
+  // lane registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_tx_valid <= '0;
+      lane_rx_valid <= '0;
+      lane_rt_valid <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        lane_tx_valid[p] <= go[TX] && handle[TX][1:0] == 2'(p);
+        lane_rx_valid[p] <= go[RX] && handle[RX][1:0] == 2'(p);
+        lane_rt_valid[p] <= go[RT] && handle[RT][1:0] == 2'(p);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go[TX]) begin
+      lane_tx_data <= {epoch_w, epoch_t, head_entry[TX]};
+    end
+    if (go[RX]) begin
+      lane_rx_data <= head_entry[RX][RX_LANE_W-1:0];
+    end
+    if (go[RT]) begin
+      lane_rt_data <= head_entry[RT][RX_LANE_W-1:0];
+    end
+  end
+
+endmodule
