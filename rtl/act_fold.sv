@@ -1,0 +1,226 @@
+module act_fold (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            inc_valid,
+  input  logic [7:0]      inc_target,
+  input  logic            inc_epoch,
+  input  logic            chk_valid,
+  input  logic [7:0]      chk_target,
+  input  logic            chk_epoch,
+  input  logic            rel_valid,
+  input  logic [7:0]      rel_target,
+  input  logic            rel_epoch,
+  output logic            inc_room,
+  output logic            chk_room,
+  input  logic [3:0]      dec_valid,
+  input  logic [3:0][7:0] dec_target,
+  input  logic [3:0]      dec_epoch,
+  output logic [3:0]      dec_ready,
+  output logic            rpt_valid,
+  output logic [6:0]      rpt_row,
+  output logic [3:0]      rpt_checked,
+  output logic [3:0]      rpt_touched,
+  output logic [3:0]      rpt_zero,
+  output logic            ren,
+  output logic [6:0]      raddr,
+  input  logic [63:0]     rdata,
+  output logic            wen,
+  output logic [6:0]      waddr,
+  output logic [63:0]     wdata,
+  output logic            init_done
+);
+
+  localparam int COUNT_W = act_pkg::TARGET_COUNT_W;
+  localparam int QUEUE_DEPTH = 16;
+
+  // An entry waits at most QUEUE_DEPTH cycles and takes at most five decrements of a count
+  // in each, so its deltas never wrap.
+  localparam int DELTA_W = $clog2(5 * QUEUE_DEPTH + 2) + 1;
+
+  logic                    dec_room;
+  logic                    head_valid;
+  logic [6:0]              head_row;
+  logic [3:0][DELTA_W-1:0] head_delta;
+  logic [3:0]              head_checked;
+  logic [3:0]              head_touched;
+
+  act_fold_queue #(
+    .DEPTH(QUEUE_DEPTH),
+    .DELTA_W(DELTA_W)
+  ) u_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(init_done),
+    .inc_valid(inc_valid),
+    .inc_target(inc_target),
+    .inc_epoch(inc_epoch),
+    .chk_valid(chk_valid),
+    .chk_target(chk_target),
+    .chk_epoch(chk_epoch),
+    .rel_valid(rel_valid),
+    .rel_target(rel_target),
+    .rel_epoch(rel_epoch),
+    .dec_valid(dec_valid),
+    .dec_target(dec_target),
+    .dec_epoch(dec_epoch),
+    .inc_room(inc_room),
+    .chk_room(chk_room),
+    .dec_room(dec_room),
+    .head_valid(head_valid),
+    .head_row(head_row),
+    .head_delta(head_delta),
+    .head_checked(head_checked),
+    .head_touched(head_touched)
+  );
+
+  assign dec_ready = {4{dec_room}};
+
+  // row clear
+  logic [6:0] clear_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_row <= '0;
+      init_done <= 1'b0;
+    end else if (!init_done) begin
+      clear_row <= clear_row + 1'b1;
+      init_done <= clear_row == 7'd127;
+    end
+  end
+
+  // macro read from the queue head
+  assign ren = head_valid;
+  assign raddr = head_row;
+
+  // read and read data registers
+  logic                    read_valid;
+  logic [6:0]              read_row;
+  logic [3:0][DELTA_W-1:0] read_delta;
+  logic [3:0]              read_checked;
+  logic [3:0]              read_touched;
+  logic                    data_valid;
+  logic [6:0]              data_row;
+  logic [3:0][DELTA_W-1:0] data_delta;
+  logic [3:0]              data_checked;
+  logic [3:0]              data_touched;
+  logic [63:0]             read_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      data_valid <= 1'b0;
+    end else begin
+      read_valid <= head_valid;
+      data_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_row <= head_row;
+    read_delta <= head_delta;
+    read_checked <= head_checked;
+    read_touched <= head_touched;
+    data_row <= read_row;
+    data_delta <= read_delta;
+    data_checked <= read_checked;
+    data_touched <= read_touched;
+    read_data <= rdata;
+  end
+
+  // forward from the writes the read did not see, newest first
+  logic        update_write;
+  logic        update_report;
+  logic [6:0]  update_row;
+  logic [63:0] update_word;
+  logic [3:0]  update_checked;
+  logic [3:0]  update_touched;
+  logic        writeback1_write;
+  logic        writeback1_report;
+  logic [6:0]  writeback1_row;
+  logic [63:0] writeback1_word;
+  logic [3:0]  writeback1_checked;
+  logic [3:0]  writeback1_touched;
+  logic        writeback2_write;
+  logic [6:0]  writeback2_row;
+  logic [63:0] writeback2_word;
+  logic [63:0] base_word;
+  logic [63:0] new_word;
+
+  always_comb begin
+    if (update_write && update_row == data_row) begin
+      base_word = update_word;
+    end else if (writeback1_write && writeback1_row == data_row) begin
+      base_word = writeback1_word;
+    end else if (writeback2_write && writeback2_row == data_row) begin
+      base_word = writeback2_word;
+    end else begin
+      base_word = read_data;
+    end
+  end
+
+  // merge the deltas
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      new_word[COUNT_W * s +: COUNT_W] = base_word[COUNT_W * s +: COUNT_W]
+                                         + {{(COUNT_W - DELTA_W){data_delta[s][DELTA_W-1]}}, data_delta[s]};
+    end
+  end
+
+  // update register, also the row clear
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_write <= 1'b0;
+      update_report <= 1'b0;
+    end else begin
+      update_write <= data_valid || !init_done;
+      update_report <= data_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_row <= init_done ? data_row : clear_row;
+    update_word <= init_done ? new_word : '0;
+    update_checked <= data_checked;
+    update_touched <= data_touched;
+  end
+
+  // macro write
+  assign wen = update_write;
+  assign waddr = update_row;
+  assign wdata = update_word;
+
+  // write-back registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writeback1_write <= 1'b0;
+      writeback1_report <= 1'b0;
+      writeback2_write <= 1'b0;
+    end else begin
+      writeback1_write <= update_write;
+      writeback1_report <= update_report;
+      writeback2_write <= writeback1_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    writeback1_row <= update_row;
+    writeback1_word <= update_word;
+    writeback1_checked <= update_checked;
+    writeback1_touched <= update_touched;
+    writeback2_row <= writeback1_row;
+    writeback2_word <= writeback1_word;
+  end
+
+  // report of the word just written
+  assign rpt_valid = writeback1_report;
+  assign rpt_row = writeback1_row;
+  assign rpt_checked = writeback1_checked;
+  assign rpt_touched = writeback1_touched;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      rpt_zero[s] = writeback1_word[COUNT_W * s +: COUNT_W] == '0;
+    end
+  end
+
+endmodule
