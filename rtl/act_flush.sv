@@ -1,0 +1,378 @@
+module act_flush (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            init_done,
+  input  logic            bist_mode,
+  input  logic            flreq_valid,
+  output logic            flreq_ready,
+  input  logic [15:0]     flreq_data,
+  output logic            flrsp_valid,
+  input  logic            flrsp_ready,
+  output logic [15:0]     flrsp_data,
+  input  logic [8:0]      open_target,
+  input  logic [4:0]      open_window,
+  output logic            epoch_t,
+  output logic            epoch_w,
+  input  logic            open_take,
+  input  logic [3:0]      wdec_valid,
+  input  logic [3:0][4:0] wdec_window,
+  input  logic [3:0]      wdec_epoch,
+  output logic            chk_valid,
+  output logic [8:0]      chk_target,
+  output logic            chk_epoch,
+  output logic            rel_valid,
+  output logic [8:0]      rel_target,
+  output logic            rel_epoch,
+  input  logic [1:0]      fold_chk_room,
+  input  logic [1:0]      rpt_valid,
+  input  logic [1:0][6:0] rpt_row,
+  input  logic [1:0][3:0] rpt_checked,
+  input  logic [1:0][3:0] rpt_touched,
+  input  logic [1:0][3:0] rpt_zero,
+  input  logic            release_valid,
+  input  logic            release_kind,
+  input  logic [8:0]      release_object
+);
+
+  import act_pkg::*;
+
+  localparam int ENTRIES = FLUSH_PENDING;
+  localparam int ENTRY_W = $clog2(ENTRIES);
+
+  // request input register, head in slot 0
+  logic [1:0]       slot_valid;
+  logic [1:0][15:0] slot_request;
+  logic [1:0][1:0]  slot_releases;
+
+  logic       head_kind;
+  logic [8:0] head_object;
+  logic       head_malformed;
+
+  assign head_kind = slot_request[0][FL_KIND_BIT];
+  assign head_object = slot_request[0][8:0];
+  assign head_malformed = head_kind && head_object[8:5] != '0;
+
+  // pending table
+  logic [ENTRIES-1:0]            entry_valid;
+  logic [ENTRIES-1:0]            entry_kind;
+  logic [ENTRIES-1:0][8:0]       entry_object;
+  logic [ENTRIES-1:0]            entry_epoch;
+  logic [ENTRIES-1:0][5:0]       entry_tag;
+  logic [ENTRIES-1:0]            entry_malformed;
+  logic [ENTRIES-1:0]            entry_released;
+  logic [ENTRIES-1:0]            entry_armed;
+  logic [ENTRIES-1:0]            entry_answered;
+  logic [ENTRIES-1:0][1:0]       entry_releases;
+
+  // epoch bits
+  logic [TARGETS-1:0] target_epoch;
+  logic [WINDOWS-1:0] window_epoch;
+  logic               head_target_epoch;
+  logic               head_window_epoch;
+
+  assign epoch_t = target_epoch[open_target];
+  assign epoch_w = window_epoch[open_window];
+  assign head_target_epoch = target_epoch[head_object];
+  assign head_window_epoch = window_epoch[head_object[4:0]];
+
+  // release command, to the pending flush of its object, else to a queued request
+  logic [ENTRIES-1:0] release_entry;
+  logic [1:0]         release_slot;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      release_entry[i] = release_valid && entry_valid[i] && !entry_answered[i] && !entry_malformed[i]
+                         && entry_kind[i] == release_kind && entry_object[i] == release_object;
+    end
+    for (int k = 0; k < 2; k++) begin
+      release_slot[k] = release_valid && release_entry == '0 && slot_valid[k]
+                        && slot_request[k][FL_KIND_BIT] == release_kind && slot_request[k][8:0] == release_object;
+    end
+    release_slot[1] = release_slot[1] && !release_slot[0];
+  end
+
+  // take the head request
+  // A request whose object already has a flush in the table waits, and holds every request behind it.
+  logic               conflict;
+  logic               free_found;
+  logic [ENTRY_W-1:0] free_index;
+  logic               take;
+  logic [1:0]         head_releases;
+
+  always_comb begin
+    conflict = 1'b0;
+    free_found = 1'b0;
+    free_index = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (entry_valid[i] && entry_kind[i] == head_kind && entry_object[i] == head_object) begin
+        conflict = 1'b1;
+      end
+      if (!free_found && !entry_valid[i]) begin
+        free_found = 1'b1;
+        free_index = ENTRY_W'(i);
+      end
+    end
+    take = slot_valid[0] && !bist_mode && free_found && !conflict && (head_kind || fold_chk_room[head_object[8]]);
+    head_releases = slot_releases[0];
+    if (release_slot[0] && head_releases != 2'd3) begin
+      head_releases = head_releases + 1'b1;
+    end
+  end
+
+  // count check of a target flush
+  assign chk_valid = take && !head_kind;
+  assign chk_target = head_object;
+  assign chk_epoch = head_target_epoch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      target_epoch <= '0;
+      window_epoch <= '0;
+    end else if (take && !head_malformed) begin
+      if (head_kind) begin
+        window_epoch[head_object[4:0]] <= !head_window_epoch;
+      end else begin
+        target_epoch[head_object] <= !head_target_epoch;
+      end
+    end
+  end
+
+  // window counts
+  logic                    window_lane_found;
+  logic [ENTRY_W-1:0]      window_lane;
+  logic [WINDOWS-1:0][1:0] window_zero;
+
+  act_flush_windows u_windows (
+    .clk(clk),
+    .rst_n(rst_n),
+    .open_valid(open_take),
+    .open_window(open_window),
+    .open_epoch(epoch_w),
+    .dec_valid(wdec_valid),
+    .dec_window(wdec_window),
+    .dec_epoch(wdec_epoch),
+    .release_valid(window_lane_found),
+    .release_window(entry_object[window_lane][4:0]),
+    .release_epoch(entry_epoch[window_lane]),
+    .settled_zero(window_zero)
+  );
+
+  // answer on the fold reports and the window counts
+  logic [ENTRIES-1:0] arm;
+  logic [ENTRIES-1:0] answer;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      logic       fold;
+      logic [1:0] slot;
+      logic       here;
+      fold = entry_object[i][8];
+      slot = {entry_object[i][0], entry_epoch[i]};
+      here = rpt_valid[fold] && rpt_row[fold] == entry_object[i][7:1];
+      arm[i] = entry_valid[i] && !entry_answered[i] && !entry_kind[i] && !entry_armed[i]
+               && here && rpt_checked[fold][slot] && !rpt_zero[fold][slot];
+      if (!entry_valid[i] || entry_answered[i]) begin
+        answer[i] = 1'b0;
+      end else if (entry_kind[i]) begin
+        answer[i] = window_zero[entry_object[i][4:0]][entry_epoch[i]] && entry_releases[i] == '0;
+      end else if (entry_armed[i]) begin
+        answer[i] = here && rpt_touched[fold][slot] && rpt_zero[fold][slot];
+      end else begin
+        answer[i] = here && rpt_checked[fold][slot] && rpt_zero[fold][slot];
+      end
+    end
+  end
+
+  // release lanes: windows to their counts, targets to their fold behind the check
+  logic               target_lane_found;
+  logic [ENTRY_W-1:0] target_lane;
+
+  always_comb begin
+    window_lane_found = 1'b0;
+    window_lane = '0;
+    target_lane_found = 1'b0;
+    target_lane = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (entry_valid[i] && !entry_answered[i] && entry_releases[i] != '0) begin
+        if (entry_kind[i] && !window_lane_found) begin
+          window_lane_found = 1'b1;
+          window_lane = ENTRY_W'(i);
+        end
+        if (!entry_kind[i] && !target_lane_found && fold_chk_room[entry_object[i][8]]) begin
+          target_lane_found = 1'b1;
+          target_lane = ENTRY_W'(i);
+        end
+      end
+    end
+  end
+
+  assign rel_valid = target_lane_found;
+  assign rel_target = entry_object[target_lane];
+  assign rel_epoch = entry_epoch[target_lane];
+
+  // response arbitration, round robin over answered entries
+  logic [ENTRY_W-1:0] pointer;
+  logic               grant_found;
+  logic [ENTRY_W-1:0] grant;
+  logic               push;
+  logic [1:0]         push_status;
+  logic [8:0]         push_response;
+  logic               response_valid;
+  logic [8:0]         response;
+  logic               spare_valid;
+  logic [8:0]         spare;
+
+  always_comb begin
+    grant_found = 1'b0;
+    grant = pointer;
+    for (int k = 0; k < ENTRIES; k++) begin
+      logic [ENTRY_W-1:0] index;
+      index = pointer + ENTRY_W'(k);
+      if (!grant_found && entry_valid[index] && entry_answered[index]) begin
+        grant_found = 1'b1;
+        grant = index;
+      end
+    end
+    push = grant_found && !spare_valid;
+    if (entry_malformed[grant]) begin
+      push_status = FLUSH_MALFORMED;
+    end else if (entry_released[grant]) begin
+      push_status = FLUSH_RELEASED;
+    end else begin
+      push_status = FLUSH_DONE;
+    end
+    push_response = {entry_tag[grant], entry_kind[grant], push_status};
+  end
+
+  // pending table update
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_answered <= '0;
+      entry_armed <= '0;
+      entry_released <= '0;
+      entry_releases <= '0;
+      pointer <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (answer[i]) begin
+          entry_answered[i] <= 1'b1;
+        end
+        if (arm[i]) begin
+          entry_armed[i] <= 1'b1;
+        end
+        if (release_entry[i]) begin
+          entry_released[i] <= 1'b1;
+        end
+        if (release_entry[i] && !(window_lane_found && window_lane == ENTRY_W'(i))
+            && !(target_lane_found && target_lane == ENTRY_W'(i)) && entry_releases[i] != 2'd3) begin
+          entry_releases[i] <= entry_releases[i] + 1'b1;
+        end else if (!release_entry[i] && ((window_lane_found && window_lane == ENTRY_W'(i))
+                     || (target_lane_found && target_lane == ENTRY_W'(i)))) begin
+          entry_releases[i] <= entry_releases[i] - 1'b1;
+        end
+        if (push && grant == ENTRY_W'(i)) begin
+          entry_valid[i] <= 1'b0;
+        end
+        if (take && free_index == ENTRY_W'(i)) begin
+          entry_valid[i] <= 1'b1;
+          entry_answered[i] <= head_malformed;
+          entry_armed[i] <= 1'b0;
+          entry_released[i] <= !head_malformed && head_releases != '0;
+          entry_releases[i] <= head_malformed ? 2'd0 : head_releases;
+        end
+      end
+      if (push) begin
+        pointer <= grant + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (take && free_index == ENTRY_W'(i)) begin
+        entry_kind[i] <= head_kind;
+        entry_object[i] <= head_object;
+        entry_epoch[i] <= head_kind ? head_window_epoch : head_target_epoch;
+        entry_tag[i] <= slot_request[0][FL_TAG_LSB +: 6];
+        entry_malformed[i] <= head_malformed;
+      end
+    end
+  end
+
+  // request input register update
+  logic             push_request;
+  logic [1:0]       slot_valid_next;
+  logic [1:0][15:0] slot_request_next;
+  logic [1:0][1:0]  slot_releases_next;
+
+  assign push_request = flreq_valid && flreq_ready;
+
+  always_comb begin
+    slot_valid_next = slot_valid;
+    slot_request_next = slot_request;
+    for (int k = 0; k < 2; k++) begin
+      slot_releases_next[k] = slot_releases[k];
+      if (release_slot[k] && slot_releases[k] != 2'd3) begin
+        slot_releases_next[k] = slot_releases[k] + 1'b1;
+      end
+    end
+    if (take) begin
+      slot_valid_next = {1'b0, slot_valid[1]};
+      slot_request_next[0] = slot_request[1];
+      slot_releases_next[0] = slot_releases_next[1];
+    end
+    if (push_request) begin
+      if (!slot_valid_next[0]) begin
+        slot_valid_next[0] = 1'b1;
+        slot_request_next[0] = flreq_data;
+        slot_releases_next[0] = '0;
+      end else begin
+        slot_valid_next[1] = 1'b1;
+        slot_request_next[1] = flreq_data;
+        slot_releases_next[1] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      slot_releases <= '0;
+      flreq_ready <= 1'b0;
+    end else begin
+      slot_valid <= slot_valid_next;
+      slot_releases <= slot_releases_next;
+      flreq_ready <= init_done && !bist_mode && !slot_valid_next[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_request <= slot_request_next;
+  end
+
+  // response register with one spare entry, so that flrsp_ready only moves them
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (!response_valid || flrsp_ready) begin
+      response_valid <= spare_valid || push;
+      spare_valid <= 1'b0;
+    end else if (push) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!response_valid || flrsp_ready) begin
+      response <= spare_valid ? spare : push_response;
+    end else if (push) begin
+      spare <= push_response;
+    end
+  end
+
+  assign flrsp_valid = response_valid;
+  assign flrsp_data = {response[8:2], 7'b0, response[1:0]};
+
+endmodule
