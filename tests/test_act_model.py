@@ -1,0 +1,236 @@
+import random
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import act_model as m
+
+
+def opened(tracker, handle, count, target=9, window=4, cookie=0x1234):
+    tracker.step(tx=m.tx_open(handle, count, target, window, cookie))
+
+
+# sec-ded
+
+def test_ecc_clean_words_decode_clean():
+    rng = random.Random(3)
+    for _ in range(200):
+        data = rng.getrandbits(57)
+        assert m.ecc_decode(m.ecc_encode(data)) == (data, "clean")
+
+
+def test_zero_word_is_a_valid_closed_handle():
+    assert m.ecc_encode(0) == 0
+    assert m.ecc_decode(0) == (0, "clean")
+
+
+def test_every_single_bit_error_is_corrected():
+    rng = random.Random(4)
+    data = rng.getrandbits(57)
+    word = m.ecc_encode(data)
+    for bit in range(64):
+        assert m.ecc_decode(word ^ (1 << bit)) == (data, "corrected")
+
+
+def test_every_double_bit_error_is_detected():
+    data = 0x0123456789ABCDE & ((1 << 57) - 1)
+    word = m.ecc_encode(data)
+    for first in range(64):
+        for second in range(first + 1, 64):
+            assert m.ecc_decode(word ^ (1 << first) ^ (1 << second))[1] == "double"
+
+
+def test_injection_masks_on_check_bits():
+    word = m.ecc_encode(m.HandleState(open=True, local=3, remote=3, cookie=77).pack())
+    for k in range(7):
+        assert m.ecc_decode(word ^ (1 << (57 + k)))[1] == "corrected"
+    assert m.ecc_decode(word ^ (0b11 << 57))[1] == "double"
+    assert m.ecc_decode(word ^ (0b1000001 << 57))[1] == "double"
+
+
+# operation life cycle
+
+def test_single_fragment_operation_completes():
+    tracker = m.Tracker()
+    opened(tracker, 5, 1, cookie=0xABC)
+    tracker.step(tx=m.tx_sent(5))
+    tracker.step(rx=m.rx_event(5, 0, 0xABC))
+    assert tracker.completions == [m.completion(5, 0xABC, 9)]
+    assert tracker.target_count[9] == [0, 0]
+    assert tracker.window_count[4] == [0, 0]
+
+
+def test_one_edge_order_is_tx_rx_rt():
+    tracker = m.Tracker()
+    opened(tracker, 7, 2, cookie=1)
+    tracker.step(tx=m.tx_sent(7), rx=m.rx_event(7, 0, 1), rt=m.rx_event(7, 0, 1))
+    assert tracker.stale == 1
+    tracker.step(tx=m.tx_sent(7), rx=m.rx_event(7, 1, 1), rt=m.rx_event(7, 1, 1))
+    assert tracker.stale == 2
+    assert tracker.completions == [m.completion(7, 1, 9, False)]
+
+
+def test_resend_before_ack_marks_completion():
+    tracker = m.Tracker()
+    opened(tracker, 8, 1, cookie=3)
+    tracker.step(rt=m.rx_event(8, 0, 3))
+    tracker.step(tx=m.tx_sent(8), rx=m.rx_event(8, 0, 3))
+    assert tracker.completions == [m.completion(8, 3, 9, True)]
+
+
+def test_late_ack_after_reuse_is_stale():
+    tracker = m.Tracker()
+    opened(tracker, 12, 1, cookie=100)
+    tracker.step(rt=m.rx_event(12, 0, 100))
+    tracker.step(tx=m.tx_sent(12), rx=m.rx_event(12, 0, 100))
+    opened(tracker, 12, 2, cookie=101)
+    tracker.step(rx=m.rx_event(12, 0, 100), rt=m.rx_event(12, 0, 100))
+    assert tracker.stale == 2
+    assert tracker.handles[12].remote == 2
+    assert not tracker.handles[12].retransmitted
+
+
+@pytest.mark.parametrize("count,error", [(0, True), (1, False), (64, False), (65, True)])
+def test_fragment_count_limits(count, error):
+    tracker = m.Tracker()
+    opened(tracker, 20, count)
+    assert tracker.proto_errors == int(error)
+    assert tracker.handles[20].open != error
+    assert tracker.target_count[9][0] == int(not error)
+
+
+def test_acks_at_and_above_the_count_are_stale():
+    tracker = m.Tracker()
+    opened(tracker, 21, 8, cookie=5)
+    for index in range(7):
+        tracker.step(rx=m.rx_event(21, index, 5))
+    tracker.step(rx=m.rx_event(21, 8, 5), rt=m.rx_event(21, 40, 5))
+    assert tracker.stale == 2
+    assert tracker.completions == []
+    tracker.step(rx=m.rx_event(21, 7, 5))
+    assert len(tracker.completions) == 1
+
+
+def test_protocol_errors_change_no_state():
+    tracker = m.Tracker()
+    tracker.step(tx=m.tx_sent(30))
+    opened(tracker, 30, 1, cookie=9)
+    opened(tracker, 30, 3, target=11, window=6, cookie=10)
+    tracker.step(tx=m.tx_sent(30))
+    tracker.step(tx=m.tx_sent(30))
+    assert tracker.proto_errors == 3
+    assert tracker.handles[30].cookie == 9
+    assert tracker.target_count[11] == [0, 0]
+
+
+def test_close_before_local_completion_lowers_target():
+    tracker = m.Tracker()
+    opened(tracker, 31, 2, cookie=1)
+    tracker.step(rx=m.rx_event(31, 0, 1))
+    tracker.step(rx=m.rx_event(31, 1, 1))
+    assert tracker.target_count[9] == [0, 0]
+    tracker.step(tx=m.tx_sent(31))
+    assert tracker.proto_errors == 1
+
+
+# flushes
+
+def test_flush_waits_for_open_taken_at_the_same_edge():
+    tracker = m.Tracker()
+    tracker.step(tx=m.tx_open(40, 1, 7, 2, 1), flreq=m.flush_request(m.KIND_TARGET, 7, 5))
+    assert tracker.responses == []
+    opened(tracker, 41, 1, target=7, cookie=2)
+    tracker.step(tx=m.tx_sent(40))
+    assert tracker.responses == [m.flush_response(m.KIND_TARGET, 5, m.STATUS_DONE)]
+    assert tracker.target_count[7] == [0, 1]
+
+
+def test_flush_after_open_counts_old_epoch():
+    tracker = m.Tracker()
+    opened(tracker, 42, 1, target=7, window=3, cookie=4)
+    tracker.step(flreq=m.flush_request(m.KIND_WINDOW, 3, 9))
+    tracker.step(tx=m.tx_sent(42))
+    assert tracker.responses == []
+    tracker.step(rx=m.rx_event(42, 0, 4))
+    assert tracker.responses == [m.flush_response(m.KIND_WINDOW, 9, m.STATUS_DONE)]
+
+
+def test_duplicate_open_then_flush_is_answered():
+    tracker = m.Tracker()
+    opened(tracker, 5, 2, target=3, window=1, cookie=1)
+    tracker.step(tx=m.tx_open(5, 1, 9, 4, 2))
+    tracker.step(flreq=m.flush_request(m.KIND_TARGET, 9, 1))
+    tracker.step(flreq=m.flush_request(m.KIND_WINDOW, 4, 2))
+    assert tracker.proto_errors == 1
+    assert len(tracker.responses) == 2
+
+
+def test_second_flush_of_one_object_is_refused():
+    tracker = m.Tracker()
+    opened(tracker, 6, 1, target=3)
+    tracker.step(flreq=m.flush_request(m.KIND_TARGET, 3, 1))
+    assert not tracker.can_take_flush(m.flush_request(m.KIND_TARGET, 3, 2))
+    with pytest.raises(ValueError):
+        tracker.step(flreq=m.flush_request(m.KIND_TARGET, 3, 2))
+
+
+def test_malformed_window_flush():
+    tracker = m.Tracker()
+    tracker.step(flreq=m.flush_request(m.KIND_WINDOW, 40, 3))
+    assert tracker.responses == [m.flush_response(m.KIND_WINDOW, 3, m.STATUS_MALFORMED)]
+    assert tracker.window_epoch == [0] * m.WINDOWS
+
+
+def test_double_bit_error_then_release():
+    tracker = m.Tracker()
+    opened(tracker, 50, 2, target=60, window=8, cookie=7)
+    tracker.inject(50, 0b0000011)
+    tracker.step(tx=m.tx_sent(50))
+    tracker.step(rx=m.rx_event(50, 0, 7))
+    assert tracker.completions == [m.completion(50, error=True)]
+    assert tracker.ecc_uncorrected == 1
+    assert tracker.ecc_status == 50 | 1 << 31
+    tracker.release(m.KIND_TARGET, 60)
+    tracker.step(flreq=m.flush_request(m.KIND_TARGET, 60, 4))
+    assert tracker.responses == []
+    tracker.release(m.KIND_TARGET, 60)
+    assert tracker.responses == [m.flush_response(m.KIND_TARGET, 4, m.STATUS_RELEASED)]
+
+
+def test_single_bit_error_is_corrected_once():
+    tracker = m.Tracker()
+    opened(tracker, 51, 3, cookie=7)
+    tracker.inject(51, 0b1000000)
+    tracker.step(tx=m.tx_sent(51))
+    tracker.step(tx=m.tx_sent(51))
+    tracker.step(tx=m.tx_sent(51))
+    assert tracker.ecc_corrected == 1
+    assert tracker.proto_errors == 0
+
+
+# vectors
+
+def test_committed_vectors_match_the_generator(tmp_path):
+    committed = ROOT / "tests" / "cases" / "act_events.hex"
+    first = committed.read_text().splitlines()[0].split()
+    seed = int(first[first.index("--seed") + 1])
+    groups = int(first[first.index("--groups") + 1])
+    fresh = tmp_path / "act_events.hex"
+    m.write_vectors(str(fresh), seed, groups)
+    assert fresh.read_text().splitlines()[1:] == committed.read_text().splitlines()[1:]
+
+
+def test_vectors_are_replayed_identically():
+    groups = m.random_groups(7, 300)
+    first = m.Tracker()
+    second = m.Tracker()
+    for _, tx, rx, rt in groups:
+        first.step(tx=tx, rx=rx, rt=rt)
+    for _, tx, rx, rt in groups:
+        second.step(tx=tx, rx=rx, rt=rt)
+    assert first.completions == second.completions
+    assert first.completions
