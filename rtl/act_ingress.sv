@@ -63,17 +63,12 @@ module act_ingress
   logic [QUEUES-1:0] has_three;
   logic [QUEUES-1:0] returned;
 
+  logic [STREAMS-1:0][9:0] spare_handle;
+  logic [STREAMS-1:0][STREAMS-1:0] wait_later;
+  logic [STREAMS-1:0][STREAMS-1:0] wait_first;
+
   logic tx_open;
   logic tx_fold_room;
-  logic tx_blocked;
-  logic rx_blocked;
-  logic rt_blocked;
-  logic same_handle_tx_rx;
-  logic same_handle_tx_rt;
-  logic same_handle_rx_rt;
-  logic rx_older_than_tx;
-  logic rt_older_than_tx;
-  logic rt_older_than_rx;
   logic [1:0] rt_ahead;
   logic rx_credit;
   logic rt_credit;
@@ -147,6 +142,7 @@ module act_ingress
 
     assign waiting[s] = 2'(head_valid[s]) + 2'(spare_valid[s]);
     assign handle[s] = head_entry[s][9:0];
+    assign spare_handle[s] = spare_entry[s][9:0];
     assign queue[s] = {handle[s][1:0], handle[s][2]};
   end
 
@@ -176,28 +172,39 @@ module act_ingress
     end
   end
 
-  // order between streams for one handle
-  assign same_handle_tx_rx = head_valid[TX] && head_valid[RX] && handle[TX] == handle[RX];
-  assign same_handle_tx_rt = head_valid[TX] && head_valid[RT] && handle[TX] == handle[RT];
-  assign same_handle_rx_rt = head_valid[RX] && head_valid[RT] && handle[RX] == handle[RT];
-  assign rx_older_than_tx = head_older[TX][RX] != '0;
-  assign rt_older_than_tx = head_older[TX][RT] != '0;
-  assign rt_older_than_rx = head_older[RX][RT] != '0;
+  // order between streams for one handle: a head waits for every entry of
+  // the same handle that was accepted before it, or at the same edge on an
+  // earlier stream, unless that entry is queued ahead of it at this edge
+  for (genvar x = 0; x < STREAMS; x++) begin : g_first
+    for (genvar y = 0; y < STREAMS; y++) begin : g_later
+      if (y > x) begin : g_pair
+        logic head_head;
+        logic head_spare;
+        logic spare_head;
+
+        assign head_head = head_valid[x] && head_valid[y] && handle[x] == handle[y];
+        assign head_spare = head_valid[x] && spare_valid[y] && handle[x] == spare_handle[y];
+        assign spare_head = spare_valid[x] && head_valid[y] && spare_handle[x] == handle[y];
+        assign wait_later[x][y] = (head_head && head_older[x][y] != 2'd0) || (head_spare && head_older[x][y] == 2'd2);
+        assign wait_first[x][y] = (head_head && head_older[x][y] == 2'd0 && !go[x]) || (spare_head && spare_older[x][y] == 2'd0);
+      end else begin : g_none
+        assign wait_later[x][y] = 1'b0;
+        assign wait_first[x][y] = 1'b0;
+      end
+    end
+  end
 
   // steering, one credit per event in the order tx, rx, rt
   assign tx_open = head_entry[TX][TX_KIND_BIT];
   assign tx_fold_room = fold_inc_room[head_entry[TX][TX_TARGET_LSB + 8]];
-  assign tx_blocked = (same_handle_tx_rx && rx_older_than_tx) || (same_handle_tx_rt && rt_older_than_tx);
-  assign go[TX] = head_valid[TX] && has_one[queue[TX]] && (!tx_open || tx_fold_room) && !tx_blocked;
+  assign go[TX] = head_valid[TX] && has_one[queue[TX]] && (!tx_open || tx_fold_room) && !wait_later[TX][RX] && !wait_later[TX][RT];
 
   assign rx_credit = (go[TX] && queue[TX] == queue[RX]) ? has_two[queue[RX]] : has_one[queue[RX]];
-  assign rx_blocked = (same_handle_tx_rx && !rx_older_than_tx && !go[TX]) || (same_handle_rx_rt && rt_older_than_rx);
-  assign go[RX] = head_valid[RX] && rx_credit && !rx_blocked;
+  assign go[RX] = head_valid[RX] && rx_credit && !wait_first[TX][RX] && !wait_later[RX][RT];
 
   assign rt_ahead = 2'(go[TX] && queue[TX] == queue[RT]) + 2'(go[RX] && queue[RX] == queue[RT]);
   assign rt_credit = rt_ahead == 2'd0 ? has_one[queue[RT]] : rt_ahead == 2'd1 ? has_two[queue[RT]] : has_three[queue[RT]];
-  assign rt_blocked = (same_handle_tx_rt && !rt_older_than_tx && !go[TX]) || (same_handle_rx_rt && !rt_older_than_rx && !go[RX]);
-  assign go[RT] = head_valid[RT] && rt_credit && !rt_blocked;
+  assign go[RT] = head_valid[RT] && rt_credit && !wait_first[TX][RT] && !wait_first[RX][RT];
 
   // epoch lookup for the open at the head
   assign open_target = head_entry[TX][TX_TARGET_LSB +: 9];
