@@ -78,7 +78,9 @@ module act_ingress
   assign in_entry[TX] = tx_data[ENTRY_W-1:0];
   assign in_entry[RX] = ENTRY_W'({rx_data[EV_COOKIE_LSB +: COOKIE_W], rx_data[15:0]});
   assign in_entry[RT] = ENTRY_W'({rt_data[EV_COOKIE_LSB +: COOKIE_W], rt_data[15:0]});
-  assign {rt_ready, rx_ready, tx_ready} = ready;
+  // ready falls with the reset register itself, so no event is taken at the
+  // edge where the registers behind it are cleared
+  assign {rt_ready, rx_ready, tx_ready} = rst_n ? ready : '0;
   assign accept = in_valid & ready;
   assign active = init_done && !bist_mode;
 

@@ -44,6 +44,7 @@ module act_retire
   logic [RET_W-1:0] granted_record;
   logic [CPL_W-1:0] granted_event;
 
+  logic out_valid;
   logic skid_valid;
   logic [CPL_W-1:0] skid_data;
 
@@ -126,13 +127,17 @@ module act_retire
     end
   end
 
+  // valid falls with the reset register itself, so no completion leaves at
+  // the edge where the output register is cleared
+  assign cpl_valid = out_valid && rst_n;
+
   // output register with a skid entry, so cpl_ready reaches only registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cpl_valid <= 1'b0;
+      out_valid <= 1'b0;
       skid_valid <= 1'b0;
-    end else if (!cpl_valid || cpl_ready) begin
-      cpl_valid <= skid_valid || granted;
+    end else if (!out_valid || cpl_ready) begin
+      out_valid <= skid_valid || granted;
       skid_valid <= 1'b0;
     end else if (granted) begin
       skid_valid <= 1'b1;
@@ -140,12 +145,12 @@ module act_retire
   end
 
   always_ff @(posedge clk) begin
-    if ((!cpl_valid || cpl_ready) && skid_valid) begin
+    if ((!out_valid || cpl_ready) && skid_valid) begin
       cpl_data <= skid_data;
-    end else if ((!cpl_valid || cpl_ready) && granted) begin
+    end else if ((!out_valid || cpl_ready) && granted) begin
       cpl_data <= granted_event;
     end
-    if (cpl_valid && !cpl_ready && granted) begin
+    if (out_valid && !cpl_ready && granted) begin
       skid_data <= granted_event;
     end
   end
