@@ -1,0 +1,78 @@
+module act_event_queue #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 16
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [2:0]            in_valid,
+  input  logic [2:0][WIDTH-1:0] in_data,
+  input  logic                  pop,
+  output logic                  head_valid,
+  output logic [WIDTH-1:0]      head_data
+);
+
+  // entry 0 is the head, and the entries shift down on a pop
+  logic [WIDTH-1:0] entries [DEPTH];
+  logic [DEPTH-1:0] occupied;
+  logic [DEPTH-1:0] kept;
+  logic [DEPTH-1:0] first_free;
+  logic [DEPTH-1:0] one_back;
+  logic [DEPTH-1:0] two_back;
+  logic [DEPTH-1:0] write_first;
+  logic [DEPTH-1:0] write_second;
+  logic [DEPTH-1:0] write_third;
+
+  // occupancy after the pop
+  assign kept = pop ? occupied >> 1 : occupied;
+
+  // writes land packed behind the kept entries, in input order
+  assign first_free = ~kept & {kept[DEPTH-2:0], 1'b1};
+  assign one_back = first_free << 1;
+  assign two_back = first_free << 2;
+
+  assign write_first = {DEPTH{in_valid[0]}} & first_free;
+  assign write_second = {DEPTH{in_valid[1]}} & (in_valid[0] ? one_back : first_free);
+
+  always_comb begin
+    case (in_valid[1:0])
+      2'b11: write_third = {DEPTH{in_valid[2]}} & two_back;
+      2'b01, 2'b10: write_third = {DEPTH{in_valid[2]}} & one_back;
+      default: write_third = {DEPTH{in_valid[2]}} & first_free;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupied <= '0;
+    end else begin
+      occupied <= kept | write_first | write_second | write_third;
+    end
+  end
+
+  // storage has no reset
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic [WIDTH-1:0] shifted;
+
+    if (i == DEPTH - 1) begin : g_last
+      assign shifted = entries[i];
+    end else begin : g_inner
+      assign shifted = pop ? entries[i + 1] : entries[i];
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_first[i]) begin
+        entries[i] <= in_data[0];
+      end else if (write_second[i]) begin
+        entries[i] <= in_data[1];
+      end else if (write_third[i]) begin
+        entries[i] <= in_data[2];
+      end else begin
+        entries[i] <= shifted;
+      end
+    end
+  end
+
+  assign head_valid = occupied[0];
+  assign head_data = entries[0];
+
+endmodule
