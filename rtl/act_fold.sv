@@ -31,21 +31,17 @@ module act_fold (
 );
 
   localparam int COUNT_W = act_pkg::TARGET_COUNT_W;
-  localparam int QUEUE_DEPTH = 16;
 
-  // An entry waits at most QUEUE_DEPTH cycles and takes at most five decrements of a count
-  // in each, so its deltas never wrap.
-  localparam int DELTA_W = $clog2(5 * QUEUE_DEPTH + 2) + 1;
+  // one update merges at most one increment and five decrements of a count
+  localparam int DELTA_W = 4;
 
-  logic                    dec_room;
-  logic                    head_valid;
-  logic [6:0]              head_row;
-  logic [3:0][DELTA_W-1:0] head_delta;
-  logic [3:0]              head_checked;
-  logic [3:0]              head_touched;
+  logic                    issue_valid;
+  logic [6:0]              issue_row;
+  logic [3:0][DELTA_W-1:0] issue_delta;
+  logic [3:0]              issue_checked;
+  logic [3:0]              issue_touched;
 
   act_fold_queue #(
-    .DEPTH(QUEUE_DEPTH),
     .DELTA_W(DELTA_W)
   ) u_queue (
     .clk(clk),
@@ -65,15 +61,13 @@ module act_fold (
     .dec_epoch(dec_epoch),
     .inc_room(inc_room),
     .chk_room(chk_room),
-    .dec_room(dec_room),
-    .head_valid(head_valid),
-    .head_row(head_row),
-    .head_delta(head_delta),
-    .head_checked(head_checked),
-    .head_touched(head_touched)
+    .dec_room(dec_ready),
+    .issue_valid(issue_valid),
+    .issue_row(issue_row),
+    .issue_delta(issue_delta),
+    .issue_checked(issue_checked),
+    .issue_touched(issue_touched)
   );
-
-  assign dec_ready = {4{dec_room}};
 
   // row clear
   logic [6:0] clear_row;
@@ -88,9 +82,9 @@ module act_fold (
     end
   end
 
-  // macro read from the queue head
-  assign ren = head_valid;
-  assign raddr = head_row;
+  // macro read from the issue register
+  assign ren = issue_valid;
+  assign raddr = issue_row;
 
   // read and read data registers
   logic                    read_valid;
@@ -110,16 +104,16 @@ module act_fold (
       read_valid <= 1'b0;
       data_valid <= 1'b0;
     end else begin
-      read_valid <= head_valid;
+      read_valid <= issue_valid;
       data_valid <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_row <= head_row;
-    read_delta <= head_delta;
-    read_checked <= head_checked;
-    read_touched <= head_touched;
+    read_row <= issue_row;
+    read_delta <= issue_delta;
+    read_checked <= issue_checked;
+    read_touched <= issue_touched;
     data_row <= read_row;
     data_delta <= read_delta;
     data_checked <= read_checked;

@@ -1,6 +1,5 @@
 module act_fold_queue #(
-  parameter int DEPTH = 16,
-  parameter int DELTA_W = 8
+  parameter int DELTA_W = 4
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -19,216 +18,245 @@ module act_fold_queue #(
   input  logic [3:0]              dec_epoch,
   output logic                    inc_room,
   output logic                    chk_room,
-  output logic                    dec_room,
-  output logic                    head_valid,
-  output logic [6:0]              head_row,
-  output logic [3:0][DELTA_W-1:0] head_delta,
-  output logic [3:0]              head_checked,
-  output logic [3:0]              head_touched
+  output logic [3:0]              dec_room,
+  output logic                    issue_valid,
+  output logic [6:0]              issue_row,
+  output logic [3:0][DELTA_W-1:0] issue_delta,
+  output logic [3:0]              issue_checked,
+  output logic [3:0]              issue_touched
 );
 
-  localparam int UPDATES = 7;
+  // lanes: one queue for each source, the check queue apart
+  localparam int LANES = 6;
   localparam int INC = 0;
-  localparam int CHK = 1;
-  localparam int REL = 2;
-  localparam int COUNT_W = $clog2(DEPTH + 1);
-  localparam int LOAD_W = $clog2(DEPTH + 2 * UPDATES + 1);
+  localparam int REL = 1;
+  localparam int LANE_DEPTH = 4;
+  localparam int POINTER_W = $clog2(LANE_DEPTH);
+  localparam int COUNT_W = $clog2(LANE_DEPTH + 1);
+  localparam int CHECK_DEPTH = 2;
+  localparam int AHEAD_W = $clog2(LANE_DEPTH + 2);
+  localparam int HEADS = LANES + 1;
+  localparam int CHK = LANES;
 
-  // input register, in the same-edge order increment, check, release, decrements
-  logic [UPDATES-1:0]      in_valid;
-  logic [UPDATES-1:0][6:0] in_row;
-  logic [UPDATES-1:0][1:0] in_slot;
+  logic [LANES-1:0]      lane_push;
+  logic [LANES-1:0][6:0] lane_in_row;
+  logic [LANES-1:0][1:0] lane_in_slot;
+  logic [LANES-1:0]      lane_room;
+
+  assign lane_push[INC] = inc_valid && lane_room[INC];
+  assign lane_in_row[INC] = inc_target[7:1];
+  assign lane_in_slot[INC] = {inc_target[0], inc_epoch};
+  assign lane_push[REL] = rel_valid && chk_room;
+  assign lane_in_row[REL] = rel_target[7:1];
+  assign lane_in_slot[REL] = {rel_target[0], rel_epoch};
+
+  for (genvar i = 0; i < 4; i++) begin : g_dec_lane
+    assign lane_push[REL + 1 + i] = dec_valid[i] && lane_room[REL + 1 + i];
+    assign lane_in_row[REL + 1 + i] = dec_target[i][7:1];
+    assign lane_in_slot[REL + 1 + i] = {dec_target[i][0], dec_epoch[i]};
+  end
+
+  assign lane_room = {dec_room, chk_room, inc_room};
+
+  // lane queues
+  logic [LANES-1:0][LANE_DEPTH-1:0][8:0] lane_entry;
+  logic [LANES-1:0][POINTER_W-1:0]       lane_head;
+  logic [LANES-1:0][POINTER_W-1:0]       lane_tail;
+  logic [LANES-1:0][COUNT_W-1:0]         lane_count;
+  logic [LANES-1:0]                      lane_pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_valid <= '0;
+      lane_head <= '0;
+      lane_tail <= '0;
+      lane_count <= '0;
     end else begin
-      in_valid[INC] <= inc_valid && inc_room;
-      in_valid[CHK] <= chk_valid && chk_room;
-      in_valid[REL] <= rel_valid && chk_room;
-      for (int i = 0; i < 4; i++) begin
-        in_valid[REL + 1 + i] <= dec_valid[i] && dec_room;
+      for (int l = 0; l < LANES; l++) begin
+        lane_head[l] <= lane_head[l] + POINTER_W'(lane_pop[l]);
+        lane_tail[l] <= lane_tail[l] + POINTER_W'(lane_push[l]);
+        lane_count[l] <= lane_count[l] + COUNT_W'(lane_push[l]) - COUNT_W'(lane_pop[l]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    in_row[INC] <= inc_target[7:1];
-    in_slot[INC] <= {inc_target[0], inc_epoch};
-    in_row[CHK] <= chk_target[7:1];
-    in_slot[CHK] <= {chk_target[0], chk_epoch};
-    in_row[REL] <= rel_target[7:1];
-    in_slot[REL] <= {rel_target[0], rel_epoch};
-    for (int i = 0; i < 4; i++) begin
-      in_row[REL + 1 + i] <= dec_target[i][7:1];
-      in_slot[REL + 1 + i] <= {dec_target[i][0], dec_epoch[i]};
-    end
-  end
-
-  // queue entries, oldest at index 0
-  logic [COUNT_W-1:0]                count;
-  logic [DEPTH-1:0][6:0]             entry_row;
-  logic [DEPTH-1:0][3:0][DELTA_W-1:0] entry_delta;
-  logic [DEPTH-1:0][3:0]             entry_checked;
-  logic [DEPTH-1:0][3:0]             entry_touched;
-
-  assign head_valid = count != '0;
-  assign head_row = entry_row[0];
-  assign head_delta = entry_delta[0];
-  assign head_checked = entry_checked[0];
-  assign head_touched = entry_touched[0];
-
-  // match against the newest entry of the row
-  // The head leaves at every edge at which it is valid, so it never takes a merge.
-  logic [UPDATES-1:0][DEPTH-1:0] match;
-  logic [UPDATES-1:0][DEPTH-1:0] hit;
-  logic [UPDATES-1:0]            merged;
-
-  always_comb begin
-    for (int j = 0; j < UPDATES; j++) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        match[j][i] = in_valid[j] && i >= 1 && COUNT_W'(i) < count && entry_row[i] == in_row[j];
-      end
-      merged[j] = 1'b0;
-      for (int i = DEPTH - 1; i >= 0; i--) begin
-        hit[j][i] = match[j][i] && !merged[j];
-        merged[j] = merged[j] || match[j][i];
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_push[l]) begin
+        lane_entry[l][lane_tail[l]] <= {lane_in_row[l], lane_in_slot[l]};
       end
     end
   end
 
-  // merge into existing entries
-  logic [DEPTH-1:0][3:0][DELTA_W-1:0] merged_delta;
-  logic [DEPTH-1:0][3:0]              merged_checked;
-  logic [DEPTH-1:0][3:0]              merged_touched;
-  logic [DEPTH-1:0][3:0]              up;
-  logic [DEPTH-1:0][3:0][2:0]         down;
+  // check queue, each entry counting the increments queued ahead of it
+  // The count taken at the push includes an increment that leaves at that edge, so a check
+  // may wait for one increment too many; it is also released once the increment lane is empty.
+  logic [CHECK_DEPTH-1:0]              check_valid;
+  logic [CHECK_DEPTH-1:0][6:0]         check_row;
+  logic [CHECK_DEPTH-1:0][1:0]         check_slot;
+  logic [CHECK_DEPTH-1:0][AHEAD_W-1:0] check_ahead;
+  logic                                check_push;
+  logic                                check_pop;
+  logic                                check_ready;
+  logic [CHECK_DEPTH-1:0]              check_valid_next;
+  logic [CHECK_DEPTH-1:0][6:0]         check_row_next;
+  logic [CHECK_DEPTH-1:0][1:0]         check_slot_next;
+  logic [CHECK_DEPTH-1:0][AHEAD_W-1:0] check_ahead_next;
+
+  assign check_push = chk_valid && chk_room;
+  assign check_ready = check_valid[0] && (check_ahead[0] == '0 || lane_count[INC] == '0);
 
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      for (int s = 0; s < 4; s++) begin
-        up[i][s] = hit[INC][i] && in_slot[INC] == 2'(s);
-        down[i][s] = '0;
-        for (int j = REL; j < UPDATES; j++) begin
-          down[i][s] = down[i][s] + 3'(hit[j][i] && in_slot[j] == 2'(s));
-        end
-        merged_delta[i][s] = entry_delta[i][s] + DELTA_W'(up[i][s]) - DELTA_W'(down[i][s]);
-        merged_checked[i][s] = entry_checked[i][s] || (hit[CHK][i] && in_slot[CHK] == 2'(s));
-        merged_touched[i][s] = entry_touched[i][s] || down[i][s] != '0;
+    for (int c = 0; c < CHECK_DEPTH; c++) begin
+      check_ahead_next[c] = check_ahead[c];
+      if (lane_pop[INC] && check_ahead[c] != '0) begin
+        check_ahead_next[c] = check_ahead[c] - 1'b1;
       end
     end
-  end
-
-  // new entries behind the survivors, in input order
-  logic [COUNT_W-1:0]                   survivors;
-  logic [UPDATES-1:0]                   alloc;
-  logic [UPDATES-1:0][COUNT_W-1:0]      position;
-  logic [COUNT_W-1:0]                   count_next;
-  logic [UPDATES-1:0][3:0][DELTA_W-1:0] fresh_delta;
-  logic [UPDATES-1:0][3:0]              fresh_checked;
-  logic [UPDATES-1:0][3:0]              fresh_touched;
-
-  always_comb begin
-    survivors = head_valid ? count - 1'b1 : '0;
-    count_next = survivors;
-    for (int j = 0; j < UPDATES; j++) begin
-      alloc[j] = in_valid[j] && !merged[j];
-      position[j] = count_next;
-      count_next = count_next + COUNT_W'(alloc[j]);
-      for (int s = 0; s < 4; s++) begin
-        if (in_slot[j] != 2'(s)) begin
-          fresh_delta[j][s] = '0;
-        end else if (j == INC) begin
-          fresh_delta[j][s] = DELTA_W'(1);
-        end else if (j >= REL) begin
-          fresh_delta[j][s] = '1;
-        end else begin
-          fresh_delta[j][s] = '0;
-        end
-        fresh_checked[j][s] = j == CHK && in_slot[j] == 2'(s);
-        fresh_touched[j][s] = j >= REL && in_slot[j] == 2'(s);
-      end
+    check_valid_next = check_valid;
+    check_row_next = check_row;
+    check_slot_next = check_slot;
+    if (check_pop) begin
+      check_valid_next = {1'b0, check_valid[CHECK_DEPTH-1:1]};
+      check_row_next[0] = check_row[1];
+      check_slot_next[0] = check_slot[1];
+      check_ahead_next[0] = check_ahead_next[1];
     end
-  end
-
-  // shift by one and fill
-  logic [DEPTH-1:0][6:0]              row_next;
-  logic [DEPTH-1:0][3:0][DELTA_W-1:0] delta_next;
-  logic [DEPTH-1:0][3:0]              checked_next;
-  logic [DEPTH-1:0][3:0]              touched_next;
-
-  always_comb begin
-    for (int p = 0; p < DEPTH; p++) begin
-      row_next[p] = '0;
-      delta_next[p] = '0;
-      checked_next[p] = '0;
-      touched_next[p] = '0;
-      if (p + 1 < DEPTH && COUNT_W'(p + 1) < count) begin
-        row_next[p] = entry_row[(p + 1) % DEPTH];
-        delta_next[p] = merged_delta[(p + 1) % DEPTH];
-        checked_next[p] = merged_checked[(p + 1) % DEPTH];
-        touched_next[p] = merged_touched[(p + 1) % DEPTH];
+    if (check_push) begin
+      if (!check_valid_next[0]) begin
+        check_valid_next[0] = 1'b1;
+        check_row_next[0] = chk_target[7:1];
+        check_slot_next[0] = {chk_target[0], chk_epoch};
+        check_ahead_next[0] = AHEAD_W'(lane_count[INC]) + AHEAD_W'(lane_push[INC]);
       end else begin
-        for (int j = 0; j < UPDATES; j++) begin
-          if (alloc[j] && position[j] == COUNT_W'(p)) begin
-            row_next[p] = row_next[p] | in_row[j];
-            delta_next[p] = delta_next[p] | fresh_delta[j];
-            checked_next[p] = checked_next[p] | fresh_checked[j];
-            touched_next[p] = touched_next[p] | fresh_touched[j];
-          end
-        end
+        check_valid_next[1] = 1'b1;
+        check_row_next[1] = chk_target[7:1];
+        check_slot_next[1] = {chk_target[0], chk_epoch};
+        check_ahead_next[1] = AHEAD_W'(lane_count[INC]) + AHEAD_W'(lane_push[INC]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= '0;
+      check_valid <= '0;
     end else begin
-      count <= count_next;
+      check_valid <= check_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    entry_row <= row_next;
-    entry_delta <= delta_next;
-    entry_checked <= checked_next;
-    entry_touched <= touched_next;
+    check_row <= check_row_next;
+    check_slot <= check_slot_next;
+    check_ahead <= check_ahead_next;
   end
 
-  // room for the edge after next
-  // Entries now queued leave one an edge, the input register may allocate one entry per update,
-  // and the room now shown may bring as many more, so room is granted against that bound.
-  logic [LOAD_W-1:0] load;
-  logic [LOAD_W-1:0] free;
-  logic [LOAD_W-1:0] rest;
-  logic              chk_room_next;
-  logic              dec_room_next;
-  logic              inc_room_next;
+  // heads
+  logic [HEADS-1:0]      head_ready;
+  logic [HEADS-1:0][6:0] head_row;
+  logic [HEADS-1:0][1:0] head_slot;
 
   always_comb begin
-    load = count > COUNT_W'(3) ? LOAD_W'(count - COUNT_W'(3)) : '0;
-    for (int j = 0; j < UPDATES; j++) begin
-      load = load + LOAD_W'(in_valid[j]);
+    for (int l = 0; l < LANES; l++) begin
+      head_ready[l] = lane_count[l] != '0;
+      {head_row[l], head_slot[l]} = lane_entry[l][lane_head[l]];
     end
-    load = load + LOAD_W'(inc_room) + (chk_room ? LOAD_W'(2) : '0) + (dec_room ? LOAD_W'(4) : '0);
-    free = load < LOAD_W'(DEPTH) ? LOAD_W'(DEPTH) - load : '0;
-    chk_room_next = free >= LOAD_W'(2);
-    rest = chk_room_next ? free - LOAD_W'(2) : free;
-    dec_room_next = rest >= LOAD_W'(4);
-    rest = dec_room_next ? rest - LOAD_W'(4) : rest;
-    inc_room_next = rest >= LOAD_W'(1);
+    head_ready[CHK] = check_ready;
+    head_row[CHK] = check_row[0];
+    head_slot[CHK] = check_slot[0];
+  end
+
+  // pick a word round robin, then take every head of that word
+  logic [2:0]       pointer;
+  logic             picked;
+  logic [2:0]       pick;
+  logic [6:0]       pick_row;
+  logic [HEADS-1:0] take;
+
+  always_comb begin
+    picked = 1'b0;
+    pick = pointer;
+    for (int k = 0; k < HEADS; k++) begin
+      logic [3:0] index;
+      index = 4'(pointer) + 4'(k);
+      if (index >= 4'(HEADS)) begin
+        index = index - 4'(HEADS);
+      end
+      if (!picked && head_ready[index[2:0]]) begin
+        picked = 1'b1;
+        pick = index[2:0];
+      end
+    end
+    pick_row = head_row[pick];
+    for (int h = 0; h < HEADS; h++) begin
+      take[h] = head_ready[h] && head_row[h] == pick_row;
+    end
+  end
+
+  assign lane_pop = take[LANES-1:0];
+  assign check_pop = take[CHK];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= '0;
+    end else if (picked) begin
+      pointer <= pick == 3'(HEADS - 1) ? '0 : pick + 1'b1;
+    end
+  end
+
+  // merge the taken updates into one
+  logic [3:0][DELTA_W-1:0] delta;
+  logic [3:0]              checked;
+  logic [3:0]              touched;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      logic [2:0] down;
+      down = '0;
+      for (int l = REL; l < LANES; l++) begin
+        down = down + 3'(take[l] && head_slot[l] == 2'(s));
+      end
+      delta[s] = DELTA_W'(take[INC] && head_slot[INC] == 2'(s)) - DELTA_W'(down);
+      checked[s] = take[CHK] && head_slot[CHK] == 2'(s);
+      touched[s] = down != '0;
+    end
+  end
+
+  // issue register, whose row the macro reads
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= picked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_row <= pick_row;
+    issue_delta <= delta;
+    issue_checked <= checked;
+    issue_touched <= touched;
+  end
+
+  // registered rooms, against what the room now shown may still bring
+  logic [LANES-1:0] lane_room_next;
+  logic             check_room_next;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_room_next[l] = lane_count[l] + COUNT_W'(lane_room[l]) < COUNT_W'(LANE_DEPTH);
+    end
+    check_room_next = 2'(check_valid[0]) + 2'(check_valid[1]) + 2'(chk_room) < 2'(CHECK_DEPTH);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || !enable) begin
-      chk_room <= 1'b0;
-      dec_room <= 1'b0;
       inc_room <= 1'b0;
+      chk_room <= 1'b0;
+      dec_room <= '0;
     end else begin
-      chk_room <= chk_room_next;
-      dec_room <= dec_room_next;
-      inc_room <= inc_room_next;
+      inc_room <= lane_room_next[INC];
+      chk_room <= check_room_next && lane_room_next[REL];
+      dec_room <= lane_room_next[LANES-1:REL+1];
     end
   end
 
