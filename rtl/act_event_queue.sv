@@ -11,22 +11,32 @@ module act_event_queue #(
   output logic [WIDTH-1:0]      head_data
 );
 
-  // entry 0 is the head, and the entries shift down on a pop
-  logic [WIDTH-1:0] entries [DEPTH];
-  logic [DEPTH-1:0] occupied;
-  logic [DEPTH-1:0] kept;
-  logic [DEPTH-1:0] first_free;
-  logic [DEPTH-1:0] one_back;
-  logic [DEPTH-1:0] two_back;
-  logic [DEPTH-1:0] write_first;
-  logic [DEPTH-1:0] write_second;
-  logic [DEPTH-1:0] write_third;
+  localparam int COUNT_W = $clog2(DEPTH + 1);
 
-  // occupancy after the pop
-  assign kept = pop ? occupied >> 1 : occupied;
+  // entry 0 is the head, and the entries shift down on a pop
+  logic [WIDTH-1:0]   entries [DEPTH];
+  logic [COUNT_W-1:0] count;
+  logic [DEPTH-1:0]   at_count;
+  logic [DEPTH-1:0]   below_count;
+  logic [DEPTH-1:0]   first_free;
+  logic [DEPTH-1:0]   one_back;
+  logic [DEPTH-1:0]   two_back;
+  logic [DEPTH-1:0]   write_first;
+  logic [DEPTH-1:0]   write_second;
+  logic [DEPTH-1:0]   write_third;
+  logic [1:0]         writes;
+
+  // first free entry after the pop, decoded from the count ahead of the late pop
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      at_count[i] = count == COUNT_W'(i);
+      below_count[i] = count == COUNT_W'(i + 1);
+    end
+  end
+
+  assign first_free = pop ? below_count : at_count;
 
   // writes land packed behind the kept entries, in input order
-  assign first_free = ~kept & {kept[DEPTH-2:0], 1'b1};
   assign one_back = first_free << 1;
   assign two_back = first_free << 2;
 
@@ -41,11 +51,13 @@ module act_event_queue #(
     endcase
   end
 
+  assign writes = 2'(in_valid[0]) + 2'(in_valid[1]) + 2'(in_valid[2]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      occupied <= '0;
+      count <= '0;
     end else begin
-      occupied <= kept | write_first | write_second | write_third;
+      count <= count - COUNT_W'(pop) + COUNT_W'(writes);
     end
   end
 
@@ -72,7 +84,7 @@ module act_event_queue #(
     end
   end
 
-  assign head_valid = occupied[0];
+  assign head_valid = count != '0;
   assign head_data = entries[0];
 
 endmodule
