@@ -1,6 +1,8 @@
 module act_bank
   import act_pkg::*;
-(
+#(
+  parameter bit BANK = 1'b0
+) (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 tx_valid,
@@ -17,9 +19,10 @@ module act_bank
   output logic                 stale,
   output logic                 ecc_corr,
   output logic                 ecc_uncorr,
-  input  logic                 inject_valid,
+  input  logic                 inject_armed,
   input  logic [9:0]           inject_handle,
   input  logic [6:0]           inject_mask,
+  output logic                 inject_taken,
   output logic                 init_done,
   output logic                 mem_ren,
   output logic [6:0]           mem_raddr,
@@ -37,7 +40,8 @@ module act_bank
   localparam int LANE_EPOCH_W = LANE_EPOCH_T + 1;
   localparam int RX_COOKIE_LSB = RX_INDEX_LSB + 6;
 
-  // info holds the fragment count of an open and the fragment index of an ack or resend
+  // info holds the fragment count of an open and the fragment index of an ack or resend, and
+  // handle bit 2 is the bank itself
   typedef struct packed {
     logic                epoch_w;
     logic                epoch_t;
@@ -45,7 +49,8 @@ module act_bank
     logic [8:0]          target;
     logic [6:0]          info;
     logic [COOKIE_W-1:0] cookie;
-    logic [9:0]          handle;
+    logic [6:0]          row;
+    logic [1:0]          partition;
     logic [1:0]          kind;
   } event_t;
 
@@ -55,7 +60,8 @@ module act_bank
   event_t rt_event;
 
   assign tx_event.kind = tx_data[TX_KIND_BIT] ? KIND_OPEN : KIND_SENT;
-  assign tx_event.handle = tx_data[9:0];
+  assign tx_event.row = tx_data[9:3];
+  assign tx_event.partition = tx_data[1:0];
   assign tx_event.cookie = tx_data[EV_COOKIE_LSB +: COOKIE_W];
   assign tx_event.info = tx_data[TX_COUNT_LSB +: 7];
   assign tx_event.target = tx_data[TX_TARGET_LSB +: 9];
@@ -64,7 +70,8 @@ module act_bank
   assign tx_event.epoch_w = tx_data[LANE_EPOCH_W];
 
   assign rx_event.kind = KIND_ACK;
-  assign rx_event.handle = rx_data[9:0];
+  assign rx_event.row = rx_data[9:3];
+  assign rx_event.partition = rx_data[1:0];
   assign rx_event.cookie = rx_data[RX_COOKIE_LSB +: COOKIE_W];
   assign rx_event.info = {1'b0, rx_data[RX_INDEX_LSB +: 6]};
   assign rx_event.target = '0;
@@ -73,7 +80,8 @@ module act_bank
   assign rx_event.epoch_w = 1'b0;
 
   assign rt_event.kind = KIND_RESEND;
-  assign rt_event.handle = rt_data[9:0];
+  assign rt_event.row = rt_data[9:3];
+  assign rt_event.partition = rt_data[1:0];
   assign rt_event.cookie = rt_data[RX_COOKIE_LSB +: COOKIE_W];
   assign rt_event.info = {1'b0, rt_data[RX_INDEX_LSB +: 6]};
   assign rt_event.target = '0;
@@ -112,7 +120,7 @@ module act_bank
   assign issue = head_valid && committed < 4'(OUT_QUEUE_DEPTH);
 
   assign mem_ren = issue;
-  assign mem_raddr = head_event.handle[9:3];
+  assign mem_raddr = head_event.row;
 
   // issued stage, macro read in progress
   always_ff @(posedge clk) begin
@@ -139,9 +147,9 @@ module act_bank
   logic       hit_writeback1;
   logic       hit_writeback2;
 
-  assign hit_update = read_valid && issued_event.handle[9:3] == read_event.handle[9:3];
-  assign hit_writeback1 = update_valid && issued_event.handle[9:3] == update_row;
-  assign hit_writeback2 = writeback1_valid && issued_event.handle[9:3] == writeback1_row;
+  assign hit_update = read_valid && issued_event.row == read_event.row;
+  assign hit_writeback1 = update_valid && issued_event.row == update_row;
+  assign hit_writeback2 = writeback1_valid && issued_event.row == writeback1_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -180,6 +188,7 @@ module act_bank
   // forwarding mux
   logic [ST_DATA_W-1:0] update_state;
   logic [63:0]          update_acks;
+  logic [6:0]           update_inject;
   logic                 update_single;
   logic                 update_double;
   logic [ST_DATA_W-1:0] writeback1_state;
@@ -205,6 +214,9 @@ module act_bank
                    | ({64{read_from_macro}} & acks_read);
 
   // A forwarded word carries the outcome that a read of the injected word would have had.
+  assign update_single = ^update_inject;
+  assign update_double = !(^update_inject) && update_inject[5:0] != '0;
+
   assign single_error = (read_from_update && update_single)
                      || (read_from_writeback1 && writeback1_single)
                      || (read_from_writeback2 && writeback2_single)
@@ -218,12 +230,10 @@ module act_bank
   logic                base_open;
   logic [6:0]          base_local;
   logic [6:0]          base_remote;
-  logic [COOKIE_W-1:0] base_cookie;
 
   assign base_open = base_state[ST_OPEN];
   assign base_local = base_state[ST_LOCAL_LSB +: 7];
   assign base_remote = base_state[ST_REMOTE_LSB +: 7];
-  assign base_cookie = base_state[ST_COOKIE_LSB +: COOKIE_W];
 
   // event decode, outside the loop
   logic        is_open;
@@ -260,7 +270,11 @@ module act_bank
   logic local_done;
   logic remote_done;
 
-  assign cookie_match = base_cookie == read_event.cookie;
+  // compare the cookie of every source before the mux, to keep it out of the decode path
+  assign cookie_match = (read_from_update && update_state[ST_COOKIE_LSB +: COOKIE_W] == read_event.cookie)
+                     || (read_from_writeback1 && writeback1_state[ST_COOKIE_LSB +: COOKIE_W] == read_event.cookie)
+                     || (read_from_writeback2 && writeback2_state[ST_COOKIE_LSB +: COOKIE_W] == read_event.cookie)
+                     || (read_from_macro && decoded_state[ST_COOKIE_LSB +: COOKIE_W] == read_event.cookie);
   assign ack_seen = |(base_acks & index_bit);
   assign local_zero = base_local == '0;
   assign local_last = base_local == 7'd1;
@@ -305,34 +319,12 @@ module act_bank
     end
   end
 
-  // error injection armed for one handle
-  logic       inject_armed;
-  logic [9:0] inject_armed_handle;
-  logic [6:0] inject_armed_mask;
-  logic       inject_hit;
-
-  assign inject_hit = inject_armed && read_valid && read_event.handle == inject_armed_handle;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      inject_armed <= 1'b0;
-    end else if (inject_valid) begin
-      inject_armed <= 1'b1;
-    end else if (inject_hit) begin
-      inject_armed <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (inject_valid) begin
-      inject_armed_handle <= inject_handle;
-      inject_armed_mask <= inject_mask;
-    end
-  end
+  // error injection on the next write-back of the armed handle
+  assign inject_taken = inject_armed && read_valid
+                     && inject_handle == {read_event.row, BANK, read_event.partition};
 
   // update register
-  logic [9:0]  update_handle;
-  logic [6:0]  update_inject;
+  logic [1:0]  update_partition;
   logic        update_cpl;
   logic        update_error;
   logic        update_dec_target;
@@ -359,13 +351,11 @@ module act_bank
   end
 
   always_ff @(posedge clk) begin
-    update_row <= read_event.handle[9:3];
-    update_handle <= read_event.handle;
+    update_row <= read_event.row;
+    update_partition <= read_event.partition;
     update_state <= next_state;
     update_acks <= next_acks;
-    update_inject <= inject_hit ? inject_armed_mask : '0;
-    update_single <= inject_hit && ^inject_armed_mask;
-    update_double <= inject_hit && !(^inject_armed_mask) && inject_armed_mask[5:0] != '0;
+    update_inject <= inject_taken ? inject_mask : '0;
     update_cpl <= double_error || remote_done;
     update_error <= double_error;
     update_dec_target <= !double_error && (open_rejected || local_done || (remote_done && !local_zero));
@@ -441,7 +431,9 @@ module act_bank
                           update_error,
                           update_state[ST_RETX],
                           update_state[ST_COOKIE_LSB +: COOKIE_W],
-                          update_handle,
+                          update_row,
+                          BANK,
+                          update_partition,
                           update_cpl};
 
   // output queue, bypassed when empty

@@ -67,22 +67,27 @@ module act_tracker
     rt_data <= lane_rt_data;
   end
 
-  // injection command
-  logic       inject_command;
-  logic [9:0] inject_command_handle;
-  logic [6:0] inject_command_mask;
+  // error injection, armed until the next write-back of its handle
+  logic       inject_armed;
+  logic [9:0] inject_armed_handle;
+  logic [6:0] inject_armed_mask;
+  logic [1:0] inject_taken;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      inject_command <= 1'b0;
-    end else begin
-      inject_command <= inject_valid;
+      inject_armed <= 1'b0;
+    end else if (inject_valid) begin
+      inject_armed <= 1'b1;
+    end else if (inject_taken != '0) begin
+      inject_armed <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    inject_command_handle <= inject_handle;
-    inject_command_mask <= inject_mask;
+    if (inject_valid) begin
+      inject_armed_handle <= inject_handle;
+      inject_armed_mask <= inject_mask;
+    end
   end
 
   // banks, steered by handle bit 2
@@ -106,7 +111,9 @@ module act_tracker
   logic [1:0][63:0]       state_read;
   logic [1:0][63:0]       acks_read;
 
-  act_bank u_bank0 (
+  act_bank #(
+    .BANK(1'b0)
+  ) u_bank0 (
     .clk(clk),
     .rst_n(reset_n),
     .tx_valid(tx_valid && !tx_data[2]),
@@ -123,9 +130,10 @@ module act_tracker
     .stale(bank_stale[0]),
     .ecc_corr(bank_ecc_corr[0]),
     .ecc_uncorr(bank_ecc_uncorr[0]),
-    .inject_valid(inject_command),
-    .inject_handle(inject_command_handle),
-    .inject_mask(inject_command_mask),
+    .inject_armed(inject_armed),
+    .inject_handle(inject_armed_handle),
+    .inject_mask(inject_armed_mask),
+    .inject_taken(inject_taken[0]),
     .init_done(bank_init_done[0]),
     .mem_ren(bank_ren[0]),
     .mem_raddr(bank_raddr[0]),
@@ -139,7 +147,9 @@ module act_tracker
     .acks_read(acks_read[0])
   );
 
-  act_bank u_bank1 (
+  act_bank #(
+    .BANK(1'b1)
+  ) u_bank1 (
     .clk(clk),
     .rst_n(reset_n),
     .tx_valid(tx_valid && tx_data[2]),
@@ -156,9 +166,10 @@ module act_tracker
     .stale(bank_stale[1]),
     .ecc_corr(bank_ecc_corr[1]),
     .ecc_uncorr(bank_ecc_uncorr[1]),
-    .inject_valid(inject_command),
-    .inject_handle(inject_command_handle),
-    .inject_mask(inject_command_mask),
+    .inject_armed(inject_armed),
+    .inject_handle(inject_armed_handle),
+    .inject_mask(inject_armed_mask),
+    .inject_taken(inject_taken[1]),
     .init_done(bank_init_done[1]),
     .mem_ren(bank_ren[1]),
     .mem_raddr(bank_raddr[1]),
