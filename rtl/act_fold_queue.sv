@@ -166,75 +166,78 @@ module act_fold_queue #(
   end
 
   // pick a word round robin, then take every head of that word
-  logic [2:0]       pointer;
-  logic             picked;
-  logic [2:0]       pick;
-  logic [6:0]       pick_row;
-  logic [HEADS-1:0] take;
+  // Head rows are compared pairwise beside the arbiter, to keep the compare off its output.
+  logic [HEADS-1:0]            mask;
+  logic [HEADS-1:0]            masked;
+  logic [HEADS-1:0]            pick;
+  logic [HEADS-1:0][HEADS-1:0] same_row;
+  logic [HEADS-1:0]            take;
+  logic [6:0]                  pick_row;
+
+  assign masked = head_ready & mask;
 
   always_comb begin
-    picked = 1'b0;
-    pick = pointer;
-    for (int k = 0; k < HEADS; k++) begin
-      logic [3:0] index;
-      index = 4'(pointer) + 4'(k);
-      if (index >= 4'(HEADS)) begin
-        index = index - 4'(HEADS);
-      end
-      if (!picked && head_ready[index[2:0]]) begin
-        picked = 1'b1;
-        pick = index[2:0];
+    pick = '0;
+    for (int h = HEADS - 1; h >= 0; h--) begin
+      if (masked != '0 ? masked[h] : head_ready[h]) begin
+        pick = '0;
+        pick[h] = 1'b1;
       end
     end
-    pick_row = head_row[pick];
     for (int h = 0; h < HEADS; h++) begin
-      take[h] = head_ready[h] && head_row[h] == pick_row;
+      for (int g = 0; g < HEADS; g++) begin
+        same_row[h][g] = head_row[h] == head_row[g];
+      end
+    end
+    pick_row = '0;
+    for (int h = 0; h < HEADS; h++) begin
+      take[h] = head_ready[h] && (pick & same_row[h]) != '0;
+      pick_row = pick_row | (pick[h] ? head_row[h] : '0);
     end
   end
 
   assign lane_pop = take[LANES-1:0];
   assign check_pop = take[CHK];
 
+  // the heads after the pick have priority next
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer <= '0;
-    end else if (picked) begin
-      pointer <= pick == 3'(HEADS - 1) ? '0 : pick + 1'b1;
-    end
-  end
-
-  // merge the taken updates into one
-  logic [3:0][DELTA_W-1:0] delta;
-  logic [3:0]              checked;
-  logic [3:0]              touched;
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      logic [2:0] down;
-      down = '0;
-      for (int l = REL; l < LANES; l++) begin
-        down = down + 3'(take[l] && head_slot[l] == 2'(s));
-      end
-      delta[s] = DELTA_W'(take[INC] && head_slot[INC] == 2'(s)) - DELTA_W'(down);
-      checked[s] = take[CHK] && head_slot[CHK] == 2'(s);
-      touched[s] = down != '0;
+      mask <= '1;
+    end else if (pick != '0) begin
+      mask <= ~((pick << 1) - 1'b1);
     end
   end
 
   // issue register, whose row the macro reads
+  logic [HEADS-1:0]      issue_take;
+  logic [HEADS-1:0][1:0] issue_slot;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
     end else begin
-      issue_valid <= picked;
+      issue_valid <= pick != '0;
     end
   end
 
   always_ff @(posedge clk) begin
     issue_row <= pick_row;
-    issue_delta <= delta;
-    issue_checked <= checked;
-    issue_touched <= touched;
+    issue_take <= take;
+    issue_slot <= head_slot;
+  end
+
+  // merge the taken updates into one
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      logic [2:0] down;
+      down = '0;
+      for (int l = REL; l < LANES; l++) begin
+        down = down + 3'(issue_take[l] && issue_slot[l] == 2'(s));
+      end
+      issue_delta[s] = DELTA_W'(issue_take[INC] && issue_slot[INC] == 2'(s)) - DELTA_W'(down);
+      issue_checked[s] = issue_take[CHK] && issue_slot[CHK] == 2'(s);
+      issue_touched[s] = down != '0;
+    end
   end
 
   // registered rooms, against what the room now shown may still bring
