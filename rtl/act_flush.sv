@@ -306,6 +306,10 @@ module act_flush (
   logic [1:0][15:0] slot_request_next;
   logic [1:0][1:0]  slot_releases_next;
 
+  // ready and valid fall with the reset register itself, so nothing passes at the edge that clears them
+  logic request_ready;
+
+  assign flreq_ready = request_ready && rst_n;
   assign push_request = flreq_valid && flreq_ready;
 
   always_comb begin
@@ -339,11 +343,11 @@ module act_flush (
     if (!rst_n) begin
       slot_valid <= '0;
       slot_releases <= '0;
-      flreq_ready <= 1'b0;
+      request_ready <= 1'b0;
     end else begin
       slot_valid <= slot_valid_next;
       slot_releases <= slot_releases_next;
-      flreq_ready <= init_done && !bist_mode && !slot_valid_next[1];
+      request_ready <= init_done && !bist_mode && !slot_valid_next[1];
     end
   end
 
@@ -372,7 +376,7 @@ module act_flush (
     end
   end
 
-  assign flrsp_valid = response_valid;
+  assign flrsp_valid = response_valid && rst_n;
   assign flrsp_data = {response[8:2], 7'b0, response[1:0]};
 
 endmodule
