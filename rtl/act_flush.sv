@@ -41,8 +41,8 @@ module act_flush (
 
   // request input register, head in slot 0
   logic [1:0]       slot_valid;
-  logic [1:0][15:0] slot_request;
-  logic [1:0][1:0]  slot_releases;
+  logic [15:0]      slot_request [2];
+  logic [1:0]       slot_releases [2];
 
   logic       head_kind;
   logic [8:0] head_object;
@@ -55,14 +55,14 @@ module act_flush (
   // pending table
   logic [ENTRIES-1:0]            entry_valid;
   logic [ENTRIES-1:0]            entry_kind;
-  logic [ENTRIES-1:0][8:0]       entry_object;
+  logic [8:0]                    entry_object [ENTRIES];
   logic [ENTRIES-1:0]            entry_epoch;
-  logic [ENTRIES-1:0][5:0]       entry_tag;
+  logic [5:0]                    entry_tag [ENTRIES];
   logic [ENTRIES-1:0]            entry_malformed;
   logic [ENTRIES-1:0]            entry_released;
   logic [ENTRIES-1:0]            entry_armed;
   logic [ENTRIES-1:0]            entry_answered;
-  logic [ENTRIES-1:0][1:0]       entry_releases;
+  logic [1:0]                    entry_releases [ENTRIES];
 
   // epoch bits
   logic [TARGETS-1:0] target_epoch;
@@ -140,7 +140,7 @@ module act_flush (
   // window counts
   logic                    window_lane_found;
   logic [ENTRY_W-1:0]      window_lane;
-  logic [WINDOWS-1:0][1:0] window_zero;
+  logic [2*WINDOWS-1:0]    window_zero;
 
   act_flush_windows u_windows (
     .clk(clk),
@@ -160,6 +160,13 @@ module act_flush (
   // answer on the fold reports and the window counts
   logic [ENTRIES-1:0] arm;
   logic [ENTRIES-1:0] answer;
+  logic [7:0]         report_checked;
+  logic [7:0]         report_touched;
+  logic [7:0]         report_zero;
+
+  assign report_checked = rpt_checked;
+  assign report_touched = rpt_touched;
+  assign report_zero = rpt_zero;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -168,17 +175,17 @@ module act_flush (
       logic       here;
       fold = entry_object[i][8];
       slot = {entry_object[i][0], entry_epoch[i]};
-      here = rpt_valid[fold] && rpt_row[fold] == entry_object[i][7:1];
+      here = fold ? rpt_valid[1] && rpt_row[1] == entry_object[i][7:1] : rpt_valid[0] && rpt_row[0] == entry_object[i][7:1];
       arm[i] = entry_valid[i] && !entry_answered[i] && !entry_kind[i] && !entry_armed[i]
-               && here && rpt_checked[fold][slot] && !rpt_zero[fold][slot];
+               && here && report_checked[{fold, slot}] && !report_zero[{fold, slot}];
       if (!entry_valid[i] || entry_answered[i]) begin
         answer[i] = 1'b0;
       end else if (entry_kind[i]) begin
-        answer[i] = window_zero[entry_object[i][4:0]][entry_epoch[i]] && entry_releases[i] == '0;
+        answer[i] = window_zero[{entry_object[i][4:0], entry_epoch[i]}] && entry_releases[i] == '0;
       end else if (entry_armed[i]) begin
-        answer[i] = here && rpt_touched[fold][slot] && rpt_zero[fold][slot];
+        answer[i] = here && report_touched[{fold, slot}] && report_zero[{fold, slot}];
       end else begin
-        answer[i] = here && rpt_checked[fold][slot] && rpt_zero[fold][slot];
+        answer[i] = here && report_checked[{fold, slot}] && report_zero[{fold, slot}];
       end
     end
   end
@@ -251,8 +258,10 @@ module act_flush (
       entry_answered <= '0;
       entry_armed <= '0;
       entry_released <= '0;
-      entry_releases <= '0;
       pointer <= '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        entry_releases[i] <= '0;
+      end
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         if (answer[i]) begin
@@ -303,8 +312,8 @@ module act_flush (
   // request input register update
   logic             push_request;
   logic [1:0]       slot_valid_next;
-  logic [1:0][15:0] slot_request_next;
-  logic [1:0][1:0]  slot_releases_next;
+  logic [15:0]      slot_request_next [2];
+  logic [1:0]       slot_releases_next [2];
 
   // ready and valid fall with the reset register itself, so nothing passes at the edge that clears them
   logic request_ready;
@@ -314,8 +323,8 @@ module act_flush (
 
   always_comb begin
     slot_valid_next = slot_valid;
-    slot_request_next = slot_request;
     for (int k = 0; k < 2; k++) begin
+      slot_request_next[k] = slot_request[k];
       slot_releases_next[k] = slot_releases[k];
       if (release_slot[k] && slot_releases[k] != 2'd3) begin
         slot_releases_next[k] = slot_releases[k] + 1'b1;
@@ -342,17 +351,20 @@ module act_flush (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
-      slot_releases <= '0;
+      slot_releases[0] <= '0;
+      slot_releases[1] <= '0;
       request_ready <= 1'b0;
     end else begin
       slot_valid <= slot_valid_next;
-      slot_releases <= slot_releases_next;
+      slot_releases[0] <= slot_releases_next[0];
+      slot_releases[1] <= slot_releases_next[1];
       request_ready <= init_done && !bist_mode && !slot_valid_next[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    slot_request <= slot_request_next;
+    slot_request[0] <= slot_request_next[0];
+    slot_request[1] <= slot_request_next[1];
   end
 
   // response register with one spare entry, so that flrsp_ready only moves them
@@ -368,10 +380,17 @@ module act_flush (
     end
   end
 
+  // the response register is reset so that flrsp_data is known from the reset on
   always_ff @(posedge clk) begin
-    if (!response_valid || flrsp_ready) begin
+    if (!rst_n) begin
+      response <= '0;
+    end else if ((!response_valid || flrsp_ready) && (spare_valid || push)) begin
       response <= spare_valid ? spare : push_response;
-    end else if (push) begin
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_valid && !flrsp_ready && push) begin
       spare <= push_response;
     end
   end

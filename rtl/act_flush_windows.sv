@@ -10,7 +10,7 @@ module act_flush_windows (
   input  logic                                release_valid,
   input  logic [4:0]                          release_window,
   input  logic                                release_epoch,
-  output logic [act_pkg::WINDOWS-1:0][1:0]    settled_zero
+  output logic [2*act_pkg::WINDOWS-1:0]       settled_zero
 );
 
   localparam int WINDOWS = act_pkg::WINDOWS;
@@ -44,37 +44,31 @@ module act_flush_windows (
 
   // counts, one for each window and epoch
   logic [WINDOWS-1:0][1:0][COUNT_W-1:0] count;
-  logic [WINDOWS-1:0][1:0][COUNT_W-1:0] count_next;
-  logic [WINDOWS-1:0][1:0]              up;
-  logic [WINDOWS-1:0][1:0][2:0]         down;
 
-  always_comb begin
-    for (int w = 0; w < WINDOWS; w++) begin
-      for (int e = 0; e < 2; e++) begin
-        up[w][e] = held_open && held_open_window == 5'(w) && held_open_epoch == 1'(e);
-        down[w][e] = '0;
-        for (int d = 0; d < DOWNS; d++) begin
-          down[w][e] = down[w][e] + 3'(held_down[d] && held_down_window[d] == 5'(w) && held_down_epoch[d] == 1'(e));
+  for (genvar w = 0; w < WINDOWS; w++) begin : g_window
+    for (genvar e = 0; e < 2; e++) begin : g_epoch
+      logic               up;
+      logic [2:0]         down;
+      logic [DOWNS-1:0]   hits;
+
+      assign up = held_open && held_open_window == w && held_open_epoch == e;
+
+      for (genvar d = 0; d < DOWNS; d++) begin : g_down
+        assign hits[d] = held_down[d] && held_down_window[d] == w && held_down_epoch[d] == e;
+      end
+
+      assign down = 3'(hits[0]) + 3'(hits[1]) + 3'(hits[2]) + 3'(hits[3]) + 3'(hits[4]);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          count[w][e] <= '0;
+        end else begin
+          count[w][e] <= count[w][e] + COUNT_W'(up) - COUNT_W'(down);
         end
-        count_next[w][e] = count[w][e] + COUNT_W'(up[w][e]) - COUNT_W'(down[w][e]);
       end
-    end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count <= '0;
-    end else begin
-      count <= count_next;
-    end
-  end
-
-  // zero once the held open is counted
-  always_comb begin
-    for (int w = 0; w < WINDOWS; w++) begin
-      for (int e = 0; e < 2; e++) begin
-        settled_zero[w][e] = count[w][e] == '0 && !up[w][e];
-      end
+      // zero once the held open is counted
+      assign settled_zero[2 * w + e] = count[w][e] == '0 && !up;
     end
   end
 

@@ -155,28 +155,35 @@ module act_fold (
   // merge the deltas
   // A delta moves a count by at most five, so the upper bits only step by one, as the carry of
   // the low bits and the sign decide; the steps use prefix terms to keep a carry chain out of the loop.
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      logic [DELTA_W:0]           low;
-      logic [COUNT_W-DELTA_W-1:0] upper;
-      logic [COUNT_W-DELTA_W-1:0] upper_plus;
-      logic [COUNT_W-DELTA_W-1:0] upper_minus;
-      logic                       ones;
-      logic                       zeros;
-      low = {1'b0, base_word[COUNT_W * s +: DELTA_W]} + {1'b0, data_delta[s]};
-      upper = base_word[COUNT_W * s + DELTA_W +: COUNT_W - DELTA_W];
-      ones = 1'b1;
-      zeros = 1'b1;
-      for (int b = 0; b < COUNT_W - DELTA_W; b++) begin
-        upper_plus[b] = upper[b] ^ ones;
-        upper_minus[b] = upper[b] ^ zeros;
-        ones = ones && upper[b];
-        zeros = zeros && !upper[b];
-      end
-      new_word[COUNT_W * s +: DELTA_W] = low[DELTA_W-1:0];
-      if (low[DELTA_W] && !data_delta[s][DELTA_W-1]) begin
+  for (genvar s = 0; s < 4; s++) begin : g_slot
+    logic [DELTA_W:0]           low;
+    logic [COUNT_W-DELTA_W-1:0] upper;
+    logic [COUNT_W-DELTA_W-1:0] upper_plus;
+    logic [COUNT_W-DELTA_W-1:0] upper_minus;
+    logic [COUNT_W-DELTA_W-1:0] ones;
+    logic [COUNT_W-DELTA_W-1:0] zeros;
+    logic                       negative;
+
+    assign low = {1'b0, base_word[COUNT_W * s +: DELTA_W]} + {1'b0, data_delta[s]};
+    assign upper = base_word[COUNT_W * s + DELTA_W +: COUNT_W - DELTA_W];
+    assign negative = data_delta[s][DELTA_W-1];
+    assign ones[0] = 1'b1;
+    assign zeros[0] = 1'b1;
+
+    for (genvar b = 1; b < COUNT_W - DELTA_W; b++) begin : g_prefix
+      assign ones[b] = ones[b - 1] && upper[b - 1];
+      assign zeros[b] = zeros[b - 1] && !upper[b - 1];
+    end
+
+    assign upper_plus = upper ^ ones;
+    assign upper_minus = upper ^ zeros;
+
+    assign new_word[COUNT_W * s +: DELTA_W] = low[DELTA_W-1:0];
+
+    always_comb begin
+      if (low[DELTA_W] && !negative) begin
         new_word[COUNT_W * s + DELTA_W +: COUNT_W - DELTA_W] = upper_plus;
-      end else if (!low[DELTA_W] && data_delta[s][DELTA_W-1]) begin
+      end else if (!low[DELTA_W] && negative) begin
         new_word[COUNT_W * s + DELTA_W +: COUNT_W - DELTA_W] = upper_minus;
       end else begin
         new_word[COUNT_W * s + DELTA_W +: COUNT_W - DELTA_W] = upper;

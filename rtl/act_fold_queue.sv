@@ -59,7 +59,7 @@ module act_fold_queue #(
   assign lane_room = {dec_room, chk_room, inc_room};
 
   // lane queues
-  logic [LANES-1:0][LANE_DEPTH-1:0][8:0] lane_entry;
+  logic [8:0]                            lane_entry [LANES][LANE_DEPTH];
   logic [LANES-1:0][POINTER_W-1:0]       lane_head;
   logic [LANES-1:0][POINTER_W-1:0]       lane_tail;
   logic [LANES-1:0][COUNT_W-1:0]         lane_count;
@@ -176,17 +176,18 @@ module act_fold_queue #(
 
   assign masked = head_ready & mask;
 
+  for (genvar h = 0; h < HEADS; h++) begin : g_head
+    for (genvar g = 0; g < HEADS; g++) begin : g_other
+      assign same_row[h][g] = head_row[h] == head_row[g];
+    end
+  end
+
   always_comb begin
     pick = '0;
     for (int h = HEADS - 1; h >= 0; h--) begin
       if (masked != '0 ? masked[h] : head_ready[h]) begin
         pick = '0;
         pick[h] = 1'b1;
-      end
-    end
-    for (int h = 0; h < HEADS; h++) begin
-      for (int g = 0; g < HEADS; g++) begin
-        same_row[h][g] = head_row[h] == head_row[g];
       end
     end
     pick_row = '0;
@@ -227,17 +228,18 @@ module act_fold_queue #(
   end
 
   // merge the taken updates into one
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      logic [2:0] down;
-      down = '0;
-      for (int l = REL; l < LANES; l++) begin
-        down = down + 3'(issue_take[l] && issue_slot[l] == 2'(s));
-      end
-      issue_delta[s] = DELTA_W'(issue_take[INC] && issue_slot[INC] == 2'(s)) - DELTA_W'(down);
-      issue_checked[s] = issue_take[CHK] && issue_slot[CHK] == 2'(s);
-      issue_touched[s] = down != '0;
+  for (genvar s = 0; s < 4; s++) begin : g_slot
+    logic [LANES-1:REL] down_hits;
+    logic [2:0]         down;
+
+    for (genvar l = REL; l < LANES; l++) begin : g_lane
+      assign down_hits[l] = issue_take[l] && issue_slot[l] == s;
     end
+
+    assign down = 3'(down_hits[1]) + 3'(down_hits[2]) + 3'(down_hits[3]) + 3'(down_hits[4]) + 3'(down_hits[5]);
+    assign issue_delta[s] = DELTA_W'(issue_take[INC] && issue_slot[INC] == s) - DELTA_W'(down);
+    assign issue_checked[s] = issue_take[CHK] && issue_slot[CHK] == s;
+    assign issue_touched[s] = down != '0;
   end
 
   // registered rooms, against what the room now shown may still bring
