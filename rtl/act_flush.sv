@@ -58,7 +58,6 @@ module act_flush (
   logic [8:0]                    entry_object [ENTRIES];
   logic [ENTRIES-1:0]            entry_epoch;
   logic [5:0]                    entry_tag [ENTRIES];
-  logic [ENTRIES-1:0]            entry_malformed;
   logic [ENTRIES-1:0]            entry_released;
   logic [ENTRIES-1:0]            entry_armed;
   logic [ENTRIES-1:0]            entry_answered;
@@ -81,7 +80,7 @@ module act_flush (
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      release_entry[i] = release_valid && entry_valid[i] && !entry_answered[i] && !entry_malformed[i]
+      release_entry[i] = release_valid && entry_valid[i] && !entry_answered[i]
                          && entry_kind[i] == release_kind && entry_object[i] == release_object;
     end
     for (int k = 0; k < 2; k++) begin
@@ -91,12 +90,17 @@ module act_flush (
     release_slot[1] = release_slot[1] && !release_slot[0];
   end
 
-  // take the head request
+  // take the head request into the table
   // A request whose object already has a flush in the table waits, and holds every request behind it.
+  // A malformed request needs no entry and is answered as soon as the response register can take it.
   logic               conflict;
   logic               free_found;
   logic [ENTRY_W-1:0] free_index;
   logic               take;
+  logic               take_entry;
+  logic               take_malformed;
+  logic               grant_found;
+  logic               spare_valid;
   logic [1:0]         head_releases;
 
   always_comb begin
@@ -112,7 +116,10 @@ module act_flush (
         free_index = ENTRY_W'(i);
       end
     end
-    take = slot_valid[0] && !bist_mode && free_found && !conflict && (head_kind || fold_chk_room[head_object[8]]);
+    take_entry = slot_valid[0] && !bist_mode && !head_malformed && free_found && !conflict
+                 && (head_kind || fold_chk_room[head_object[8]]);
+    take_malformed = slot_valid[0] && !bist_mode && head_malformed && !grant_found && !spare_valid;
+    take = take_entry || take_malformed;
     head_releases = slot_releases[0];
     if (release_slot[0] && head_releases != 2'd3) begin
       head_releases = head_releases + 1'b1;
@@ -120,7 +127,7 @@ module act_flush (
   end
 
   // count check of a target flush
-  assign chk_valid = take && !head_kind;
+  assign chk_valid = take_entry && !head_kind;
   assign chk_target = head_object;
   assign chk_epoch = head_target_epoch;
 
@@ -128,7 +135,7 @@ module act_flush (
     if (!rst_n) begin
       target_epoch <= '0;
       window_epoch <= '0;
-    end else if (take && !head_malformed) begin
+    end else if (take_entry) begin
       if (head_kind) begin
         window_epoch[head_object[4:0]] <= !head_window_epoch;
       end else begin
@@ -219,14 +226,12 @@ module act_flush (
 
   // response arbitration, round robin over answered entries
   logic [ENTRY_W-1:0] pointer;
-  logic               grant_found;
   logic [ENTRY_W-1:0] grant;
   logic               push;
   logic [1:0]         push_status;
   logic [8:0]         push_response;
   logic               response_valid;
   logic [8:0]         response;
-  logic               spare_valid;
   logic [8:0]         spare;
 
   always_comb begin
@@ -240,15 +245,23 @@ module act_flush (
         grant = index;
       end
     end
-    push = grant_found && !spare_valid;
-    if (entry_malformed[grant]) begin
+  end
+
+  // a malformed request goes straight to the response register
+  always_comb begin
+    push = (grant_found || take_malformed) && !spare_valid;
+    if (take_malformed) begin
       push_status = FLUSH_MALFORMED;
     end else if (entry_released[grant]) begin
       push_status = FLUSH_RELEASED;
     end else begin
       push_status = FLUSH_DONE;
     end
-    push_response = {entry_tag[grant], entry_kind[grant], push_status};
+    if (take_malformed) begin
+      push_response = {slot_request[0][FL_TAG_LSB +: 6], head_kind, push_status};
+    end else begin
+      push_response = {entry_tag[grant], entry_kind[grant], push_status};
+    end
   end
 
   // pending table update
@@ -280,18 +293,18 @@ module act_flush (
                      || (target_lane_found && target_lane == ENTRY_W'(i)))) begin
           entry_releases[i] <= entry_releases[i] - 1'b1;
         end
-        if (push && grant == ENTRY_W'(i)) begin
+        if (grant_found && !spare_valid && grant == ENTRY_W'(i)) begin
           entry_valid[i] <= 1'b0;
         end
-        if (take && free_index == ENTRY_W'(i)) begin
+        if (take_entry && free_index == ENTRY_W'(i)) begin
           entry_valid[i] <= 1'b1;
-          entry_answered[i] <= head_malformed;
+          entry_answered[i] <= 1'b0;
           entry_armed[i] <= 1'b0;
-          entry_released[i] <= !head_malformed && head_releases != '0;
-          entry_releases[i] <= head_malformed ? 2'd0 : head_releases;
+          entry_released[i] <= head_releases != '0;
+          entry_releases[i] <= head_releases;
         end
       end
-      if (push) begin
+      if (grant_found && !spare_valid) begin
         pointer <= grant + 1'b1;
       end
     end
@@ -299,12 +312,11 @@ module act_flush (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (take && free_index == ENTRY_W'(i)) begin
+      if (take_entry && free_index == ENTRY_W'(i)) begin
         entry_kind[i] <= head_kind;
         entry_object[i] <= head_object;
         entry_epoch[i] <= head_kind ? head_window_epoch : head_target_epoch;
         entry_tag[i] <= slot_request[0][FL_TAG_LSB +: 6];
-        entry_malformed[i] <= head_malformed;
       end
     end
   end
