@@ -171,9 +171,11 @@ Bits not listed are ignored.
    * - 44
      - retransmitted (zero in an error completion)
    * - 45
-     - error: the handle was closed by an ECC double-bit error
-   * - 47:46
-     - zero
+     - error: the operation was lost to an ECC double-bit error and the handle closed
+   * - 46
+     - window held: the lost operation still holds its window count (error completion only)
+   * - 47
+     - target held: the lost operation still holds its target count (error completion only)
 
 .. list-table:: ``flreq_data``
    :header-rows: 1
@@ -240,9 +242,22 @@ an ack or resend with an index at or above the count is stale.
 
 A single-bit ECC error found on the read of an event's handle is corrected,
 counted in ``ECC_CORR_COUNT``, and the event then has its normal outcome. A
-double-bit error drops the event, closes the handle, emits an error
-completion, counts in ``ECC_UNCORR_COUNT`` and fills ``ECC_STATUS`` if it is
-empty. Target and window counts keep the lost operation (see ``FLUSH_RELEASE``).
+double-bit error counts in ``ECC_UNCORR_COUNT`` and fills ``ECC_STATUS`` if it
+is empty. If the handle was closed, the event has the outcome it has on a
+closed handle. If an operation was open, the event is dropped, the handle
+closes and an error completion is emitted. The window count keeps the lost
+operation, and so does the target count when target held is set in the error
+completion. Software releases those counts with ``FLUSH_RELEASE``.
+
+Software rules
+--------------
+
+* A cookie is reused on a handle only when no ack or resend carrying its
+  earlier use can still arrive. A late event with the same cookie is otherwise
+  applied to the new operation.
+* An error completion ends the operation that software has open on its
+  handle. Software releases the window of that operation, and its target when
+  target held is set, once a flush of the object is pending.
 
 Throughput and latency
 ----------------------
@@ -277,6 +292,8 @@ Where requests meet
      - not accepted until the pending one is answered; ``flreq_ready`` is low meanwhile, for any object
    * - Flushes of different objects
      - independent; responses in any order
+   * - Flush response against the completion events of the operations it waited for
+     - order free: a response can leave while such a completion still waits at ``cpl_ready``
    * - More than eight flushes pending
      - ``flreq_ready`` low until one is answered
    * - Counter read at the edge at which an event increments it

@@ -198,11 +198,49 @@ The all-zero word is a valid
 closed handle, so the row clear writes zeros.
 
 A corrected word is used for the update and written back with it, and the
-ECC corrected counter is incremented. A double-bit error drops the event,
-closes the handle (a zero word is written), emits a completion event with the
-error bit set, increments the ECC uncorrected counter and records the handle
-in the sticky ECC status register if it is empty. No count is decremented,
-because the target and window fields cannot be trusted.
+ECC corrected counter is incremented.
+
+Handle flags
+~~~~~~~~~~~~
+
+Each bank keeps two flip-flops for every row beside the state macro: open,
+and target held (open with a local count above zero). They are written with
+every update, so a double-bit error in the word leaves them intact and tells
+what the word held. A double-bit error increments the ECC uncorrected counter
+and records the handle in the sticky ECC status register if it is empty. The
+rest follows from the flags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Open flag
+     - Event
+     - Outcome
+   * - clear
+     - open with a count of 1 to 64
+     - applied as to a closed handle
+   * - clear
+     - any other event
+     - the outcome for a closed handle (protocol error or stale event), and a
+       zero word is written
+   * - set
+     - any
+     - the event is dropped, the handle is closed (a zero word is written) and
+       an error completion is emitted with window held set and target held
+       equal to the flag; an open is a rejected duplicate and sends back its
+       own decrements
+
+The lost operation keeps one count of its window, and of its target when
+target held is set, because the target and window fields cannot be trusted.
+Software knows them from its own open and releases exactly those counts
+(see Release after a double-bit error). An error completion is emitted only
+for an operation that was open, so it always names the operation that
+software has open on that handle.
+
+Without the flags a double-bit error on a closed handle's word drops an open
+whose counts were already raised, and software cannot tell a lost operation
+whose target count was already lowered from one whose count is still held.
+The flush protocol model finds both (Pambiche-ACT protocol models, Findings).
 
 The ack bitmap word has no code.
 
@@ -259,9 +297,10 @@ Responses carry the tag and a status and can leave in any order.
 Release after a double-bit error
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An operation lost to a double-bit error keeps one count of its target and of
-its window that nothing will decrement. Software knows the target and window
-that it opened on the handle named in the sticky ECC status. A write to
+An operation lost to a double-bit error keeps one count of its window, and of
+its target when the error completion has target held set, that nothing will
+decrement. Software knows the target and window that it opened on the handle
+named in the error completion. A write to
 ``FLUSH_RELEASE`` naming an object that has a flush pending decrements the
 count of the pending flush's epoch by one and marks the flush as released. The
 flush is then answered with status 1 when its count reaches zero, which is at
@@ -275,7 +314,8 @@ Completions
 
 A completion event carries the handle, the cookie, the target, the
 retransmitted flag and the error flag. An error completion (double-bit error)
-carries the handle and the error flag, and zeros in the other fields.
+carries the handle, the error flag and the window held and target held flags,
+and zeros in the other fields.
 
 Each bank places what it produces (completion events and count decrements)
 in an output queue of four entries, bypassed when empty. A bank issues an event
@@ -342,8 +382,10 @@ event whose row matches takes the newest matching state in place of the read
 data. The third covers a read and a write of one row at one edge, whose read
 data the macro does not define. ECC decode sits before the forwarding mux and
 ECC encode after the update register, so neither is in the loop. The pipeline
-never holds: when the output queue cannot take more, the bank simply issues no
-event, and bubbles pass through the forwarding registers like events.
+never holds. A bank issues an event only when its output queue has room for
+every event between issue and write-back, so an event in flight always has a
+place to retire, and the read, update and forwarding registers never need to
+hold together. Bubbles pass through the forwarding registers like events.
 
 The fold pipeline at the top has the same structure and the same forwarding
 depth.

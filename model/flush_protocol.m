@@ -11,7 +11,7 @@ const
   BAD_OPENS: 1;
   RESENDS: 0;
   DOUBLE_BIT_ERRORS: 1;
-  HANDLE_FLAGS: 0;
+  HANDLE_FLAGS: 1;
 
 type
   handle_t: scalarset(HANDLES);

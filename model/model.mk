@@ -21,14 +21,6 @@ flush_one_handle_no_ded.model := flush_protocol
 flush_one_handle_no_ded.set := HANDLES=1 FRAGMENTS=2 RESENDS=1 DOUBLE_BIT_ERRORS=0
 flush_one_handle_no_ded.expect := pass
 
-flush_two_handles_flags.model := flush_protocol
-flush_two_handles_flags.set := HANDLE_FLAGS=1
-flush_two_handles_flags.expect := pass
-
-flush_one_handle_flags.model := flush_protocol
-flush_one_handle_flags.set := HANDLES=1 FRAGMENTS=2 RESENDS=1 HANDLE_FLAGS=1
-flush_one_handle_flags.expect := pass
-
 # the bank records the epochs that are current when it applies the open, not those of the lane
 flush_epoch_at_bank.model := flush_protocol
 flush_epoch_at_bank.set := HANDLES=1 DOUBLE_BIT_ERRORS=0
@@ -38,12 +30,17 @@ flush_epoch_at_bank.expect := deadlock
 flush_two_handles.model := flush_protocol
 flush_two_handles.expect := pass
 
+# without the handle flags a double-bit error can drop a count that nobody releases
+flush_two_handles_no_flags.model := flush_protocol
+flush_two_handles_no_flags.set := HANDLE_FLAGS=0
+flush_two_handles_no_flags.expect := counts return to zero
+
 flush_one_handle.model := flush_protocol
 flush_one_handle.set := HANDLES=1 FRAGMENTS=2 RESENDS=1
 flush_one_handle.expect := pass
 
 MODEL_RUNS := bank_pipeline bank_pipeline_depth2 flush_two_handles_no_ded flush_one_handle_no_ded \
-  flush_two_handles_flags flush_one_handle_flags flush_epoch_at_bank flush_two_handles flush_one_handle
+  flush_epoch_at_bank flush_two_handles flush_one_handle flush_two_handles_no_flags
 
 
 .PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%
