@@ -1,0 +1,2480 @@
+`timescale 1ns/1ps
+
+module act_tb;
+
+  import act_pkg::*;
+
+  localparam int HANDLES = 1024;
+  localparam int INIT_LIMIT = 140;
+  localparam int RESET_GRACE = 2;
+  localparam longint WATCHDOG_CYCLES = 200000;
+  localparam string VECTOR_FILE = "tests/cases/act_events.hex";
+
+  // clock and pins
+
+  real period_ns = 1.176;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+
+  logic tx_valid = 1'b0;
+  logic tx_ready;
+  logic [63:0] tx_data = '0;
+  logic rx_valid = 1'b0;
+  logic rx_ready;
+  logic [63:0] rx_data = '0;
+  logic rt_valid = 1'b0;
+  logic rt_ready;
+  logic [63:0] rt_data = '0;
+
+  logic cpl_valid;
+  logic cpl_ready = 1'b1;
+  logic [47:0] cpl_data;
+
+  logic flreq_valid = 1'b0;
+  logic flreq_ready;
+  logic [15:0] flreq_data = '0;
+  logic flrsp_valid;
+  logic flrsp_ready = 1'b1;
+  logic [15:0] flrsp_data;
+
+  logic axi_phase;
+  logic axi_awvalid = 1'b0;
+  logic axi_awready;
+  logic [11:0] axi_awaddr = '0;
+  logic [2:0] axi_awprot = '0;
+  logic axi_wvalid = 1'b0;
+  logic axi_wready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
+  logic axi_bvalid;
+  logic axi_bready = 1'b0;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid = 1'b0;
+  logic axi_arready;
+  logic [11:0] axi_araddr = '0;
+  logic [2:0] axi_arprot = '0;
+  logic axi_rvalid;
+  logic axi_rready = 1'b0;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  logic bist_mode = 1'b0;
+  logic bist_start = 1'b0;
+  logic bist_done;
+  logic bist_fail;
+
+  act_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tx_valid(tx_valid),
+    .tx_ready(tx_ready),
+    .tx_data(tx_data),
+    .rx_valid(rx_valid),
+    .rx_ready(rx_ready),
+    .rx_data(rx_data),
+    .rt_valid(rt_valid),
+    .rt_ready(rt_ready),
+    .rt_data(rt_data),
+    .cpl_valid(cpl_valid),
+    .cpl_ready(cpl_ready),
+    .cpl_data(cpl_data),
+    .flreq_valid(flreq_valid),
+    .flreq_ready(flreq_ready),
+    .flreq_data(flreq_data),
+    .flrsp_valid(flrsp_valid),
+    .flrsp_ready(flrsp_ready),
+    .flrsp_data(flrsp_data),
+    .axi_rst_n(axi_rst_n),
+    .axi_phase(axi_phase),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_awprot(axi_awprot),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_arprot(axi_arprot),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .bist_mode(bist_mode),
+    .bist_start(bist_start),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+  end
+
+  always begin
+    #(period_ns / 2.0);
+    clk = ~clk;
+  end
+
+  // bench state
+
+  string test_name = "workload";
+  bit trace = 1'b0;
+  int errors = 0;
+  longint cycle = 0;
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random32() % int'(limit));
+  endfunction
+
+  // event formats, with fields that the event does not use filled from noise
+
+  logic [63:0] noise = 64'h0123_4567_89AB_CDEF;
+
+  function automatic logic [63:0] ev_open(input int handle, input int count, input int target,
+                                          input int window, input int cookie);
+    logic [63:0] data;
+    data = noise;
+    data[9:0] = handle[9:0];
+    data[10] = 1'b1;
+    data[17:11] = count[6:0];
+    data[26:18] = target[8:0];
+    data[31:27] = window[4:0];
+    data[56:32] = cookie[24:0];
+    return data;
+  endfunction
+
+  function automatic logic [63:0] ev_sent(input int handle);
+    logic [63:0] data;
+    data = noise;
+    data[9:0] = handle[9:0];
+    data[10] = 1'b0;
+    return data;
+  endfunction
+
+  function automatic logic [63:0] ev_remote(input int handle, input int index, input int cookie);
+    logic [63:0] data;
+    data = noise;
+    data[9:0] = handle[9:0];
+    data[15:10] = index[5:0];
+    data[56:32] = cookie[24:0];
+    return data;
+  endfunction
+
+  function automatic logic [15:0] fl_request(input int kind, input int object, input int tag);
+    logic [15:0] data;
+    data[8:0] = object[8:0];
+    data[9] = kind[0];
+    data[15:10] = tag[5:0];
+    return data;
+  endfunction
+
+  function automatic logic [47:0] cpl_word(input int handle, input int cookie, input int target,
+                                           input bit retransmitted, input bit error);
+    logic [47:0] data;
+    data = '0;
+    data[9:0] = handle[9:0];
+    data[34:10] = cookie[24:0];
+    data[43:35] = target[8:0];
+    data[44] = retransmitted;
+    data[45] = error;
+    return data;
+  endfunction
+
+  // reference model: handle state
+
+  bit model_open [HANDLES];
+  int model_local [HANDLES];
+  int model_remote [HANDLES];
+  int model_target [HANDLES];
+  int model_window [HANDLES];
+  bit model_epoch_target [HANDLES];
+  bit model_epoch_window [HANDLES];
+  bit model_retx [HANDLES];
+  int model_cookie [HANDLES];
+  logic [63:0] model_acks [HANDLES];
+  logic [6:0] model_inject [HANDLES];
+  int model_damage [HANDLES];
+  longint closing_cycle [HANDLES];
+
+  // reference model: flush counts and epochs
+
+  bit target_epoch [TARGETS];
+  bit window_epoch [WINDOWS];
+  int target_count [TARGETS][2];
+  int window_count [WINDOWS][2];
+
+  typedef struct {
+    int tag;
+    int kind;
+    int object;
+    int epoch;
+    bit released;
+    bit malformed;
+    bit decided;
+    longint accepted;
+  } flush_t;
+
+  flush_t pending_flush [$];
+
+  // reference model: counters and completions
+
+  longint proto_count = 0;
+  longint stale_count = 0;
+  longint corr_count = 0;
+  longint uncorr_count = 0;
+  logic [31:0] ecc_status = '0;
+
+  logic [47:0] expected_cpl [HANDLES][$];
+  logic [47:0] grace_cpl [$];
+  int outstanding_cpl = 0;
+  longint completions_seen = 0;
+  longint responses_seen = 0;
+  longint last_latency = 0;
+  bit core_initialized = 1'b0;
+  longint initialized_cycle = 0;
+  longint reset_cycle = 0;
+  bit bist_started = 1'b0;
+  bit bist_complete = 1'b0;
+  bit record_cpl = 1'b0;
+  logic [47:0] seen_cpl [$];
+
+  localparam int COUNT_PROTO = 0;
+  localparam int COUNT_STALE = 1;
+  localparam int COUNT_CORR = 2;
+  localparam int COUNT_UNCORR = 3;
+
+  function automatic void count_event(input int which);
+    case (which)
+      COUNT_PROTO: proto_count = proto_count < 64'hFFFF_FFFF ? proto_count + 1 : proto_count;
+      COUNT_STALE: stale_count = stale_count < 64'hFFFF_FFFF ? stale_count + 1 : stale_count;
+      COUNT_CORR: corr_count = corr_count < 64'hFFFF_FFFF ? corr_count + 1 : corr_count;
+      default: uncorr_count = uncorr_count < 64'hFFFF_FFFF ? uncorr_count + 1 : uncorr_count;
+    endcase
+  endfunction
+
+  function automatic void expect_cpl(input int handle, input logic [47:0] data);
+    expected_cpl[handle].push_back(data);
+    outstanding_cpl++;
+    closing_cycle[handle] = cycle;
+  endfunction
+
+  // a single-bit error is counted on the read and cleared by the write-back
+  function automatic bit read_state(input int handle);
+    if (model_damage[handle] == 1) begin
+      count_event(COUNT_CORR);
+      model_damage[handle] = 0;
+    end else if (model_damage[handle] == 2) begin
+      count_event(COUNT_UNCORR);
+      if (!ecc_status[31]) begin
+        ecc_status = {1'b1, 21'b0, handle[9:0]};
+      end
+      expect_cpl(handle, cpl_word(handle, 0, 0, 1'b0, 1'b1));
+      model_open[handle] = 1'b0;
+      model_damage[handle] = 0;
+      model_inject[handle] = '0;
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void write_back(input int handle);
+    if (model_inject[handle] != '0) begin
+      model_damage[handle] = $countones(model_inject[handle]) == 1 ? 1 : 2;
+      model_inject[handle] = '0;
+    end
+  endfunction
+
+  // an event that changes no state leaves open whether the word is written back
+  function automatic void ambiguous_write(input int handle);
+    if (model_inject[handle] != '0) begin
+      fail($sformatf("bench: unchanged event on handle %0d with an injection armed", handle));
+    end
+  endfunction
+
+  function automatic void model_transmit(input logic [63:0] data);
+    int handle;
+    int count;
+    int target;
+    int window;
+    handle = int'(data[9:0]);
+    if (!read_state(handle)) begin
+      return;
+    end
+    if (data[10]) begin
+      count = int'(data[17:11]);
+      target = int'(data[26:18]);
+      window = int'(data[31:27]);
+      if (model_open[handle] || count == 0 || count > MAX_FRAGMENTS) begin
+        count_event(COUNT_PROTO);
+        ambiguous_write(handle);
+        return;
+      end
+      model_open[handle] = 1'b1;
+      model_local[handle] = count;
+      model_remote[handle] = count;
+      model_target[handle] = target;
+      model_window[handle] = window;
+      model_epoch_target[handle] = target_epoch[target];
+      model_epoch_window[handle] = window_epoch[window];
+      model_retx[handle] = 1'b0;
+      model_cookie[handle] = int'(data[56:32]);
+      model_acks[handle] = count == 64 ? 64'd0 : ~((64'd1 << count) - 64'd1);
+      target_count[target][target_epoch[target]]++;
+      window_count[window][window_epoch[window]]++;
+      write_back(handle);
+      return;
+    end
+    if (!model_open[handle] || model_local[handle] == 0) begin
+      count_event(COUNT_PROTO);
+      ambiguous_write(handle);
+      return;
+    end
+    model_local[handle]--;
+    if (model_local[handle] == 0) begin
+      target_count[model_target[handle]][model_epoch_target[handle]]--;
+    end
+    write_back(handle);
+  endfunction
+
+  function automatic bit remote_applies(input logic [63:0] data);
+    int handle;
+    int index;
+    handle = int'(data[9:0]);
+    index = int'(data[15:10]);
+    if (!read_state(handle)) begin
+      return 1'b0;
+    end
+    if (!model_open[handle] || model_cookie[handle] != int'(data[56:32]) || model_acks[handle][index]) begin
+      count_event(COUNT_STALE);
+      ambiguous_write(handle);
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void model_ack(input logic [63:0] data);
+    int handle;
+    handle = int'(data[9:0]);
+    if (!remote_applies(data)) begin
+      return;
+    end
+    model_acks[handle][data[15:10]] = 1'b1;
+    model_remote[handle]--;
+    if (model_remote[handle] == 0) begin
+      expect_cpl(handle, cpl_word(handle, model_cookie[handle], model_target[handle], model_retx[handle], 1'b0));
+      window_count[model_window[handle]][model_epoch_window[handle]]--;
+      if (model_local[handle] != 0) begin
+        target_count[model_target[handle]][model_epoch_target[handle]]--;
+      end
+      model_open[handle] = 1'b0;
+    end
+    write_back(handle);
+  endfunction
+
+  function automatic void model_resend(input logic [63:0] data);
+    int handle;
+    handle = int'(data[9:0]);
+    if (!remote_applies(data)) begin
+      return;
+    end
+    model_retx[handle] = 1'b1;
+    write_back(handle);
+  endfunction
+
+  function automatic int flush_count(input flush_t flush);
+    if (flush.kind == 1) begin
+      return window_count[flush.object][flush.epoch];
+    end
+    return target_count[flush.object][flush.epoch];
+  endfunction
+
+  function automatic bit answerable(input flush_t flush);
+    return flush.malformed || flush.decided || flush_count(flush) == 0;
+  endfunction
+
+  function automatic void model_flush(input logic [15:0] data);
+    flush_t flush;
+    int waiting;
+    flush.tag = int'(data[15:10]);
+    flush.kind = int'(data[9]);
+    flush.object = int'(data[8:0]);
+    flush.released = 1'b0;
+    flush.decided = 1'b0;
+    flush.malformed = flush.kind == 1 && flush.object >= WINDOWS;
+    flush.accepted = cycle;
+    flush.epoch = 0;
+    waiting = 0;
+    foreach (pending_flush[i]) begin
+      if (pending_flush[i].tag == flush.tag) begin
+        fail($sformatf("bench: flush tag %0d reused while pending", flush.tag));
+      end
+      if (!answerable(pending_flush[i])) begin
+        waiting++;
+        if (!flush.malformed && pending_flush[i].kind == flush.kind && pending_flush[i].object == flush.object) begin
+          fail($sformatf("flush %h taken while flush tag %0d of its object waits", data, pending_flush[i].tag));
+        end
+      end else if (!flush.malformed && pending_flush[i].kind == flush.kind && pending_flush[i].object == flush.object) begin
+        // its count is zero now, so later opens in the reused epoch cannot hold it back
+        pending_flush[i].decided = 1'b1;
+      end
+    end
+    if (!flush.malformed) begin
+      if (waiting >= FLUSH_PENDING) begin
+        fail($sformatf("flush %h taken with %0d flushes waiting", data, waiting));
+      end
+      if (flush.kind == 1) begin
+        flush.epoch = int'(window_epoch[flush.object]);
+        window_epoch[flush.object] = ~window_epoch[flush.object];
+      end else begin
+        flush.epoch = int'(target_epoch[flush.object]);
+        target_epoch[flush.object] = ~target_epoch[flush.object];
+      end
+    end
+    pending_flush.push_back(flush);
+  endfunction
+
+  function automatic void model_release(input int kind, input int object);
+    foreach (pending_flush[i]) begin
+      if (!pending_flush[i].malformed && pending_flush[i].kind == kind && pending_flush[i].object == object) begin
+        if (kind == 1) begin
+          window_count[object][pending_flush[i].epoch]--;
+        end else begin
+          target_count[object][pending_flush[i].epoch]--;
+        end
+        pending_flush[i].released = 1'b1;
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void model_reset();
+    for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
+      model_open[h] = 1'b0;
+      model_inject[h] = '0;
+      model_damage[h] = 0;
+      while (expected_cpl[h].size() != 0) begin
+        grace_cpl.push_back(expected_cpl[h].pop_front());
+      end
+    end
+    for (int t = 0; t < TARGETS; t++) begin /* verilator unroll_disable */
+      target_epoch[t] = 1'b0;
+      target_count[t][0] = 0;
+      target_count[t][1] = 0;
+    end
+    for (int w = 0; w < WINDOWS; w++) begin /* verilator unroll_disable */
+      window_epoch[w] = 1'b0;
+      window_count[w][0] = 0;
+      window_count[w][1] = 0;
+    end
+    pending_flush.delete();
+    outstanding_cpl = 0;
+    proto_count = 0;
+    stale_count = 0;
+    corr_count = 0;
+    uncorr_count = 0;
+    ecc_status = '0;
+    bist_started = 1'b0;
+    bist_complete = 1'b0;
+  endfunction
+
+  // stream drivers
+
+  typedef struct {
+    logic [63:0] data;
+    longint not_before;
+  } item_t;
+
+  item_t tx_items [$];
+  item_t rx_items [$];
+  item_t rt_items [$];
+  item_t fl_items [$];
+  bit streams_enabled = 1'b0;
+  bit tx_fired = 1'b0;
+  bit rx_fired = 1'b0;
+  bit rt_fired = 1'b0;
+  bit fl_fired = 1'b0;
+  longint tx_accepted = 0;
+  longint rx_accepted = 0;
+  longint rt_accepted = 0;
+  longint fl_accepted = 0;
+  longint tx_last_cycle = 0;
+  longint rx_last_cycle = 0;
+  longint rt_last_cycle = 0;
+  longint fl_last_cycle = 0;
+  int cpl_ready_percent = 100;
+  int flrsp_ready_percent = 100;
+  bit cpl_hold = 1'b0;
+
+  // inputs change a little after the falling edge, after the sequencer has acted
+  always @(negedge clk) begin
+    #0.05;
+    if (tx_fired && tx_items.size() != 0) begin
+      void'(tx_items.pop_front());
+    end
+    if (rx_fired && rx_items.size() != 0) begin
+      void'(rx_items.pop_front());
+    end
+    if (rt_fired && rt_items.size() != 0) begin
+      void'(rt_items.pop_front());
+    end
+    if (fl_fired && fl_items.size() != 0) begin
+      void'(fl_items.pop_front());
+    end
+    tx_fired = 1'b0;
+    rx_fired = 1'b0;
+    rt_fired = 1'b0;
+    fl_fired = 1'b0;
+
+    noise = {random32(), random32()};
+    tx_valid = streams_enabled && tx_items.size() != 0 && tx_items[0].not_before <= cycle;
+    tx_data = tx_valid ? tx_items[0].data : noise;
+    rx_valid = streams_enabled && rx_items.size() != 0 && rx_items[0].not_before <= cycle;
+    rx_data = rx_valid ? rx_items[0].data : ~noise;
+    rt_valid = streams_enabled && rt_items.size() != 0 && rt_items[0].not_before <= cycle;
+    rt_data = rt_valid ? rt_items[0].data : {noise[31:0], noise[63:32]};
+    flreq_valid = streams_enabled && fl_items.size() != 0 && fl_items[0].not_before <= cycle;
+    flreq_data = flreq_valid ? fl_items[0].data[15:0] : noise[47:32];
+
+    cpl_ready = !cpl_hold && random_below(100) < cpl_ready_percent;
+    flrsp_ready = random_below(100) < flrsp_ready_percent;
+  end
+
+  // axi4-lite master state
+
+  bit axi_edge_now = 1'b0;
+  bit aw_fire_now = 1'b0;
+  bit w_fire_now = 1'b0;
+  bit b_fire_now = 1'b0;
+  bit ar_fire_now = 1'b0;
+  bit r_fire_now = 1'b0;
+  logic [1:0] b_resp_seen;
+  logic [31:0] r_data_seen;
+  logic [1:0] r_resp_seen;
+
+  bit write_open = 1'b0;
+  bit aw_taken = 1'b0;
+  bit w_taken = 1'b0;
+  logic [11:0] write_addr;
+  logic [31:0] write_data;
+  logic [3:0] write_strb;
+  bit write_check = 1'b0;
+  logic [1:0] write_expect;
+  bit read_open = 1'b0;
+  logic [11:0] read_addr;
+  longint axi_reset_edges = 0;
+  longint axi_released_edges = 0;
+
+  function automatic bit listed(input logic [11:0] addr);
+    case (addr)
+      REG_ID, REG_STATUS, REG_ECC_STATUS, REG_ECC_INJECT, REG_FLUSH_RELEASE,
+      REG_PROTO_ERR_COUNT, REG_STALE_COUNT, REG_ECC_CORR_COUNT, REG_ECC_UNCORR_COUNT,
+      REG_BIST_FAIL, REG_BIST_DONE: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // a write takes effect in the model when both of its channels have been taken
+  function automatic void model_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb);
+    bit command;
+    bit settled;
+    command = data[31] && strb[3];
+    settled = core_initialized ? cycle - initialized_cycle > 8 : cycle - reset_cycle > 4;
+    write_check = 1'b1;
+    write_expect = RESP_OKAY;
+    case (addr)
+      REG_ECC_STATUS: begin
+        if (command) begin
+          ecc_status = '0;
+        end
+      end
+      REG_ECC_INJECT, REG_FLUSH_RELEASE: begin
+        write_check = settled;
+        write_expect = core_initialized ? RESP_OKAY : RESP_SLVERR;
+        if (core_initialized && command) begin
+          if (addr == REG_ECC_INJECT) begin
+            model_inject[int'(data[9:0])] = data[22:16];
+          end else begin
+            model_release(int'(data[9]), int'(data[8:0]));
+          end
+        end
+      end
+      REG_PROTO_ERR_COUNT: proto_count = 0;
+      REG_STALE_COUNT: stale_count = 0;
+      REG_ECC_CORR_COUNT: corr_count = 0;
+      REG_ECC_UNCORR_COUNT: uncorr_count = 0;
+      REG_ID, REG_STATUS, REG_BIST_FAIL, REG_BIST_DONE: write_check = 1'b0;
+      default: write_expect = RESP_DECERR;
+    endcase
+  endfunction
+
+  // monitor: every check that follows the pins sits here, in a fixed order per edge
+
+  logic [3:0] core_reset_history = '0;
+  logic [3:0] both_reset_history = '0;
+  logic [3:0] bist_history = '0;
+  longint core_release_cycle = 0;
+  bit waiting_init = 1'b0;
+  bit previous_phase = 1'b0;
+  bit cpl_stall = 1'b0;
+  logic [47:0] cpl_stall_data;
+  bit flrsp_stall = 1'b0;
+  logic [15:0] flrsp_stall_data;
+  bit b_stall = 1'b0;
+  logic [1:0] b_stall_resp;
+  bit r_stall = 1'b0;
+  logic [33:0] r_stall_data;
+  logic [7:0] axi_outputs_between;
+  logic [7:0] axi_outputs_now;
+  bit axi_between_valid = 1'b0;
+  longint events_this_cycle = 0;
+  longint events_total = 0;
+  longint grace_until = 0;
+
+  always @(posedge clk) begin
+    logic [63:0] data;
+
+    cycle++;
+    if (cycle > WATCHDOG_CYCLES) begin
+      $display("ERROR cycle %0d: watchdog", cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    core_reset_history = {core_reset_history[2:0], !rst_n};
+    both_reset_history = {both_reset_history[2:0], !rst_n && !axi_rst_n};
+    bist_history = {bist_history[2:0], bist_mode};
+
+    // clock divider
+    if (both_reset_history[2:1] == 2'b11) begin
+      if (!axi_phase) begin
+        fail("axi_phase low while both resets are held");
+      end
+    end else if (cycle > 4 && both_reset_history[3:1] == 3'b000 && axi_phase == previous_phase) begin
+      fail($sformatf("axi_phase did not alternate (%0b twice)", axi_phase));
+    end
+    previous_phase = axi_phase;
+
+    // ports of the core domain during reset, clear and bist
+    if (core_reset_history[2:1] == 2'b11 || bist_history[2:1] == 2'b11) begin
+      if (tx_ready || rx_ready || rt_ready || flreq_ready) begin
+        fail($sformatf("event or flush port ready during reset or bist (%b%b%b%b)", tx_ready, rx_ready, rt_ready, flreq_ready));
+      end
+    end
+    if (core_reset_history[2:1] == 2'b11 && (cpl_valid || flrsp_valid)) begin
+      fail("completion or flush response valid during reset");
+    end
+    if (!rst_n && core_reset_history[1] == 1'b0) begin
+      reset_cycle = cycle;
+      grace_until = cycle + RESET_GRACE;
+      core_initialized = 1'b0;
+      waiting_init = 1'b0;
+    end
+    if (rst_n && core_reset_history[1]) begin
+      core_release_cycle = cycle;
+      waiting_init = 1'b1;
+      core_initialized = 1'b0;
+    end
+    if (waiting_init && rst_n) begin
+      if (tx_ready && rx_ready && rt_ready && flreq_ready && !bist_mode) begin
+        waiting_init = 1'b0;
+        core_initialized = 1'b1;
+        initialized_cycle = cycle;
+        if (cycle - core_release_cycle > INIT_LIMIT) begin
+          fail($sformatf("ports ready %0d cycles after reset release", cycle - core_release_cycle));
+        end
+      end else if (tx_ready || rx_ready || rt_ready || flreq_ready) begin
+        if (!bist_mode) begin
+          fail($sformatf("ports ready one by one after reset (%b%b%b%b)", tx_ready, rx_ready, rt_ready, flreq_ready));
+        end
+      end else if (cycle - core_release_cycle > INIT_LIMIT + 1 && !bist_mode) begin
+        fail("ports not ready 140 cycles after reset release");
+        waiting_init = 1'b0;
+      end
+    end
+
+    // bist pins
+    if (bist_fail) begin
+      fail("bist_fail high");
+    end
+    if (bist_done && !bist_started && core_reset_history[2:0] == 3'b000) begin
+      fail("bist_done high with no bist run since reset");
+    end
+    if (bist_done && bist_started) begin
+      bist_complete = 1'b1;
+    end
+
+    // completions
+    if (cpl_valid && cpl_data[47:46] != 2'b00) begin
+      fail($sformatf("completion bits 47:46 set: %h", cpl_data));
+    end
+    if (cpl_stall && (!cpl_valid || cpl_data != cpl_stall_data) && core_reset_history[2:0] == 3'b000) begin
+      fail($sformatf("completion changed while held: %h then %0b %h", cpl_stall_data, cpl_valid, cpl_data));
+    end
+    if (trace && cpl_valid && cpl_ready) begin
+      $display("%0d cpl %h", cycle, cpl_data);
+    end
+    if (trace && flrsp_valid && flrsp_ready) begin
+      $display("%0d flrsp %h", cycle, flrsp_data);
+    end
+    if (trace && tx_valid && tx_ready) begin
+      $display("%0d tx %h", cycle, tx_data);
+    end
+    if (trace && rx_valid && rx_ready) begin
+      $display("%0d rx %h", cycle, rx_data);
+    end
+    if (trace && rt_valid && rt_ready) begin
+      $display("%0d rt %h", cycle, rt_data);
+    end
+    if (trace && flreq_valid && flreq_ready) begin
+      $display("%0d flreq %h", cycle, flreq_data);
+    end
+    if (cpl_valid && cpl_ready) begin
+      check_completion(cpl_data);
+    end
+    cpl_stall = cpl_valid && !cpl_ready;
+    cpl_stall_data = cpl_data;
+
+    // flush responses
+    if (flrsp_stall && (!flrsp_valid || flrsp_data != flrsp_stall_data) && core_reset_history[2:0] == 3'b000) begin
+      fail($sformatf("flush response changed while held: %h then %0b %h", flrsp_stall_data, flrsp_valid, flrsp_data));
+    end
+    if (flrsp_valid && flrsp_ready) begin
+      check_response(flrsp_data);
+    end
+    flrsp_stall = flrsp_valid && !flrsp_ready;
+    flrsp_stall_data = flrsp_data;
+
+    // events in stream order, then the flush request
+    events_this_cycle = 0;
+    if (tx_valid && tx_ready) begin
+      tx_fired = 1'b1;
+      tx_accepted++;
+      tx_last_cycle = cycle;
+      events_this_cycle++;
+      model_transmit(tx_data);
+    end
+    if (rx_valid && rx_ready) begin
+      rx_fired = 1'b1;
+      rx_accepted++;
+      rx_last_cycle = cycle;
+      events_this_cycle++;
+      model_ack(rx_data);
+    end
+    if (rt_valid && rt_ready) begin
+      rt_fired = 1'b1;
+      rt_accepted++;
+      rt_last_cycle = cycle;
+      events_this_cycle++;
+      model_resend(rt_data);
+    end
+    events_total += events_this_cycle;
+    if (flreq_valid && flreq_ready) begin
+      fl_fired = 1'b1;
+      fl_accepted++;
+      fl_last_cycle = cycle;
+      model_flush(flreq_data);
+    end
+
+    // axi4-lite, on edges of axi_clk only
+    axi_outputs_now = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rresp[1]};
+    axi_edge_now = axi_phase;
+    aw_fire_now = 1'b0;
+    w_fire_now = 1'b0;
+    b_fire_now = 1'b0;
+    ar_fire_now = 1'b0;
+    r_fire_now = 1'b0;
+    if (axi_phase) begin
+      if (axi_between_valid && both_reset_history[1:0] == 2'b00 && axi_outputs_now != axi_outputs_between) begin
+        fail($sformatf("axi outputs changed on an edge that is not an axi_clk edge (%b to %b)", axi_outputs_between, axi_outputs_now));
+      end
+      axi_monitor();
+      axi_between_valid = 1'b0;
+    end else begin
+      axi_outputs_between = axi_outputs_now;
+      axi_between_valid = 1'b1;
+    end
+
+    if (!rst_n) begin
+      model_reset();
+    end
+    if (cycle > grace_until && grace_cpl.size() != 0) begin
+      grace_cpl.delete();
+    end
+  end
+
+  function automatic void check_completion(input logic [47:0] data);
+    int handle;
+    handle = int'(data[9:0]);
+    completions_seen++;
+    if (record_cpl) begin
+      seen_cpl.push_back(data);
+    end
+    if (expected_cpl[handle].size() == 0) begin
+      foreach (grace_cpl[i]) begin
+        if (grace_cpl[i] == data) begin
+          grace_cpl.delete(i);
+          return;
+        end
+      end
+      fail($sformatf("unexpected completion %h (handle %0d)", data, handle));
+      return;
+    end
+    if (expected_cpl[handle][0] != data) begin
+      fail($sformatf("completion %h, expected %h", data, expected_cpl[handle][0]));
+    end
+    void'(expected_cpl[handle].pop_front());
+    outstanding_cpl--;
+    last_latency = cycle - closing_cycle[handle];
+  endfunction
+
+  function automatic void check_response(input logic [15:0] data);
+    int tag;
+    int status;
+    tag = int'(data[15:10]);
+    responses_seen++;
+    if (data[8:2] != '0) begin
+      fail($sformatf("flush response bits 8:2 set: %h", data));
+    end
+    foreach (pending_flush[i]) begin
+      if (pending_flush[i].tag == tag) begin
+        status = pending_flush[i].malformed ? 2 : pending_flush[i].released ? 1 : 0;
+        if (int'(data[9]) != pending_flush[i].kind || int'(data[1:0]) != status) begin
+          fail($sformatf("flush response %h, expected kind %0d status %0d", data, pending_flush[i].kind, status));
+        end
+        if (!answerable(pending_flush[i])) begin
+          fail($sformatf("flush tag %0d (kind %0d object %0d, taken at cycle %0d) answered while %0d operations opened before it are outstanding",
+                         tag, pending_flush[i].kind, pending_flush[i].object, pending_flush[i].accepted,
+                         flush_count(pending_flush[i])));
+        end
+        pending_flush.delete(i);
+        return;
+      end
+    end
+    if (cycle > grace_until) begin
+      fail($sformatf("unexpected flush response %h", data));
+    end
+  endfunction
+
+  function automatic void axi_monitor();
+    if (!axi_rst_n) begin
+      axi_reset_edges++;
+      axi_released_edges = 0;
+      if (axi_reset_edges >= 2 && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)) begin
+        fail($sformatf("axi ready or valid during axi reset (aw %b w %b ar %b b %b r %b)",
+                       axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+      end
+      write_open = 1'b0;
+      aw_taken = 1'b0;
+      w_taken = 1'b0;
+      read_open = 1'b0;
+      b_stall = 1'b0;
+      r_stall = 1'b0;
+      return;
+    end
+    axi_reset_edges = 0;
+    axi_released_edges++;
+
+    if (b_stall && (!axi_bvalid || axi_bresp != b_stall_resp)) begin
+      fail("write response changed while held");
+    end
+    if (r_stall && (!axi_rvalid || {axi_rresp, axi_rdata} != r_stall_data)) begin
+      fail("read data changed while held");
+    end
+
+    if (axi_awvalid && axi_awready) begin
+      aw_fire_now = 1'b1;
+      if (aw_taken) begin
+        fail("second write address taken before the write response");
+      end
+      aw_taken = 1'b1;
+      write_addr = axi_awaddr;
+    end
+    if (axi_wvalid && axi_wready) begin
+      w_fire_now = 1'b1;
+      if (w_taken) begin
+        fail("second write data taken before the write response");
+      end
+      w_taken = 1'b1;
+      write_data = axi_wdata;
+      write_strb = axi_wstrb;
+    end
+    if (axi_bvalid) begin
+      if (!write_open) begin
+        fail("write response with no write taken");
+      end else if (axi_bready) begin
+        b_fire_now = 1'b1;
+        b_resp_seen = axi_bresp;
+        if (write_check && axi_bresp != write_expect) begin
+          fail($sformatf("write of %h to %h: response %0d, expected %0d", write_data, write_addr, axi_bresp, write_expect));
+        end
+        write_open = 1'b0;
+        aw_taken = 1'b0;
+        w_taken = 1'b0;
+      end
+    end
+    if (aw_taken && w_taken && !write_open) begin
+      write_open = 1'b1;
+      model_write(write_addr, write_data, write_strb);
+    end
+    b_stall = axi_bvalid && !axi_bready;
+    b_stall_resp = axi_bresp;
+
+    if (axi_rvalid) begin
+      if (!read_open) begin
+        fail("read data with no read taken");
+      end else if (axi_rready) begin
+        r_fire_now = 1'b1;
+        r_data_seen = axi_rdata;
+        r_resp_seen = axi_rresp;
+        read_open = 1'b0;
+        if (!listed(read_addr)) begin
+          if (axi_rresp != RESP_DECERR || axi_rdata != '0) begin
+            fail($sformatf("read of unlisted %h: %h response %0d", read_addr, axi_rdata, axi_rresp));
+          end
+        end else if (axi_rresp != RESP_OKAY) begin
+          fail($sformatf("read of %h: response %0d", read_addr, axi_rresp));
+        end else if (read_addr == REG_ID && axi_rdata != ID_VALUE) begin
+          fail($sformatf("ID reads %h", axi_rdata));
+        end else if ((read_addr == REG_ECC_INJECT || read_addr == REG_FLUSH_RELEASE) && axi_rdata != '0) begin
+          fail($sformatf("command register %h reads %h", read_addr, axi_rdata));
+        end
+      end
+    end
+    if (axi_arvalid && axi_arready) begin
+      ar_fire_now = 1'b1;
+      if (read_open) begin
+        fail("second read address taken before the read data");
+      end
+      read_open = 1'b1;
+      read_addr = axi_araddr;
+    end
+    r_stall = axi_rvalid && !axi_rready;
+    r_stall_data = {axi_rresp, axi_rdata};
+  endfunction
+
+  // axi4-lite master tasks, acting on the falling edge after an axi_clk edge
+
+  int bready_delay = 0;
+  int rready_delay = 0;
+
+  task automatic axi_slot();
+    do begin
+      @(negedge clk);
+    end while (!axi_edge_now);
+  endtask
+
+  task automatic axi_idle_inputs();
+    axi_awaddr = 12'(random32());
+    axi_wdata = random32();
+    axi_wstrb = 4'(random32());
+    axi_araddr = 12'(random32());
+  endtask
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           output logic [1:0] resp, input int order = 0);
+    bit address_done;
+    bit data_done;
+    int guard;
+    axi_slot();
+    address_done = 1'b0;
+    data_done = 1'b0;
+    guard = 0;
+    axi_awaddr = addr;
+    axi_wdata = data;
+    axi_wstrb = strb;
+    axi_awvalid = order != 2;
+    axi_wvalid = order != 1;
+    while (!(address_done && data_done)) begin
+      axi_slot();
+      if (aw_fire_now) begin
+        address_done = 1'b1;
+        axi_awvalid = 1'b0;
+        axi_awaddr = 12'(random32());
+        if (order == 1) begin
+          axi_wvalid = 1'b1;
+        end
+      end
+      if (w_fire_now) begin
+        data_done = 1'b1;
+        axi_wvalid = 1'b0;
+        axi_wdata = random32();
+        axi_wstrb = 4'(random32());
+        if (order == 2) begin
+          axi_awvalid = 1'b1;
+        end
+      end
+      guard++;
+      if (guard > 200) begin
+        fail($sformatf("axi write to %h not taken", addr));
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        resp = 2'bxx;
+        return;
+      end
+    end
+    repeat (bready_delay) begin
+      axi_slot();
+    end
+    axi_bready = 1'b1;
+    guard = 0;
+    do begin
+      axi_slot();
+      guard++;
+    end while (!b_fire_now && guard < 200);
+    axi_bready = 1'b0;
+    resp = b_resp_seen;
+    if (!b_fire_now) begin
+      fail($sformatf("no write response for %h", addr));
+    end
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    int guard;
+    axi_slot();
+    axi_araddr = addr;
+    axi_arvalid = 1'b1;
+    guard = 0;
+    do begin
+      axi_slot();
+      guard++;
+    end while (!ar_fire_now && guard < 200);
+    axi_arvalid = 1'b0;
+    axi_araddr = 12'(random32());
+    if (!ar_fire_now) begin
+      fail($sformatf("axi read of %h not taken", addr));
+      data = 'x;
+      resp = 2'bxx;
+      return;
+    end
+    repeat (rready_delay) begin
+      axi_slot();
+    end
+    axi_rready = 1'b1;
+    guard = 0;
+    do begin
+      axi_slot();
+      guard++;
+    end while (!r_fire_now && guard < 200);
+    axi_rready = 1'b0;
+    data = r_data_seen;
+    resp = r_resp_seen;
+    if (!r_fire_now) begin
+      fail($sformatf("no read data for %h", addr));
+    end
+  endtask
+
+  task automatic write_reg(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF);
+    logic [1:0] resp;
+    axi_write(addr, data, strb, resp);
+  endtask
+
+  task automatic expect_reg(input logic [11:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
+    if (data !== value) begin
+      fail($sformatf("%s (%h) reads %h, expected %h", what, addr, data, value));
+    end
+  endtask
+
+  task automatic command_pause();
+    repeat (12) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic inject(input int handle, input logic [6:0] mask);
+    write_reg(REG_ECC_INJECT, {1'b1, 8'b0, mask, 6'b0, handle[9:0]});
+    command_pause();
+  endtask
+
+  task automatic release_flush(input int kind, input int object);
+    write_reg(REG_FLUSH_RELEASE, {1'b1, 21'b0, kind[0], object[8:0]});
+    command_pause();
+  endtask
+
+  task automatic check_counters(input string where);
+    logic [31:0] status_word;
+    logic [1:0] resp;
+    expect_reg(REG_PROTO_ERR_COUNT, 32'(proto_count), {where, ": PROTO_ERR_COUNT"});
+    expect_reg(REG_STALE_COUNT, 32'(stale_count), {where, ": STALE_COUNT"});
+    expect_reg(REG_ECC_CORR_COUNT, 32'(corr_count), {where, ": ECC_CORR_COUNT"});
+    expect_reg(REG_ECC_UNCORR_COUNT, 32'(uncorr_count), {where, ": ECC_UNCORR_COUNT"});
+    expect_reg(REG_ECC_STATUS, ecc_status, {where, ": ECC_STATUS"});
+    axi_read(REG_STATUS, status_word, resp);
+    if (status_word[0] != core_initialized || status_word[1] != bist_complete || status_word[2] != 1'b0
+        || status_word[3] != ecc_status[31] || status_word[31:4] != '0) begin
+      fail($sformatf("%s: STATUS reads %h", where, status_word));
+    end
+  endtask
+
+  task automatic clear_counters();
+    write_reg(REG_PROTO_ERR_COUNT, 32'h0);
+    write_reg(REG_STALE_COUNT, 32'hFFFF_FFFF);
+    write_reg(REG_ECC_CORR_COUNT, 32'h0, 4'h1);
+    write_reg(REG_ECC_UNCORR_COUNT, 32'h0);
+  endtask
+
+  // sequencing helpers
+
+  task automatic cycles(input int count);
+    repeat (count) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic send_tx(input logic [63:0] data, input longint not_before = 0);
+    tx_items.push_back('{data, not_before});
+  endtask
+
+  task automatic send_rx(input logic [63:0] data, input longint not_before = 0);
+    rx_items.push_back('{data, not_before});
+  endtask
+
+  task automatic send_rt(input logic [63:0] data, input longint not_before = 0);
+    rt_items.push_back('{data, not_before});
+  endtask
+
+  task automatic send_flush(input int kind, input int object, input int tag, input longint not_before = 0);
+    fl_items.push_back('{64'(fl_request(kind, object, tag)), not_before});
+  endtask
+
+  function automatic bit streams_empty();
+    return tx_items.size() == 0 && rx_items.size() == 0 && rt_items.size() == 0 && fl_items.size() == 0;
+  endfunction
+
+  task automatic wait_streams(input int timeout = 4000);
+    longint start;
+    start = cycle;
+    while (!streams_empty()) begin
+      @(negedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("events not taken: tx %0d rx %0d rt %0d flush %0d left",
+                       tx_items.size(), rx_items.size(), rt_items.size(), fl_items.size()));
+        tx_items.delete();
+        rx_items.delete();
+        rt_items.delete();
+        fl_items.delete();
+        return;
+      end
+    end
+    @(negedge clk);
+  endtask
+
+  // events offered together at one edge, which every ready port must take together
+  task automatic one_edge(input bit use_tx, input logic [63:0] tx, input bit use_rx, input logic [63:0] rx,
+                          input bit use_rt, input logic [63:0] rt);
+    longint before_tx;
+    longint before_rx;
+    longint before_rt;
+    before_tx = tx_accepted;
+    before_rx = rx_accepted;
+    before_rt = rt_accepted;
+    if (use_tx) begin
+      send_tx(tx);
+    end
+    if (use_rx) begin
+      send_rx(rx);
+    end
+    if (use_rt) begin
+      send_rt(rt);
+    end
+    wait_streams();
+    if ((use_tx && use_rx && tx_last_cycle != rx_last_cycle) || (use_rx && use_rt && rx_last_cycle != rt_last_cycle)
+        || (use_tx && use_rt && tx_last_cycle != rt_last_cycle)) begin
+      fail($sformatf("events offered together were taken at cycles %0d %0d %0d", tx_last_cycle, rx_last_cycle, rt_last_cycle));
+    end
+  endtask
+
+  function automatic bit flush_waiting_answer();
+    foreach (pending_flush[i]) begin
+      if (answerable(pending_flush[i])) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic drain(input string where, input int timeout = 4000);
+    longint start;
+    wait_streams(timeout);
+    start = cycle;
+    while (outstanding_cpl != 0 || flush_waiting_answer()) begin
+      @(negedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("%s: %0d completions and answerable flushes still outstanding", where, outstanding_cpl));
+        for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
+          if (expected_cpl[h].size() != 0) begin
+            $display("  missing completion %h", expected_cpl[h][0]);
+          end
+        end
+        foreach (pending_flush[i]) begin
+          $display("  pending flush tag %0d kind %0d object %0d count %0d", pending_flush[i].tag,
+                   pending_flush[i].kind, pending_flush[i].object, flush_count(pending_flush[i]));
+        end
+        for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
+          expected_cpl[h].delete();
+        end
+        outstanding_cpl = 0;
+        break;
+      end
+    end
+    cycles(60);
+  endtask
+
+  task automatic expect_flush_waits(input int tag, input int duration);
+    repeat (duration) begin
+      @(negedge clk);
+    end
+    foreach (pending_flush[i]) begin
+      if (pending_flush[i].tag == tag) begin
+        return;
+      end
+    end
+    foreach (fl_items[i]) begin
+      if (int'(fl_items[i].data[15:10]) == tag) begin
+        return;
+      end
+    end
+    fail($sformatf("flush tag %0d was not pending after %0d cycles", tag, duration));
+  endtask
+
+  function automatic bit flush_pending(input int tag);
+    foreach (pending_flush[i]) begin
+      if (pending_flush[i].tag == tag) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic expect_flush_answered(input int tag, input int limit);
+    longint start;
+    start = cycle;
+    while (flush_pending(tag) || fl_items.size() != 0) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("flush tag %0d not answered within %0d cycles", tag, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    drain("end of run");
+    check_counters("end of run");
+    if (outstanding_cpl != 0) begin
+      fail($sformatf("%0d completions never seen", outstanding_cpl));
+    end
+    foreach (pending_flush[i]) begin
+      fail($sformatf("flush tag %0d never answered", pending_flush[i].tag));
+    end
+    $display("completions %0d, flush responses %0d, events %0d, protocol errors %0d, stale %0d",
+             completions_seen, responses_seen, events_total, proto_count, stale_count);
+  endtask
+
+  // resets
+
+  task automatic assert_core_reset();
+    @(negedge clk);
+    streams_enabled = 1'b0;
+    tx_items.delete();
+    rx_items.delete();
+    rt_items.delete();
+    fl_items.delete();
+    rst_n = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge clk);
+    rst_n = 1'b1;
+    streams_enabled = 1'b1;
+  endtask
+
+  task automatic wait_ready(input int limit = 200);
+    longint start;
+    start = cycle;
+    while (!(core_initialized && !waiting_init)) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail("core not ready after reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    cycles(12);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    streams_enabled = 1'b1;
+    wait_ready();
+    cycles(4);
+  endtask
+
+  // operations
+
+  int next_tag = 0;
+  int next_cookie = 1;
+
+  function automatic bit tag_busy(input int chosen);
+    foreach (fl_items[i]) begin
+      if (int'(fl_items[i].data[15:10]) == chosen) begin
+        return 1'b1;
+      end
+    end
+    return flush_pending(chosen);
+  endfunction
+
+  // at most eight flushes wait, so a free tag is always found
+  function automatic int tag();
+    int chosen;
+    chosen = next_tag;
+    while (tag_busy(chosen)) begin
+      chosen = (chosen + 1) % 64;
+    end
+    next_tag = (chosen + 1) % 64;
+    return chosen;
+  endfunction
+
+  function automatic int cookie();
+    next_cookie = (next_cookie * 1103515245 + 12345) & 32'h01FF_FFFF;
+    return next_cookie;
+  endfunction
+
+  // operation helpers for directed runs
+
+  int op_cookie [HANDLES];
+
+  task automatic open_and_send(input int handle, input int count, input int target, input int window,
+                               input int sent);
+    op_cookie[handle] = cookie();
+    send_tx(ev_open(handle, count, target, window, op_cookie[handle]));
+    for (int f = 0; f < sent; f++) begin /* verilator unroll_disable */
+      send_tx(ev_sent(handle));
+    end
+  endtask
+
+  task automatic send_acks(input int handle, input int first, input int last);
+    for (int f = first; f <= last; f++) begin /* verilator unroll_disable */
+      send_rx(ev_remote(handle, f, op_cookie[handle]));
+    end
+  endtask
+
+  task automatic full_operation(input int handle, input int count, input int target, input int window);
+    open_and_send(handle, count, target, window, count);
+    wait_streams();
+    send_acks(handle, 0, count - 1);
+    wait_streams();
+  endtask
+
+  // sustained workload: eight operations a batch, acknowledgements two batches behind
+
+  int batches = 44;
+  int fragments = 7;
+  int lag = 2;
+  int window_start = 200;
+  int window_cycles = 2400;
+
+  task automatic test_workload();
+    int handle;
+    int k;
+    longint start;
+    longint events_start;
+    longint events_end;
+    real rate;
+
+    for (int b = 0; b < batches; b++) begin /* verilator unroll_disable */
+      for (int j = 0; j < 8; j++) begin /* verilator unroll_disable */
+        handle = (b * 8 + j) % 512;
+        op_cookie[handle] = cookie();
+        send_tx(ev_open(handle, fragments, (handle * 37) % TARGETS, handle % WINDOWS, op_cookie[handle]));
+      end
+      for (int f = 0; f < fragments; f++) begin /* verilator unroll_disable */
+        for (int j = 0; j < 8; j++) begin /* verilator unroll_disable */
+          send_tx(ev_sent((b * 8 + j) % 512));
+        end
+      end
+    end
+
+    // closed handles make stale events that fill the lag
+    for (int i = 0; i < lag * 64; i++) begin /* verilator unroll_disable */
+      send_rx(ev_remote(512 + i, i % 64, 0));
+      send_rt(ev_remote(640 + i, i % 64, 0));
+    end
+    for (int b = 0; b < batches; b++) begin /* verilator unroll_disable */
+      for (int f = 0; f < fragments; f++) begin /* verilator unroll_disable */
+        for (int j = 0; j < 8; j++) begin /* verilator unroll_disable */
+          handle = (b * 8 + j) % 512;
+          send_rx(ev_remote(handle, f, op_cookie[handle]));
+          send_rt(ev_remote(handle, fragments - 1 - f, op_cookie[handle]));
+        end
+      end
+      for (int j = 0; j < 8; j++) begin /* verilator unroll_disable */
+        handle = (b * 8 + j) % 512;
+        send_rx(ev_remote(handle, 0, op_cookie[handle]));
+        send_rt(ev_remote(handle, 3, op_cookie[handle]));
+      end
+    end
+
+    start = cycle;
+    k = 0;
+    events_start = 0;
+    while (cycle < start + window_start + window_cycles) begin
+      @(negedge clk);
+      if (cycle == start + window_start) begin
+        events_start = events_total;
+      end
+      if ((cycle - start) % 48 == 0) begin
+        k++;
+        if (k % 2 == 0) begin
+          send_flush(1, k % WINDOWS, tag());
+        end else begin
+          send_flush(0, (((k * 8) % 512) * 37) % TARGETS, tag());
+        end
+      end
+    end
+    events_end = events_total;
+    if (tx_items.size() == 0 || rx_items.size() == 0 || rt_items.size() == 0) begin
+      fail("bench: a stream ran dry inside the measured window");
+    end
+    rate = real'(events_end - events_start) / real'(window_cycles);
+    $display("FIGURE events_per_cycle %0.3f", rate);
+    if (events_end - events_start < 3 * window_cycles) begin
+      fail($sformatf("%0d events in %0d cycles, short of three a cycle", events_end - events_start, window_cycles));
+    end
+    drain("workload", 8000);
+    if (proto_count != 0) begin
+      fail("bench: workload made protocol errors");
+    end
+  endtask
+
+  // idle latency for every bank
+
+  task automatic test_latency();
+    int handle;
+    longint worst;
+    worst = 0;
+    for (int b = 0; b < 8; b++) begin /* verilator unroll_disable */
+      handle = b + 8 * (3 * b + 1);
+      open_and_send(handle, 1, 100 + b, b, 1);
+      wait_streams();
+      cycles(30);
+      send_acks(handle, 0, 0);
+      wait_streams();
+      drain("latency");
+      if (last_latency != 9) begin
+        fail($sformatf("idle latency of bank %0d is %0d cycles, specified 9", b, last_latency));
+      end
+      if (last_latency > worst) begin
+        worst = last_latency;
+      end
+    end
+    $display("FIGURE idle_latency_cycles %0d", worst);
+    if (worst > 10) begin
+      fail($sformatf("idle latency %0d over the limit of 10", worst));
+    end
+  endtask
+
+  // back-to-back and one-edge updates of one handle
+
+  task automatic test_ordering();
+    int h;
+    int value;
+    int handles [3];
+    int rows;
+
+    // one edge: sent, ack and resend of one fragment
+    h = 100;
+    open_and_send(h, 2, 7, 1, 0);
+    wait_streams();
+    one_edge(1, ev_sent(h), 1, ev_remote(h, 0, op_cookie[h]), 1, ev_remote(h, 0, op_cookie[h]));
+    one_edge(1, ev_sent(h), 1, ev_remote(h, 1, op_cookie[h]), 1, ev_remote(h, 1, op_cookie[h]));
+
+    // one edge: open, its ack and a resend
+    h = 101;
+    value = cookie();
+    op_cookie[h] = value;
+    one_edge(1, ev_open(h, 1, 8, 2, value), 1, ev_remote(h, 0, value), 1, ev_remote(h, 0, value));
+    one_edge(1, ev_sent(h), 0, '0, 0, '0);
+
+    // one edge: resend of a fragment not yet acknowledged
+    h = 102;
+    open_and_send(h, 3, 9, 3, 0);
+    wait_streams();
+    one_edge(1, ev_sent(h), 1, ev_remote(h, 2, op_cookie[h]), 1, ev_remote(h, 1, op_cookie[h]));
+    one_edge(1, ev_sent(h), 1, ev_remote(h, 0, op_cookie[h]), 1, ev_remote(h, 0, op_cookie[h]));
+    one_edge(1, ev_sent(h), 1, ev_remote(h, 1, op_cookie[h]), 0, '0);
+
+    // one edge: reopen behind the closing ack
+    h = 103;
+    open_and_send(h, 1, 10, 4, 1);
+    wait_streams();
+    value = cookie();
+    one_edge(1, ev_open(h, 2, 11, 5, value), 1, ev_remote(h, 0, op_cookie[h]), 1, ev_remote(h, 1, value));
+    op_cookie[h] = value;
+    one_edge(1, ev_open(h, 2, 11, 5, value), 1, ev_remote(h, 1, value), 0, '0);
+    send_tx(ev_sent(h));
+    send_tx(ev_sent(h));
+    send_acks(h, 0, 0);
+    wait_streams();
+
+    // three handles of one bank at one edge
+    for (int k = 0; k < 3; k++) begin /* verilator unroll_disable */
+      open_and_send(200 + 8 * k, 2, 20 + k, 6, 0);
+    end
+    wait_streams();
+    one_edge(1, ev_sent(200), 1, ev_remote(208, 0, op_cookie[208]), 1, ev_remote(216, 1, op_cookie[216]));
+    one_edge(1, ev_sent(208), 1, ev_remote(216, 0, op_cookie[216]), 1, ev_remote(200, 1, op_cookie[200]));
+    for (int k = 0; k < 3; k++) begin /* verilator unroll_disable */
+      send_tx(ev_sent(200 + 8 * k));
+      send_tx(ev_sent(200 + 8 * k));
+      send_acks(200 + 8 * k, 0, 1);
+    end
+    drain("one edge");
+
+    // every stream on one handle at every edge
+    h = 300;
+    open_and_send(h, 64, 30, 7, 0);
+    wait_streams();
+    for (int f = 0; f < 64; f++) begin /* verilator unroll_disable */
+      send_tx(ev_sent(h));
+      send_rx(ev_remote(h, f, op_cookie[h]));
+      send_rt(ev_remote(h, 63 - f, op_cookie[h]));
+    end
+    drain("one handle back to back");
+
+    // back to back over two and three rows of one bank, and one row of two banks
+    for (int round = 0; round < 3; round++) begin /* verilator unroll_disable */
+      handles[0] = 400;
+      handles[1] = round == 2 ? 404 : 408;
+      handles[2] = 416;
+      rows = round == 0 ? 2 : 3;
+      for (int k = 0; k < rows; k++) begin /* verilator unroll_disable */
+        open_and_send(handles[k], 16, 40 + k, 8 + k, 0);
+      end
+      for (int f = 0; f < 16; f++) begin /* verilator unroll_disable */
+        for (int k = 0; k < rows; k++) begin /* verilator unroll_disable */
+          send_tx(ev_sent(handles[k]));
+        end
+      end
+      wait_streams();
+      for (int f = 0; f < 16; f++) begin /* verilator unroll_disable */
+        for (int k = 0; k < rows; k++) begin /* verilator unroll_disable */
+          send_rx(ev_remote(handles[k], f, op_cookie[handles[k]]));
+          send_rt(ev_remote(handles[k], 15 - f, op_cookie[handles[k]]));
+        end
+      end
+      drain("rows back to back");
+    end
+
+    // same-handle events a few cycles apart
+    for (int gap = 1; gap <= 4; gap++) begin /* verilator unroll_disable */
+      h = 500 + gap * 8;
+      open_and_send(h, 4, 50, 9, 0);
+      wait_streams();
+      for (int f = 0; f < 4; f++) begin /* verilator unroll_disable */
+        send_tx(ev_sent(h), cycle + longint'(f * gap));
+        send_rx(ev_remote(h, f, op_cookie[h]), cycle + longint'(f * gap + 1));
+      end
+      drain("same handle with gaps");
+    end
+  endtask
+
+  // stale events, fragment counts and protocol errors
+
+  task automatic test_stale();
+    int h;
+    int old_cookie;
+    logic [1:0] resp;
+    logic [31:0] data;
+
+    // a late ack and a late resend after the handle is reused
+    h = 12;
+    open_and_send(h, 1, 12, 12, 0);
+    wait_streams();
+    send_rt(ev_remote(h, 0, op_cookie[h]));
+    wait_streams();
+    send_tx(ev_sent(h));
+    send_acks(h, 0, 0);
+    wait_streams();
+    old_cookie = op_cookie[h];
+    open_and_send(h, 2, 13, 13, 0);
+    wait_streams();
+    send_rx(ev_remote(h, 0, old_cookie));
+    send_rt(ev_remote(h, 0, old_cookie));
+    wait_streams();
+    send_tx(ev_sent(h));
+    send_tx(ev_sent(h));
+    send_acks(h, 0, 1);
+    drain("reuse");
+    check_counters("reuse");
+
+    // duplicate acks and resends, a wrong cookie, a closed handle
+    h = 20;
+    open_and_send(h, 3, 14, 14, 3);
+    wait_streams();
+    send_acks(h, 0, 0);
+    send_acks(h, 0, 0);
+    send_rx(ev_remote(h, 1, op_cookie[h] ^ 32'h0010_0000));
+    send_rt(ev_remote(h, 1, op_cookie[h] ^ 32'h1));
+    wait_streams();
+    send_rt(ev_remote(h, 0, op_cookie[h]));
+    send_acks(h, 1, 2);
+    wait_streams();
+    send_rx(ev_remote(h, 2, op_cookie[h]));
+    send_rt(ev_remote(h, 2, op_cookie[h]));
+    send_rx(ev_remote(777, 0, 0));
+    drain("duplicates");
+    check_counters("duplicates");
+
+    // fragment counts 0, 1, 64 and 65, with events at and above the count
+    open_and_send(30, 0, 15, 15, 0);
+    open_and_send(31, 65, 15, 15, 0);
+    open_and_send(32, 127, 15, 15, 0);
+    wait_streams();
+    send_tx(ev_sent(30));
+    send_rx(ev_remote(31, 0, op_cookie[31]));
+    h = 33;
+    open_and_send(h, 1, 16, 16, 1);
+    wait_streams();
+    send_rx(ev_remote(h, 1, op_cookie[h]));
+    send_rt(ev_remote(h, 63, op_cookie[h]));
+    wait_streams();
+    send_acks(h, 0, 0);
+    h = 34;
+    open_and_send(h, 64, 17, 17, 64);
+    wait_streams();
+    send_rt(ev_remote(h, 63, op_cookie[h]));
+    send_acks(h, 0, 63);
+    h = 35;
+    open_and_send(h, 8, 18, 18, 8);
+    wait_streams();
+    send_acks(h, 0, 6);
+    send_rx(ev_remote(h, 40, op_cookie[h]));
+    send_rx(ev_remote(h, 8, op_cookie[h]));
+    send_rt(ev_remote(h, 9, op_cookie[h]));
+    send_rt(ev_remote(h, 63, op_cookie[h]));
+    drain("counts");
+    if (expected_cpl[35].size() != 0 || !model_open[35]) begin
+      fail("bench: eight-fragment operation closed by acks outside it");
+    end
+    send_acks(h, 7, 7);
+    drain("counts");
+    check_counters("counts");
+
+    // protocol errors
+    send_tx(ev_sent(40));
+    open_and_send(41, 2, 19, 19, 2);
+    send_tx(ev_sent(41));
+    send_tx(ev_open(41, 2, 19, 19, cookie()));
+    wait_streams();
+    send_acks(41, 0, 1);
+    wait_streams();
+    send_tx(ev_sent(41));
+    drain("protocol errors");
+    check_counters("protocol errors");
+
+    // counters clear on any write
+    clear_counters();
+    check_counters("cleared");
+
+    // register map
+    expect_reg(REG_ID, ID_VALUE, "ID");
+    expect_reg(REG_BIST_DONE, 32'h0, "BIST_DONE");
+    expect_reg(REG_BIST_FAIL, 32'h0, "BIST_FAIL");
+    expect_reg(REG_ECC_INJECT, 32'h0, "ECC_INJECT");
+    expect_reg(REG_FLUSH_RELEASE, 32'h0, "FLUSH_RELEASE");
+    foreach (unlisted_addresses[i]) begin
+      axi_read(unlisted_addresses[i], data, resp);
+      axi_write(unlisted_addresses[i], 32'hFFFF_FFFF, 4'hF, resp, i % 3);
+    end
+    bready_delay = 3;
+    rready_delay = 2;
+    send_tx(ev_sent(50));
+    drain("register map");
+    for (int order = 0; order < 3; order++) begin /* verilator unroll_disable */
+      axi_write(REG_PROTO_ERR_COUNT, 32'h5, 4'hF, resp, order);
+      expect_reg(REG_PROTO_ERR_COUNT, 32'h0, "PROTO_ERR_COUNT after a clear");
+    end
+    bready_delay = 0;
+    rready_delay = 0;
+    expect_reg(REG_ID, ID_VALUE, "ID");
+  endtask
+
+  logic [11:0] unlisted_addresses [10] = '{12'h014, 12'h018, 12'h01C, 12'h030, 12'h048, 12'h080, 12'h100,
+                                           12'h420, 12'h800, 12'hFFC};
+
+  // sec-ded through the injection register
+
+  task automatic test_ecc();
+    int h;
+
+    // one single-bit error for each mask bit
+    for (int k = 0; k < 7; k++) begin /* verilator unroll_disable */
+      h = 60 + 9 * k;
+      open_and_send(h, 3, 60 + k, 20, 0);
+      drain("single");
+      inject(h, 7'(1 << k));
+      send_tx(ev_sent(h));
+      wait_streams();
+      cycles(12);
+      send_tx(ev_sent(h));
+      wait_streams();
+      cycles(12);
+      send_tx(ev_sent(h));
+      send_acks(h, 0, 2);
+      drain("single");
+    end
+    check_counters("single-bit errors");
+
+    // a second injection replaces the first, and writes that are no command
+    h = 140;
+    open_and_send(h, 3, 70, 21, 0);
+    drain("replace");
+    write_reg(REG_ECC_INJECT, {1'b1, 8'b0, 7'b0000011, 6'b0, h[9:0]});
+    write_reg(REG_ECC_INJECT, {1'b1, 8'b0, 7'b0000100, 6'b0, h[9:0]});
+    write_reg(REG_ECC_INJECT, {1'b0, 8'b0, 7'b0011000, 6'b0, 10'd141});
+    write_reg(REG_ECC_INJECT, {1'b1, 8'b0, 7'b0011000, 6'b0, 10'd142}, 4'b0111);
+    command_pause();
+    open_and_send(141, 2, 71, 21, 2);
+    open_and_send(142, 2, 72, 21, 2);
+    send_tx(ev_sent(h));
+    wait_streams();
+    cycles(12);
+    send_tx(ev_sent(h));
+    send_tx(ev_sent(h));
+    send_acks(h, 0, 2);
+    send_acks(141, 0, 1);
+    send_acks(142, 0, 1);
+    drain("replace");
+    check_counters("replace");
+
+    // a double-bit error loses the operation's target and window counts
+    h = 150;
+    open_and_send(h, 3, 80, 22, 0);
+    drain("double");
+    inject(h, 7'b0000011);
+    send_tx(ev_sent(h));
+    wait_streams();
+    cycles(12);
+    send_acks(h, 0, 0);
+    drain("double");
+    send_acks(h, 1, 1);
+    send_tx(ev_sent(h));
+    drain("double");
+    check_counters("double-bit error");
+
+    // flushes of the lost objects wait for their release
+    release_flush(0, 80);
+    send_flush(0, 80, 10);
+    send_flush(1, 22, 11);
+    expect_flush_waits(10, 150);
+    expect_flush_waits(11, 1);
+    release_flush(0, 80);
+    expect_flush_answered(10, 60);
+    expect_flush_waits(11, 20);
+    release_flush(1, 22);
+    expect_flush_answered(11, 60);
+
+    // a second double-bit error leaves the status with the first
+    h = 151;
+    open_and_send(h, 2, 81, 23, 1);
+    drain("second double");
+    inject(h, 7'b1000001);
+    send_tx(ev_sent(h));
+    wait_streams();
+    cycles(12);
+    send_acks(h, 1, 1);
+    drain("second double");
+    check_counters("second double-bit error");
+    write_reg(REG_ECC_STATUS, 32'h7FFF_FFFF);
+    check_counters("status kept");
+    write_reg(REG_ECC_STATUS, 32'h8000_0000);
+    check_counters("status cleared");
+
+    // an operation opened after the flush is not released
+    send_flush(1, 23, 12);
+    expect_flush_waits(12, 100);
+    open_and_send(152, 1, 82, 23, 1);
+    wait_streams();
+    release_flush(1, 23);
+    expect_flush_answered(12, 60);
+    send_flush(1, 23, 13);
+    expect_flush_waits(13, 60);
+    send_acks(152, 0, 0);
+    expect_flush_answered(13, 80);
+    drain("release");
+  endtask
+
+  // flush and flush-local
+
+  task automatic test_flush();
+    int t;
+    int ft;
+    int object;
+
+    // flushes with operations in flight
+    open_and_send(1, 4, 5, 3, 2);
+    open_and_send(2, 2, 5, 3, 2);
+    open_and_send(3, 3, 261, 3, 0);
+    wait_streams();
+    send_flush(0, 5, tag());
+    send_flush(1, 3, tag());
+    send_flush(0, 261, tag());
+    wait_streams();
+    cycles(40);
+    send_tx(ev_sent(1));
+    send_tx(ev_sent(1));
+    send_tx(ev_sent(3));
+    send_tx(ev_sent(3));
+    send_tx(ev_sent(3));
+    cycles(40);
+    send_acks(1, 0, 3);
+    send_acks(2, 0, 1);
+    send_acks(3, 0, 2);
+    drain("in flight");
+
+    // a flush one edge after an open of its object, at the same edge, and one edge before
+    for (int kind = 0; kind < 2; kind++) begin /* verilator unroll_disable */
+      for (int offset = 1; offset >= -1; offset--) begin /* verilator unroll_disable */
+        t = 300 + offset;
+        object = kind == 1 ? 10 + offset + 4 * kind : t;
+        ft = tag();
+        op_cookie[10] = cookie();
+        @(negedge clk);
+        send_tx(ev_open(10, 1, t, 10 + offset + 4 * kind, op_cookie[10]), cycle + 2 + longint'(offset < 0));
+        send_flush(kind, object, ft, cycle + 2 + longint'(offset > 0));
+        wait_streams();
+        if (fl_last_cycle - tx_last_cycle != longint'(offset)) begin
+          fail($sformatf("bench: flush taken %0d cycles after the open, meant %0d", fl_last_cycle - tx_last_cycle, offset));
+        end
+        if (offset < 0) begin
+          expect_flush_answered(ft, 60);
+        end else begin
+          expect_flush_waits(ft, 60);
+        end
+        send_tx(ev_sent(10));
+        if (kind == 1 && offset >= 0) begin
+          expect_flush_waits(ft, 30);
+        end
+        send_acks(10, 0, 0);
+        drain("flush beside an open");
+      end
+    end
+    for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
+      if (model_open[h]) begin
+        fail($sformatf("bench: handle %0d left open", h));
+      end
+    end
+
+    // a second flush of one object waits behind the first, and holds the stream
+    open_and_send(20, 1, 40, 20, 0);
+    wait_streams();
+    send_flush(0, 40, 20);
+    wait_streams();
+    open_and_send(21, 1, 40, 20, 0);
+    wait_streams();
+    send_flush(0, 40, 21);
+    send_flush(1, 20, 22);
+    expect_flush_waits(20, 80);
+    if (fl_items.size() != 2) begin
+      fail("bench: second flush not held");
+    end
+    send_tx(ev_sent(20));
+    expect_flush_answered(20, 60);
+    expect_flush_waits(21, 60);
+    send_tx(ev_sent(21));
+    expect_flush_answered(21, 60);
+    expect_flush_waits(22, 60);
+    send_acks(20, 0, 0);
+    cycles(30);
+    send_acks(21, 0, 0);
+    expect_flush_answered(22, 80);
+
+    // a rejected open is undone, so flushes of its objects are answered
+    open_and_send(5, 2, 3, 1, 0);
+    wait_streams();
+    send_tx(ev_open(5, 1, 9, 4, cookie()));
+    send_flush(0, 9, 30);
+    send_flush(1, 4, 31);
+    expect_flush_answered(30, 80);
+    expect_flush_answered(31, 80);
+    send_tx(ev_open(6, 0, 9, 4, cookie()));
+    send_tx(ev_open(7, 65, 9, 4, cookie()));
+    send_flush(0, 9, 32);
+    send_flush(1, 4, 33);
+    expect_flush_answered(32, 80);
+    expect_flush_answered(33, 80);
+    send_tx(ev_sent(5));
+    send_tx(ev_sent(5));
+    send_acks(5, 0, 1);
+    drain("rejected opens");
+
+    // malformed window flushes
+    send_flush(1, 40, 34);
+    send_flush(1, 511, 35);
+    send_flush(1, 32, 36);
+    expect_flush_answered(36, 60);
+
+    // eight flushes wait, the ninth is held
+    for (int w = 0; w < 8; w++) begin /* verilator unroll_disable */
+      open_and_send(64 + w, 1, 400 + w, w, 1);
+    end
+    wait_streams();
+    for (int w = 0; w < 8; w++) begin /* verilator unroll_disable */
+      send_flush(1, w, 40 + w);
+    end
+    send_flush(0, 480, 48);
+    cycles(80);
+    if (fl_items.size() != 1) begin
+      fail($sformatf("bench: %0d flushes held, meant one", fl_items.size()));
+    end
+    send_acks(64, 0, 0);
+    expect_flush_answered(40, 60);
+    expect_flush_answered(48, 60);
+    for (int w = 1; w < 8; w++) begin /* verilator unroll_disable */
+      send_acks(64 + w, 0, 0);
+    end
+    drain("eight pending");
+
+    // slow response port
+    flrsp_ready_percent = 30;
+    for (int k = 0; k < 12; k++) begin /* verilator unroll_disable */
+      open_and_send(80 + k, 1, 100 + k, k, 1);
+      send_flush(k % 2, 100 + k - (k % 2) * 100, tag());
+    end
+    wait_streams();
+    for (int k = 0; k < 12; k++) begin /* verilator unroll_disable */
+      send_acks(80 + k, 0, 0);
+    end
+    drain("slow responses");
+    flrsp_ready_percent = 100;
+  endtask
+
+  // single-fragment operations on targets of one macro, flush-locals mixed in
+
+  task automatic test_fold();
+    int h;
+    int t;
+    for (int round = 0; round < 4; round++) begin /* verilator unroll_disable */
+      for (int i = 0; i < 64; i++) begin /* verilator unroll_disable */
+        h = round * 64 + i;
+        t = round == 3 ? 256 + (i * 5) % 256 : (i % 3 == 0) ? 10 : (i * 13 + round) % 256;
+        op_cookie[h] = cookie();
+        send_tx(ev_open(h, 1, t, i % WINDOWS, op_cookie[h]));
+        send_tx(ev_sent(h));
+        if (i % 6 == 5) begin
+          send_flush(0, i % 4 == 1 ? 10 : t ^ 1, tag());
+        end
+      end
+      wait_streams(8000);
+      for (int i = 0; i < 64; i++) begin /* verilator unroll_disable */
+        h = round * 64 + i;
+        send_rx(ev_remote(h, 0, op_cookie[h]));
+      end
+      drain("fold");
+    end
+
+    // flush-locals while every open and sent falls in one target word
+    for (int i = 0; i < 48; i++) begin /* verilator unroll_disable */
+      h = 600 + i;
+      op_cookie[h] = cookie();
+      send_tx(ev_open(h, 1, 30 + (i % 2), 1, op_cookie[h]));
+      send_tx(ev_sent(h));
+      send_flush(0, 30 + (i % 2), tag());
+    end
+    wait_streams(8000);
+    for (int i = 0; i < 48; i++) begin /* verilator unroll_disable */
+      send_rx(ev_remote(600 + i, 0, op_cookie[600 + i]));
+    end
+    drain("one word");
+  endtask
+
+  // back-pressure at the completion port and same-bank bursts
+
+  task automatic test_backpressure();
+    // two banks of one partition completing at one edge
+    open_and_send(0, 1, 1, 1, 1);
+    open_and_send(4, 1, 2, 2, 1);
+    open_and_send(8, 2, 3, 3, 1);
+    wait_streams();
+    cycles(20);
+    send_acks(8, 0, 0);
+    wait_streams();
+    one_edge(1, ev_sent(8), 1, ev_remote(0, 0, op_cookie[0]), 0, '0);
+    send_acks(4, 0, 0);
+    send_acks(8, 1, 1);
+    drain("two banks");
+
+    // completion port held while closing acks arrive over both banks of partition 0
+    for (int round = 0; round < 2; round++) begin /* verilator unroll_disable */
+      for (int k = 0; k < 24; k++) begin /* verilator unroll_disable */
+        open_and_send(4 * k + 128 * round, 1, k, k, 1);
+      end
+      wait_streams();
+      cycles(20);
+      @(negedge clk);
+      cpl_hold = 1'b1;
+      for (int k = 0; k < 24; k++) begin /* verilator unroll_disable */
+        send_acks(4 * k + 128 * round, 0, 0);
+      end
+      cycles(round == 0 ? 30 : 300);
+      cpl_hold = 1'b0;
+      drain("held completions");
+    end
+
+    // a long stall must reach the streams without loss
+    for (int k = 0; k < 120; k++) begin /* verilator unroll_disable */
+      open_and_send(4 * k + 512, 1, k, k % WINDOWS, 1);
+    end
+    wait_streams();
+    @(negedge clk);
+    cpl_hold = 1'b1;
+    for (int k = 0; k < 120; k++) begin /* verilator unroll_disable */
+      send_acks(4 * k + 512, 0, 0);
+    end
+    cycles(400);
+    if (rx_items.size() == 0) begin
+      fail("completion port held 400 cycles but every closing ack was taken");
+    end
+    cpl_hold = 1'b0;
+    drain("long stall");
+
+    // bursts into one bank, beyond the queue depth, on every stream
+    for (int k = 0; k < 20; k++) begin /* verilator unroll_disable */
+      op_cookie[8 * k] = cookie();
+      send_tx(ev_open(8 * k, 2, 200 + k, k, op_cookie[8 * k]));
+      send_tx(ev_sent(8 * k));
+      send_tx(ev_sent(8 * k));
+    end
+    for (int k = 0; k < 20; k++) begin /* verilator unroll_disable */
+      send_rx(ev_remote(8 * k, 0, op_cookie[8 * k]), cycle + 30);
+      send_rx(ev_remote(8 * k, 1, op_cookie[8 * k]), cycle + 30);
+      send_rt(ev_remote(8 * k, 1, op_cookie[8 * k]), cycle + 30);
+      send_rt(ev_remote(8 * k, 0, op_cookie[8 * k]), cycle + 30);
+    end
+    cpl_ready_percent = 40;
+    drain("same bank");
+
+    // random completion and flush response ports under mixed traffic
+    flrsp_ready_percent = 50;
+    for (int k = 0; k < 64; k++) begin /* verilator unroll_disable */
+      open_and_send(k * 5 % HANDLES + 256, 3, k, k % WINDOWS, 3);
+      if (k % 8 == 0) begin
+        send_flush(k % 16 == 0, k % WINDOWS, tag());
+      end
+    end
+    wait_streams();
+    for (int k = 0; k < 64; k++) begin /* verilator unroll_disable */
+      send_acks(k * 5 % HANDLES + 256, 0, 2);
+    end
+    drain("random ready");
+    cpl_ready_percent = 100;
+    flrsp_ready_percent = 100;
+  endtask
+
+  // resets of one domain and of both
+
+  task automatic traffic_burst(input int base, input int count);
+    for (int k = 0; k < count; k++) begin /* verilator unroll_disable */
+      open_and_send(base + k, 3, base + k, k % WINDOWS, 3);
+      for (int f = 0; f < 3; f++) begin /* verilator unroll_disable */
+        send_rx(ev_remote(base + k, f, op_cookie[base + k]), cycle + longint'(4 * k + 16));
+      end
+    end
+  endtask
+
+  task automatic take_held_read(input logic [31:0] expected, input string what, input bit after_axi_reset);
+    if (after_axi_reset) begin
+      axi_slot();
+      if (ar_fire_now) begin
+        fail("address taken on the edge that releases the axi reset");
+      end
+    end
+    axi_slot();
+    if (!ar_fire_now) begin
+      fail($sformatf("%s: address not taken at the first axi_clk edge after reset", what));
+    end
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b1;
+    do begin
+      axi_slot();
+    end while (!r_fire_now);
+    axi_rready = 1'b0;
+    if (r_data_seen !== expected) begin
+      fail($sformatf("%s: read %h, expected %h", what, r_data_seen, expected));
+    end
+  endtask
+
+  task automatic test_reset();
+    logic [1:0] resp;
+    logic [31:0] data;
+
+    // core reset alone in mid-traffic
+    send_tx(ev_sent(900));
+    send_rx(ev_remote(901, 0, 0));
+    traffic_burst(0, 40);
+    send_flush(1, 3, tag());
+    cycles(25);
+    assert_core_reset();
+    cycles(6);
+    expect_reg(REG_STATUS, 32'h0, "STATUS in core reset");
+    expect_reg(REG_PROTO_ERR_COUNT, 32'h0, "PROTO_ERR_COUNT in core reset");
+    expect_reg(REG_STALE_COUNT, 32'h0, "STALE_COUNT in core reset");
+    expect_reg(REG_ECC_STATUS, 32'h0, "ECC_STATUS in core reset");
+    axi_write(REG_ECC_INJECT, {1'b1, 8'b0, 7'b0000011, 6'b0, 10'd7}, 4'hF, resp);
+    if (resp != RESP_SLVERR) begin
+      fail("command write in core reset not refused");
+    end
+    cycles(4);
+
+    // first cycle after the release: events and a read are offered
+    axi_slot();
+    rst_n = 1'b1;
+    streams_enabled = 1'b1;
+    op_cookie[7] = cookie();
+    send_tx(ev_open(7, 2, 7, 7, op_cookie[7]));
+    send_rx(ev_remote(3, 0, op_cookie[3]));
+    send_rt(ev_remote(5, 1, op_cookie[5]));
+    send_flush(0, 3, tag());
+    axi_araddr = REG_STATUS;
+    axi_arvalid = 1'b1;
+    take_held_read(32'h0, "STATUS after core reset", 1'b0);
+    axi_write(REG_FLUSH_RELEASE, 32'h8000_0003, 4'hF, resp);
+    if (resp != RESP_SLVERR) begin
+      fail("command write during the clear not refused");
+    end
+    axi_write(REG_ECC_INJECT, {1'b1, 8'b0, 7'b0000011, 6'b0, 10'd7}, 4'hF, resp);
+    wait_ready();
+    cycles(12);
+    send_tx(ev_sent(7));
+    send_tx(ev_sent(7));
+    send_acks(7, 0, 1);
+    drain("after core reset");
+    check_counters("after core reset");
+
+    // axi reset alone in mid-traffic, with a read held through it
+    send_tx(ev_sent(910));
+    send_tx(ev_sent(911));
+    drain("errors before axi reset");
+    traffic_burst(100, 60);
+    cycles(20);
+    axi_slot();
+    axi_rst_n = 1'b0;
+    axi_araddr = REG_PROTO_ERR_COUNT;
+    axi_arvalid = 1'b1;
+    axi_awaddr = REG_STALE_COUNT;
+    axi_awvalid = 1'b1;
+    axi_wdata = 32'h0;
+    axi_wstrb = 4'hF;
+    axi_wvalid = 1'b1;
+    repeat (6) begin
+      axi_slot();
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_rst_n = 1'b1;
+    take_held_read(32'(proto_count), "PROTO_ERR_COUNT after axi reset", 1'b1);
+    drain("after axi reset");
+    check_counters("after axi reset");
+
+    // both resets, released at one edge
+    traffic_burst(200, 30);
+    cycles(30);
+    axi_slot();
+    streams_enabled = 1'b0;
+    tx_items.delete();
+    rx_items.delete();
+    rt_items.delete();
+    fl_items.delete();
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    axi_araddr = REG_ID;
+    axi_arvalid = 1'b1;
+    cycles(12);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    streams_enabled = 1'b1;
+    send_tx(ev_sent(200));
+    send_rx(ev_remote(201, 0, op_cookie[201]));
+    take_held_read(ID_VALUE, "ID after both resets", 1'b1);
+    wait_ready();
+    cycles(4);
+    full_operation(200, 2, 1, 1);
+    drain("after both resets");
+    check_counters("after both resets");
+
+    // core reset again with a flush pending and completions held
+    open_and_send(300, 1, 50, 5, 1);
+    wait_streams();
+    send_flush(0, 50, tag());
+    send_flush(1, 5, tag());
+    @(negedge clk);
+    cpl_hold = 1'b1;
+    send_acks(300, 0, 0);
+    cycles(20);
+    assert_core_reset();
+    cpl_hold = 1'b0;
+    cycles(8);
+    release_core_reset();
+    wait_ready();
+    send_flush(0, 50, tag());
+    send_flush(1, 5, tag());
+    full_operation(300, 1, 50, 5);
+    drain("flush across reset");
+  endtask
+
+  // random event vectors written by the reference model
+
+  logic [255:0] vectors [0:4095];
+
+  task automatic test_vectors();
+    int groups;
+    int total;
+    longint file_proto;
+    longint file_stale;
+    logic [255:0] word;
+    logic [47:0] expected;
+    bit found;
+
+    $readmemh(VECTOR_FILE, vectors);
+    groups = int'(vectors[0][31:0]);
+    total = int'(vectors[0][63:32]);
+    file_proto = longint'(vectors[0][95:64]);
+    file_stale = longint'(vectors[0][127:96]);
+    if (groups == 0 || groups + total + 1 > 4096) begin
+      fail("vector file empty or too long");
+      return;
+    end
+    record_cpl = 1'b1;
+    cpl_ready_percent = 70;
+    for (int g = 1; g <= groups; g++) begin /* verilator unroll_disable */
+      word = vectors[g];
+      if (word[192]) begin
+        send_tx(word[191:128]);
+      end
+      if (word[193]) begin
+        send_rx(word[127:64]);
+      end
+      if (word[194]) begin
+        send_rt(word[63:0]);
+      end
+      wait_streams();
+      cycles(int'(word[207:200]));
+    end
+    drain("vectors");
+    cpl_ready_percent = 100;
+    record_cpl = 1'b0;
+    if (proto_count != file_proto || stale_count != file_stale) begin
+      fail($sformatf("model counts %0d %0d, vector file %0d %0d", proto_count, stale_count, file_proto, file_stale));
+    end
+    for (int c = 0; c < total; c++) begin /* verilator unroll_disable */
+      expected = vectors[groups + 1 + c][47:0];
+      found = 1'b0;
+      foreach (seen_cpl[i]) begin
+        if (seen_cpl[i] == expected) begin
+          seen_cpl.delete(i);
+          found = 1'b1;
+          break;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("vector completion %h not seen", expected));
+      end
+    end
+    foreach (seen_cpl[i]) begin
+      fail($sformatf("completion %h not in the vector file", seen_cpl[i]));
+    end
+    $display("vectors: %0d groups, %0d completions", groups, total);
+  endtask
+
+  // random mix of every event, flush and register read
+
+  task automatic test_random();
+    int h;
+    int count;
+    int pool [48];
+    logic [31:0] data;
+    logic [1:0] resp;
+    for (int i = 0; i < 48; i++) begin /* verilator unroll_disable */
+      pool[i] = (i * 37 + 5) % HANDLES;
+    end
+    for (int round = 0; round < 40; round++) begin /* verilator unroll_disable */
+      cpl_ready_percent = 40 + random_below(61);
+      flrsp_ready_percent = 40 + random_below(61);
+      for (int k = 0; k < 6; k++) begin /* verilator unroll_disable */
+        h = pool[random_below(48)];
+        count = random_below(10) == 0 ? 64 : 1 + random_below(6);
+        if (random_below(20) == 0) begin
+          count = random_below(2) == 0 ? 0 : 65 + random_below(60);
+        end
+        open_and_send(h, count, random_below(16) * 32 + random_below(2), random_below(8), count > 64 ? 2 : count);
+        for (int f = 0; f < count && f < 64; f++) begin /* verilator unroll_disable */
+          if (random_below(12) == 0) begin
+            send_rt(ev_remote(h, f, op_cookie[h]), cycle + longint'(random_below(40)));
+          end
+          send_rx(ev_remote(h, f, random_below(30) == 0 ? cookie() : op_cookie[h]), cycle + longint'(random_below(60)));
+          if (random_below(15) == 0) begin
+            send_rx(ev_remote(h, f, op_cookie[h]), cycle + longint'(random_below(60)));
+          end
+        end
+        if (random_below(4) == 0) begin
+          send_flush(random_below(2), random_below(2) == 0 ? random_below(8) : random_below(16) * 32, tag(),
+                     cycle + longint'(random_below(30)));
+        end
+      end
+      bready_delay = random_below(3);
+      rready_delay = random_below(3);
+      axi_read(random_below(2) == 0 ? REG_STATUS : REG_STALE_COUNT, data, resp);
+      while (tx_items.size() > 10) begin
+        @(negedge clk);
+      end
+    end
+    bready_delay = 0;
+    rready_delay = 0;
+    cpl_ready_percent = 100;
+    flrsp_ready_percent = 100;
+    drain("random", 20000);
+
+    // close what the random acks left open
+    for (int pass = 0; pass < 3; pass++) begin /* verilator unroll_disable */
+      foreach (pool[i]) begin
+        h = pool[i];
+        if (model_open[h]) begin
+          for (int f = 0; f < model_local[h]; f++) begin /* verilator unroll_disable */
+            send_tx(ev_sent(h));
+          end
+          for (int f = 0; f < 64; f++) begin /* verilator unroll_disable */
+            if (!model_acks[h][f]) begin
+              send_rx(ev_remote(h, f, model_cookie[h]));
+            end
+          end
+        end
+      end
+      drain("random close");
+    end
+  endtask
+
+  // memory bist over all 18 macros
+
+  task automatic test_mbist();
+    longint start;
+    longint bist_cycles;
+    expect_reg(REG_BIST_DONE, 32'h0, "BIST_DONE before the run");
+    @(negedge clk);
+    bist_mode = 1'b1;
+    cycles(4);
+    send_tx(ev_open(9, 1, 1, 1, 1));
+    send_rx(ev_remote(9, 0, 1));
+    send_flush(1, 1, tag());
+    cycles(4);
+    bist_started = 1'b1;
+    bist_start = 1'b1;
+    start = cycle;
+    cycles(2);
+    bist_start = 1'b0;
+    while (!bist_done) begin
+      @(negedge clk);
+      if (cycle - start > 60000) begin
+        fail("bist_done not seen within 60000 cycles");
+        break;
+      end
+    end
+    bist_cycles = cycle - start;
+    $display("FIGURE bist_cycles %0d", bist_cycles);
+    if (bist_cycles < 3 * 1024) begin
+      fail($sformatf("bist_done after %0d cycles, too few for March C- over four macros of 128 rows", bist_cycles));
+    end
+    if (bist_cycles > 50000) begin
+      fail($sformatf("bist took %0d cycles", bist_cycles));
+    end
+    cycles(8);
+    expect_reg(REG_BIST_DONE, 32'h1F, "BIST_DONE");
+    expect_reg(REG_BIST_FAIL, 32'h0, "BIST_FAIL");
+    expect_reg(REG_STATUS, 32'h3, "STATUS after bist");
+    if (tx_items.size() != 1 || rx_items.size() != 1 || fl_items.size() != 1) begin
+      fail("event or flush taken in bist mode");
+    end
+    assert_core_reset();
+    @(negedge clk);
+    bist_mode = 1'b0;
+    cycles(6);
+    release_core_reset();
+    wait_ready();
+    expect_reg(REG_BIST_DONE, 32'h0, "BIST_DONE after core reset");
+    for (int b = 0; b < 8; b++) begin /* verilator unroll_disable */
+      full_operation(b * 129 % HANDLES, 2, b, b);
+    end
+    full_operation(16, 1, 300, 2);
+    send_flush(0, 300, tag());
+    drain("after bist");
+  endtask
+
+  initial begin
+    int seed;
+    void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1;
+    end
+    model_reset();
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "ordering": test_ordering();
+      "mbist": test_mbist();
+      "stale": test_stale();
+      "ecc": test_ecc();
+      "flush": test_flush();
+      "fold": test_fold();
+      "backpressure": test_backpressure();
+      "reset": test_reset();
+      "vectors": test_vectors();
+      "random": test_random();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
