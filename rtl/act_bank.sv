@@ -213,7 +213,7 @@ module act_bank
                    | ({64{read_from_writeback2}} & writeback2_acks)
                    | ({64{read_from_macro}} & acks_read);
 
-  // A forwarded word carries the outcome that a read of the injected word would have had.
+  // a forwarded word carries the outcome that a read of the injected word would have had
   assign update_single = ^update_inject;
   assign update_double = !(^update_inject) && update_inject[5:0] != '0;
 

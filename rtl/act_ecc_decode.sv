@@ -38,8 +38,8 @@ module act_ecc_decode
   assign parity = ^word;
 
   // correction
-  // A check-bit or parity-bit error leaves the data as read. With an even number of errors the
-  // flip lands anywhere, and the caller discards the data on double_error.
+  // a check-bit or parity-bit error leaves the data as read, and with an even number of errors the
+  // flip lands anywhere and the caller discards the data on double_error
   always_comb begin
     for (int i = 0; i < ST_DATA_W; i++) begin
       data[i] = word[i] ^ (syndrome == data_position(i));

@@ -114,7 +114,7 @@ module act_mbist #(
 
   assign done = phase == FINISHED;
 
-  // compare pipeline: the macro samples the read, then its data is captured
+  // read compare, two stages behind the access
   logic              expect_issued;
   logic              expect_read;
   logic [MACROS-1:0] select_issued;
@@ -138,8 +138,8 @@ module act_mbist #(
     select_read <= select_issued;
   end
 
-  // With READ_REGISTERED the rdata inputs are already the functional read data registers, which
-  // capture the macro outputs with nothing in between, so no second copy is kept here.
+  // with READ_REGISTERED the rdata inputs are already the functional read data registers, which
+  // capture the macro outputs with nothing in between, so no second copy is kept here
   if (READ_REGISTERED) begin : g_shared_capture
     assign captured = rdata;
   end else begin : g_own_capture
