@@ -265,6 +265,7 @@ module act_tb;
   longint reset_cycle = 0;
   bit bist_started = 1'b0;
   bit bist_complete = 1'b0;
+  longint bist_done_cycle = 0;
   bit record_cpl = 1'b0;
   logic [47:0] seen_cpl [$];
 
@@ -591,6 +592,8 @@ module act_tb;
   logic [1:0] write_expect;
   bit read_open = 1'b0;
   logic [11:0] read_addr;
+  longint read_taken_cycle = 0;
+  longint write_taken_cycle = 0;
   longint axi_reset_edges = 0;
   longint axi_released_edges = 0;
 
@@ -731,6 +734,9 @@ module act_tb;
     end
     if (bist_done && bist_started) begin
       bist_complete = 1'b1;
+      if (bist_done_cycle == 0) begin
+        bist_done_cycle = cycle;
+      end
     end
 
     // completions
@@ -944,6 +950,7 @@ module act_tb;
     end
     if (aw_taken && w_taken && !write_open) begin
       write_open = 1'b1;
+      write_taken_cycle = cycle;
       model_write(write_addr, write_data, write_strb);
     end
     b_stall = axi_bvalid && !axi_bready;
@@ -977,6 +984,7 @@ module act_tb;
       end
       read_open = 1'b1;
       read_addr = axi_araddr;
+      read_taken_cycle = cycle;
     end
     r_stall = axi_rvalid && !axi_rready;
     r_stall_data = {axi_rresp, axi_rdata};
@@ -1619,7 +1627,9 @@ module act_tb;
     int h;
     int old_cookie;
     logic [1:0] resp;
+    logic [1:0] write_resp;
     logic [31:0] data;
+    longint count_before;
 
     // a late ack and a late resend after the handle is reused
     h = 12;
@@ -1732,6 +1742,22 @@ module act_tb;
     bready_delay = 0;
     rready_delay = 0;
     expect_reg(REG_ID, ID_VALUE, "ID");
+
+    // a read and a write of one register at one axi edge
+    send_tx(ev_sent(51));
+    send_tx(ev_sent(52));
+    drain("read beside a write");
+    count_before = proto_count;
+    fork
+      axi_read(REG_PROTO_ERR_COUNT, data, resp);
+      axi_write(REG_PROTO_ERR_COUNT, 32'h0, 4'hF, write_resp);
+    join
+    if (read_taken_cycle == write_taken_cycle && data != 32'(count_before)) begin
+      fail($sformatf("read at the edge of a clear returned %h, expected %h", data, count_before));
+    end else if (read_taken_cycle != write_taken_cycle) begin
+      $display("note: read and write taken at cycles %0d and %0d", read_taken_cycle, write_taken_cycle);
+    end
+    check_counters("read beside a write");
   endtask
 
   logic [11:0] unlisted_addresses [10] = '{12'h014, 12'h018, 12'h01C, 12'h030, 12'h048, 12'h080, 12'h100,
@@ -1822,6 +1848,8 @@ module act_tb;
     check_counters("second double-bit error");
     write_reg(REG_ECC_STATUS, 32'h7FFF_FFFF);
     check_counters("status kept");
+    write_reg(REG_ECC_STATUS, 32'hFFFF_FFFF, 4'b0111);
+    check_counters("status kept by its strobe");
     write_reg(REG_ECC_STATUS, 32'h8000_0000);
     check_counters("status cleared");
 
@@ -2393,6 +2421,10 @@ module act_tb;
   task automatic test_mbist();
     longint start;
     longint bist_cycles;
+    longint all_done_cycle;
+    logic [31:0] seen;
+    logic [31:0] data;
+    logic [1:0] resp;
     expect_reg(REG_BIST_DONE, 32'h0, "BIST_DONE before the run");
     @(negedge clk);
     bist_mode = 1'b1;
@@ -2406,20 +2438,40 @@ module act_tb;
     start = cycle;
     cycles(2);
     bist_start = 1'b0;
-    while (!bist_done) begin
-      @(negedge clk);
-      if (cycle - start > 60000) begin
-        fail("bist_done not seen within 60000 cycles");
-        break;
+
+    // the top controller has two macros and each partition four, tested one after another
+    seen = '0;
+    all_done_cycle = 0;
+    while (bist_done_cycle == 0 && cycle - start < 60000) begin
+      axi_read(REG_BIST_DONE, data, resp);
+      if ((data & seen) != seen || data[31:5] != '0) begin
+        fail($sformatf("BIST_DONE went from %h to %h", seen, data));
       end
+      if (data[3:0] != '0 && data[3:0] != 4'hF && seen[3:0] == '0) begin
+        fail($sformatf("partition controllers finished apart: BIST_DONE %h", data));
+      end
+      if (data[3:0] != '0 && !seen[4] && !data[4]) begin
+        fail("a partition controller finished before the top controller");
+      end
+      if (data == 32'h1F && seen != 32'h1F) begin
+        all_done_cycle = cycle;
+      end
+      seen = data;
+      expect_reg(REG_BIST_FAIL, 32'h0, "BIST_FAIL during the run");
     end
-    bist_cycles = cycle - start;
+    if (bist_done_cycle == 0) begin
+      fail("bist_done not seen within 60000 cycles");
+    end
+    bist_cycles = bist_done_cycle - start;
     $display("FIGURE bist_cycles %0d", bist_cycles);
     if (bist_cycles < 3 * 1024) begin
       fail($sformatf("bist_done after %0d cycles, too few for March C- over four macros of 128 rows", bist_cycles));
     end
     if (bist_cycles > 50000) begin
       fail($sformatf("bist took %0d cycles", bist_cycles));
+    end
+    if (all_done_cycle != 0 && all_done_cycle + 12 < bist_done_cycle) begin
+      fail($sformatf("BIST_DONE read 1F at cycle %0d, bist_done rose at %0d", all_done_cycle, bist_done_cycle));
     end
     cycles(8);
     expect_reg(REG_BIST_DONE, 32'h1F, "BIST_DONE");
