@@ -184,8 +184,8 @@ Results
 
 All runs used rumur 2025.02.02 with four threads, C compiled with
 ``cc -O2 -mcx16 -pthread``, and a limit of 300 s a run, by
-``make -k model BUILD=/var/cache/pambiche-act/protocol_models`` (3 min 56 s
-in all). Runs that fail
+``make -k model BUILD=/var/cache/pambiche-act/protocol_models`` (about four
+minutes in all). Runs that fail
 stop at their first error, so their state counts vary with the threads.
 
 .. list-table::
@@ -228,32 +228,28 @@ stop at their first error, so their state counts vary with the threads.
      - 0
      - fails as expected
    * - ``flush_two_handles``
-     - as specified
-     - 3,280
-     - 8,249
-     - 0
-     - fail
-   * - ``flush_one_handle``
-     - as specified
-     - 2,711
-     - 5,766
-     - 0
-     - fail
-   * - ``flush_two_handles_flags``
-     - proposed handle flags
+     - as specified, with handle flags
      - 11,827,965
      - 54,145,140
-     - 46
+     - 45
      - pass
-   * - ``flush_one_handle_flags``
-     - proposed handle flags
+   * - ``flush_one_handle``
+     - as specified, with handle flags
      - 9,487,866
      - 36,623,129
-     - 20
+     - 21
      - pass
+   * - ``flush_two_handles_no_flags``
+     - without handle flags
+     - 5,745
+     - 15,450
+     - 0
+     - fails as expected
 
-``make model`` fails while the two runs as specified fail. They are listed
-misses until the specification takes a fix for double-bit errors.
+The first version of the specification had no handle flags. Its two runs
+failed on the invariant "counts return to zero" after a few thousand states,
+and the three findings below on double-bit errors led to the flags. The run
+without them is kept as ``flush_two_handles_no_flags``, which must fail.
 
 Findings
 --------
@@ -298,7 +294,8 @@ and on the same edge.
 Rejected open lost to a double-bit error
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Found by ``flush_one_handle`` and ``flush_two_handles``:
+Found by ``flush_one_handle`` and ``flush_two_handles`` before the handle
+flags were added:
 
 #. A flush-local of target T is taken.
 #. An open with an out-of-range count for handle H is steered, and raises the
@@ -332,7 +329,8 @@ belongs to the operation it has open. Scenario:
 Lost operation already locally complete
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Found by ``flush_one_handle`` without rejected opens:
+Found by ``flush_one_handle`` without rejected opens, before the handle
+flags were added:
 
 #. Handle H is opened with one fragment on target T and window W.
 #. The fragment sent is applied, so the target count is lowered.
@@ -346,8 +344,8 @@ Found by ``flush_one_handle`` without rejected opens:
 
 Scenario: ``model_flush_lost_after_local.txt``.
 
-Proposed fix
-~~~~~~~~~~~~
+Fix
+~~~
 
 Each bank keeps two flip-flops for each row beside the state macro, the open
 flag and whether the local count is above zero, written with every update and
@@ -360,12 +358,13 @@ error the bank uses them in place of the word's fields.
   and recorded in ``ECC_STATUS``.
 * Flags open: the operation is lost. The error completion carries a window
   held bit, always 1, and a target held bit from the local flag, in
-  ``cpl_data`` bits 46 and 47, which are zero today. An open on this event is
-  rejected with its own decrements.
+  ``cpl_data`` bits 46 and 47. An open on this event is rejected with its own
+  decrements.
 
 Software then releases the window for every error completion and the target
-only when its held bit is 1. The ``flush_*_flags`` runs model this fix
-(``HANDLE_FLAGS`` = 1) and pass at both sizes.
+only when its held bit is 1. The specification adopts this fix (Pambiche-ACT
+specification, Handle flags), and the model runs it by default
+(``HANDLE_FLAGS`` = 1) and passes at both sizes.
 
 Scenario files
 --------------
@@ -378,5 +377,4 @@ counted from the first line, then the stream (``tx``, ``rx``, ``rt``,
 ``expect`` line names an output (``cpl``, ``flrsp``), its fields, and
 ``not-before`` for the earliest edge at which it may be accepted. ``expect
 count`` gives counter values at the end, and ``expect none`` an output that
-must not appear. Expectations of ``target_held`` and ``window_held`` apply to
-the proposed fix.
+must not appear.
