@@ -117,10 +117,10 @@ Ports
      - west
      - memory BIST result
 
-``SCAN_CHAINS`` is 4 x ``TRACKER_SCAN_CHAINS`` + ``TOP_SCAN_CHAINS``. Bits
-0 to 9 belong to ``u_tracker_se``, 10 to 19 to ``u_tracker_ne``, 20 to 29 to
-``u_tracker_sw``, 30 to 39 to ``u_tracker_nw`` and the rest to the top, with
-``TRACKER_SCAN_CHAINS`` of 10 and ``TOP_SCAN_CHAINS`` of 12.
+``SCAN_CHAINS`` is 4 x ``TRACKER_SCAN_CHAINS`` + ``TOP_SCAN_CHAINS``, which is
+60 with 12 chains in each partition and 12 at the top. Bits 0 to 11 belong to
+``u_tracker_se``, 12 to 23 to ``u_tracker_ne``, 24 to 35 to ``u_tracker_sw``,
+36 to 47 to ``u_tracker_nw`` and 48 to 59 to the top.
 
 Event formats
 -------------
@@ -242,10 +242,10 @@ an ack or resend with an index at or above the count is stale.
 
 A single-bit ECC error found on the read of an event's handle is corrected,
 counted in ``ECC_CORR_COUNT``, and the event then has its normal outcome. A
-double-bit error counts in ``ECC_UNCORR_COUNT`` and fills ``ECC_STATUS`` if it
-is empty. If the handle was closed, the event has the outcome it has on a
-closed handle. If an operation was open, the event is dropped, the handle
-closes and an error completion is emitted. The window count keeps the lost
+double-bit error counts in ``ECC_UNCORR_COUNT``. If the handle was closed, the
+event has the outcome it has on a closed handle. If an operation was open, the
+event is dropped, the handle closes, an error completion is emitted and
+``ECC_STATUS`` records the handle if it is empty. The window count keeps the lost
 operation, and so does the target count when target held is set in the error
 completion. Software releases those counts with ``FLUSH_RELEASE``.
 
@@ -337,7 +337,7 @@ one write can be in progress at a time.
    * - 0x008
      - ``ECC_STATUS``
      - RW1C
-     - [9:0] handle of the first double-bit error, [31] valid; writing 1 to bit 31 clears it
+     - [9:0] handle of the first error completion, [31] valid; writing 1 to bit 31 clears it
    * - 0x00C
      - ``ECC_INJECT``
      - WO (command)

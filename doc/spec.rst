@@ -206,9 +206,8 @@ Handle flags
 Each bank keeps two flip-flops for every row beside the state macro: open,
 and target held (open with a local count above zero). They are written with
 every update, so a double-bit error in the word leaves them intact and tells
-what the word held. A double-bit error increments the ECC uncorrected counter
-and records the handle in the sticky ECC status register if it is empty. The
-rest follows from the flags.
+what the word held. A double-bit error increments the ECC uncorrected counter,
+and the rest follows from the flags.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +227,8 @@ rest follows from the flags.
      - the event is dropped, the handle is closed (a zero word is written) and
        an error completion is emitted with window held set and target held
        equal to the flag; an open is a rejected duplicate and sends back its
-       own decrements
+       own decrements; the handle is recorded in the sticky ECC status
+       register if it is empty
 
 The lost operation keeps one count of its window, and of its target when
 target held is set, because the target and window fields cannot be trusted.

@@ -226,14 +226,32 @@ module act_bank
                      || (read_from_writeback2 && writeback2_double)
                      || (read_from_macro && decoded_double);
 
+  // handle flags beside the state macro, written with every update
+  logic [ROWS-1:0] flag_open;
+  logic [ROWS-1:0] flag_held;
+  logic            row_open;
+  logic            row_held;
+  logic            lost;
+
+  assign row_open = flag_open[read_event.row];
+  assign row_held = flag_held[read_event.row];
+  assign lost = double_error && row_open;
+
+  // a word with a double-bit error is taken as a closed handle unless the flags say it was open
+  logic [ST_DATA_W-1:0] state_used;
+  logic [63:0]          acks_used;
+
+  assign state_used = base_state & {ST_DATA_W{!double_error}};
+  assign acks_used = base_acks & {64{!double_error}};
+
   // state fields
   logic                base_open;
   logic [6:0]          base_local;
   logic [6:0]          base_remote;
 
-  assign base_open = base_state[ST_OPEN];
-  assign base_local = base_state[ST_LOCAL_LSB +: 7];
-  assign base_remote = base_state[ST_REMOTE_LSB +: 7];
+  assign base_open = state_used[ST_OPEN];
+  assign base_local = state_used[ST_LOCAL_LSB +: 7];
+  assign base_remote = state_used[ST_REMOTE_LSB +: 7];
 
   // event decode, outside the loop
   logic        is_open;
@@ -275,12 +293,12 @@ module act_bank
                      || (read_from_writeback1 && writeback1_state[ST_COOKIE_LSB +: COOKIE_W] == read_event.cookie)
                      || (read_from_writeback2 && writeback2_state[ST_COOKIE_LSB +: COOKIE_W] == read_event.cookie)
                      || (read_from_macro && decoded_state[ST_COOKIE_LSB +: COOKIE_W] == read_event.cookie);
-  assign ack_seen = |(base_acks & index_bit);
+  assign ack_seen = |(acks_used & index_bit);
   assign local_zero = base_local == '0;
   assign local_last = base_local == 7'd1;
   assign remote_last = base_remote == 7'd1;
 
-  assign open_taken = is_open && !base_open && count_legal;
+  assign open_taken = is_open && !base_open && count_legal && !lost;
   assign open_rejected = is_open && !open_taken;
   assign sent_taken = is_sent && base_open && !local_zero;
   assign fragment_taken = (is_ack || is_resend) && base_open && cookie_match && !ack_seen;
@@ -292,9 +310,9 @@ module act_bank
   logic [63:0]          next_acks;
 
   always_comb begin
-    next_state = base_state;
-    next_acks = base_acks;
-    if (double_error) begin
+    next_state = state_used;
+    next_acks = acks_used;
+    if (lost) begin
       next_state = '0;
       next_acks = '0;
     end else if (open_taken) begin
@@ -313,7 +331,7 @@ module act_bank
     end else if (fragment_taken && is_ack) begin
       next_state[ST_OPEN] = !remote_last;
       next_state[ST_REMOTE_LSB +: 7] = base_remote - 7'd1;
-      next_acks = base_acks | index_bit;
+      next_acks = acks_used | index_bit;
     end else if (fragment_taken) begin
       next_state[ST_RETX] = 1'b1;
     end
@@ -327,6 +345,8 @@ module act_bank
   logic [1:0]  update_partition;
   logic        update_cpl;
   logic        update_error;
+  logic        update_window_held;
+  logic        update_target_held;
   logic        update_dec_target;
   logic        update_dec_window;
   logic        update_from_event;
@@ -342,9 +362,9 @@ module act_bank
       ecc_uncorr <= 1'b0;
     end else begin
       update_valid <= read_valid;
-      update_record_valid <= read_valid && (double_error || open_rejected || local_done || remote_done);
-      proto_err <= read_valid && !double_error && (open_rejected || (is_sent && !sent_taken));
-      stale <= read_valid && !double_error && (is_ack || is_resend) && !fragment_taken;
+      update_record_valid <= read_valid && (lost || open_rejected || local_done || remote_done);
+      proto_err <= read_valid && (open_rejected || (!lost && is_sent && !sent_taken));
+      stale <= read_valid && !lost && (is_ack || is_resend) && !fragment_taken;
       ecc_corr <= read_valid && single_error;
       ecc_uncorr <= read_valid && double_error;
     end
@@ -356,12 +376,24 @@ module act_bank
     update_state <= next_state;
     update_acks <= next_acks;
     update_inject <= inject_taken ? inject_mask : '0;
-    update_cpl <= double_error || remote_done;
-    update_error <= double_error;
-    update_dec_target <= !double_error && (open_rejected || local_done || (remote_done && !local_zero));
-    update_dec_window <= !double_error && (open_rejected || remote_done);
-    update_from_event <= !double_error && open_rejected;
+    update_cpl <= lost || remote_done;
+    update_error <= lost;
+    update_window_held <= lost;
+    update_target_held <= lost && row_held;
+    update_dec_target <= open_rejected || local_done || (remote_done && !local_zero);
+    update_dec_window <= open_rejected || remote_done;
+    update_from_event <= open_rejected;
     update_object <= {read_event.epoch_w, read_event.epoch_t, read_event.window, read_event.target};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flag_open <= '0;
+      flag_held <= '0;
+    end else if (read_valid) begin
+      flag_open[read_event.row] <= next_state[ST_OPEN];
+      flag_held[read_event.row] <= next_state[ST_OPEN] && next_state[ST_LOCAL_LSB +: 7] != '0;
+    end
   end
 
   // write-back registers, forwarding only
@@ -425,7 +457,9 @@ module act_bank
                        ? update_object
                        : {update_state[ST_EPOCH_W], update_state[ST_EPOCH_T],
                           update_state[ST_WINDOW_LSB +: 5], update_state[ST_TARGET_LSB +: 9]};
-  assign update_record = {record_object,
+  assign update_record = {update_target_held,
+                          update_window_held,
+                          record_object,
                           update_dec_window,
                           update_dec_target,
                           update_error,

@@ -5,7 +5,7 @@ package act_pkg;
   localparam int OUT_QUEUE_DEPTH = 4;
   localparam int RETIRE_QUEUE_DEPTH = 8;
   localparam int FLUSH_PENDING = 8;
-  localparam int TRACKER_SCAN_CHAINS = 10;
+  localparam int TRACKER_SCAN_CHAINS = 12;
   localparam int TOP_SCAN_CHAINS = 12;
   localparam int SCAN_CHAINS = 4 * TRACKER_SCAN_CHAINS + TOP_SCAN_CHAINS;
   localparam int ROWS = 128;
@@ -52,8 +52,8 @@ package act_pkg;
   localparam int ST_CHECK_W = 7;
 
   // retire record, partition to top:
-  // {epoch_w, epoch_t, window, target, dec_window, dec_target, error, retx, cookie, handle, cpl}
-  localparam int RET_W = 1 + 10 + COOKIE_W + 1 + 1 + 1 + 1 + 9 + 5 + 1 + 1;
+  // {target_held, window_held, epoch_w, epoch_t, window, target, dec_window, dec_target, error, retx, cookie, handle, cpl}
+  localparam int RET_W = 1 + 10 + COOKIE_W + 1 + 1 + 1 + 1 + 9 + 5 + 1 + 1 + 1 + 1;
 
   // completion event
   localparam int CPL_W = 48;

@@ -32,6 +32,8 @@ module act_retire
   localparam int RET_WINDOW_LSB = 49;
   localparam int RET_EPOCH_T = 54;
   localparam int RET_EPOCH_W = 55;
+  localparam int RET_WINDOW_HELD = 56;
+  localparam int RET_TARGET_HELD = 57;
 
   logic [3:0] head_valid;
   logic [3:0][RET_W-1:0] head;
@@ -108,10 +110,12 @@ module act_retire
     end
   end
 
-  assign granted_event = {2'b00,
+  // an error completion may share its record with the decrements of a rejected open, so its target is masked
+  assign granted_event = {granted_record[RET_TARGET_HELD],
+                          granted_record[RET_WINDOW_HELD],
                           granted_record[RET_ERROR],
                           granted_record[RET_RETX],
-                          granted_record[RET_TARGET_LSB +: 9],
+                          granted_record[RET_TARGET_LSB +: 9] & {9{!granted_record[RET_ERROR]}},
                           granted_record[RET_COOKIE_LSB +: COOKIE_W],
                           granted_record[RET_HANDLE_LSB +: 10]};
 

@@ -213,7 +213,7 @@ module act_top
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in[0*TRACKER_SCAN_CHAINS +: TRACKER_SCAN_CHAINS]),
-    .scan_out()
+    .scan_out(scan_out[0*TRACKER_SCAN_CHAINS +: TRACKER_SCAN_CHAINS])
   );
 
   act_tracker u_tracker_ne (
@@ -244,7 +244,7 @@ module act_top
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in[1*TRACKER_SCAN_CHAINS +: TRACKER_SCAN_CHAINS]),
-    .scan_out()
+    .scan_out(scan_out[1*TRACKER_SCAN_CHAINS +: TRACKER_SCAN_CHAINS])
   );
 
   act_tracker u_tracker_sw (
@@ -275,7 +275,7 @@ module act_top
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in[2*TRACKER_SCAN_CHAINS +: TRACKER_SCAN_CHAINS]),
-    .scan_out()
+    .scan_out(scan_out[2*TRACKER_SCAN_CHAINS +: TRACKER_SCAN_CHAINS])
   );
 
   act_tracker u_tracker_nw (
@@ -306,11 +306,11 @@ module act_top
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in[3*TRACKER_SCAN_CHAINS +: TRACKER_SCAN_CHAINS]),
-    .scan_out()
+    .scan_out(scan_out[3*TRACKER_SCAN_CHAINS +: TRACKER_SCAN_CHAINS])
   );
 
   // the top chains are stitched on the placed database
-  assign scan_out = '0;
+  assign scan_out[4*TRACKER_SCAN_CHAINS +: TOP_SCAN_CHAINS] = '0;
 
   // flush requests, epochs and window counts
   act_flush u_flush (
