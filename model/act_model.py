@@ -103,8 +103,10 @@ def rx_event(handle, index, cookie):
     return handle | index << 10 | cookie << 32
 
 
-def completion(handle, cookie=0, target=0, retransmitted=False, error=False):
-    return handle | cookie << 10 | target << 35 | int(retransmitted) << 44 | int(error) << 45
+def completion(handle, cookie=0, target=0, retransmitted=False, error=False,
+               window_held=False, target_held=False):
+    word = handle | cookie << 10 | target << 35 | int(retransmitted) << 44 | int(error) << 45
+    return word | int(window_held) << 46 | int(target_held) << 47
 
 
 def flush_request(kind, obj, tag):
@@ -157,6 +159,7 @@ class Tracker:
         setattr(self, counter, min(getattr(self, counter) + 1, COUNTER_MAX))
 
     # ecc on the read of a handle, returns false when the event is dropped
+    # the open and target-held flags beside the macro survive a double-bit error
 
     def read_state(self, handle):
         state = self.handles[handle]
@@ -165,9 +168,13 @@ class Tracker:
             state.damage = 0
         elif state.damage == 2:
             self.count("ecc_uncorrected")
+            state.damage = 0
+            if not state.open:
+                return True
             if not self.ecc_status & (1 << 31):
                 self.ecc_status = handle | 1 << 31
-            self.completions.append(completion(handle, error=True))
+            self.completions.append(completion(handle, error=True, window_held=True,
+                                               target_held=state.local > 0))
             self.handles[handle] = HandleState()
             return False
         return True

@@ -289,20 +289,28 @@ module act_tb;
     closing_cycle[handle] = cycle;
   endfunction
 
-  // a single-bit error is counted on the read and cleared by the write-back
+  // a single-bit error is counted on the read and cleared by the write-back, and the flags
+  // beside the macro decide what a double-bit error does
   function automatic bit read_state(input int handle);
+    logic [47:0] word;
     if (model_damage[handle] == 1) begin
       count_event(COUNT_CORR);
       model_damage[handle] = 0;
     end else if (model_damage[handle] == 2) begin
       count_event(COUNT_UNCORR);
+      model_damage[handle] = 0;
+      model_inject[handle] = '0;
+      if (!model_open[handle]) begin
+        return 1'b1;
+      end
       if (!ecc_status[31]) begin
         ecc_status = {1'b1, 21'b0, handle[9:0]};
       end
-      expect_cpl(handle, cpl_word(handle, 0, 0, 1'b0, 1'b1));
+      word = cpl_word(handle, 0, 0, 1'b0, 1'b1);
+      word[46] = 1'b1;
+      word[47] = model_local[handle] != 0;
+      expect_cpl(handle, word);
       model_open[handle] = 1'b0;
-      model_damage[handle] = 0;
-      model_inject[handle] = '0;
       return 1'b0;
     end
     return 1'b1;
@@ -328,6 +336,9 @@ module act_tb;
     int target;
     int window;
     handle = int'(data[9:0]);
+    if (data[10] && model_damage[handle] == 2 && model_open[handle]) begin
+      fail($sformatf("bench: open of handle %0d reads a double-bit error", handle));
+    end
     if (!read_state(handle)) begin
       return;
     end
@@ -513,6 +524,7 @@ module act_tb;
   typedef struct {
     logic [63:0] data;
     longint not_before;
+    longint after_tx;
   } item_t;
 
   item_t tx_items [$];
@@ -533,6 +545,7 @@ module act_tb;
   longint rt_last_cycle = 0;
   longint fl_last_cycle = 0;
   int cpl_ready_percent = 100;
+  bit bool_open = 1'b0;
   int flrsp_ready_percent = 100;
   bit cpl_hold = 1'b0;
 
@@ -563,7 +576,8 @@ module act_tb;
     rx_data = rx_valid ? rx_items[0].data : ~noise;
     rt_valid = streams_enabled && rt_items.size() != 0 && rt_items[0].not_before <= cycle;
     rt_data = rt_valid ? rt_items[0].data : {noise[31:0], noise[63:32]};
-    flreq_valid = streams_enabled && fl_items.size() != 0 && fl_items[0].not_before <= cycle;
+    flreq_valid = streams_enabled && fl_items.size() != 0 && fl_items[0].not_before <= cycle
+                  && fl_items[0].after_tx <= tx_accepted;
     flreq_data = flreq_valid ? fl_items[0].data[15:0] : noise[47:32];
 
     cpl_ready = !cpl_hold && random_below(100) < cpl_ready_percent;
@@ -740,8 +754,8 @@ module act_tb;
     end
 
     // completions
-    if (cpl_valid && cpl_data[47:46] != 2'b00) begin
-      fail($sformatf("completion bits 47:46 set: %h", cpl_data));
+    if (cpl_valid && !cpl_data[45] && cpl_data[47:46] != 2'b00) begin
+      fail($sformatf("held bits set in a completion without error: %h", cpl_data));
     end
     if (cpl_stall && (!cpl_valid || cpl_data != cpl_stall_data) && core_reset_history[2:0] == 3'b000) begin
       fail($sformatf("completion changed while held: %h then %0b %h", cpl_stall_data, cpl_valid, cpl_data));
@@ -1162,19 +1176,20 @@ module act_tb;
   endtask
 
   task automatic send_tx(input logic [63:0] data, input longint not_before = 0);
-    tx_items.push_back('{data, not_before});
+    tx_items.push_back('{data, not_before, 0});
   endtask
 
   task automatic send_rx(input logic [63:0] data, input longint not_before = 0);
-    rx_items.push_back('{data, not_before});
+    rx_items.push_back('{data, not_before, 0});
   endtask
 
   task automatic send_rt(input logic [63:0] data, input longint not_before = 0);
-    rt_items.push_back('{data, not_before});
+    rt_items.push_back('{data, not_before, 0});
   endtask
 
-  task automatic send_flush(input int kind, input int object, input int tag, input longint not_before = 0);
-    fl_items.push_back('{64'(fl_request(kind, object, tag)), not_before});
+  task automatic send_flush(input int kind, input int object, input int tag, input longint not_before = 0,
+                            input longint after_tx = 0);
+    fl_items.push_back('{64'(fl_request(kind, object, tag)), not_before, after_tx});
   endtask
 
   function automatic bit streams_empty();
@@ -1295,6 +1310,27 @@ module act_tb;
         fail($sformatf("flush tag %0d not answered within %0d cycles", tag, limit));
         return;
       end
+    end
+  endtask
+
+  task automatic close_all(input string where);
+    bool_open = 1'b1;
+    for (int pass = 0; pass < 4 && bool_open; pass++) begin /* verilator unroll_disable */
+      bool_open = 1'b0;
+      for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
+        if (model_open[h]) begin
+          bool_open = 1'b1;
+          for (int f = 0; f < model_local[h]; f++) begin /* verilator unroll_disable */
+            send_tx(ev_sent(h));
+          end
+          for (int f = 0; f < 64; f++) begin /* verilator unroll_disable */
+            if (!model_acks[h][f]) begin
+              send_rx(ev_remote(h, f, model_cookie[h]));
+            end
+          end
+        end
+      end
+      drain(where);
     end
   endtask
 
@@ -1717,9 +1753,16 @@ module act_tb;
     drain("protocol errors");
     check_counters("protocol errors");
 
-    // counters clear on any write
+    // counters clear on any write, and count again at once
     clear_counters();
     check_counters("cleared");
+    write_reg(REG_PROTO_ERR_COUNT, 32'h0);
+    send_tx(ev_sent(60));
+    write_reg(REG_STALE_COUNT, 32'h1);
+    send_rx(ev_remote(61, 0, 0));
+    send_rt(ev_remote(62, 0, 0));
+    drain("count after a clear");
+    check_counters("count after a clear");
 
     // register map
     expect_reg(REG_ID, ID_VALUE, "ID");
@@ -1765,25 +1808,41 @@ module act_tb;
 
   // sec-ded through the injection register
 
+  task automatic corrupt(input int handle, input logic [6:0] mask);
+    inject(handle, mask);
+    send_tx(ev_sent(handle));
+    wait_streams();
+    cycles(12);
+  endtask
+
   task automatic test_ecc();
     int h;
+    int lost [4];
 
-    // one single-bit error for each mask bit
+    // every mask bit in every bank of every partition gives one corrected error
     for (int k = 0; k < 7; k++) begin /* verilator unroll_disable */
-      h = 60 + 9 * k;
-      open_and_send(h, 3, 60 + k, 20, 0);
-      drain("single");
-      inject(h, 7'(1 << k));
-      send_tx(ev_sent(h));
-      wait_streams();
-      cycles(12);
-      send_tx(ev_sent(h));
-      wait_streams();
-      cycles(12);
-      send_tx(ev_sent(h));
-      send_acks(h, 0, 2);
-      drain("single");
+      for (int p = 0; p < 4; p++) begin /* verilator unroll_disable */
+        h = 160 + 32 * k + 8 * p + p + 4 * ((k + p) % 2);
+        open_and_send(h, 3, 60 + k, 20, 0);
+      end
     end
+    drain("single");
+    for (int k = 0; k < 7; k++) begin /* verilator unroll_disable */
+      for (int p = 0; p < 4; p++) begin /* verilator unroll_disable */
+        h = 160 + 32 * k + 8 * p + p + 4 * ((k + p) % 2);
+        corrupt(h, 7'(1 << k));
+        send_tx(ev_sent(h));
+        wait_streams();
+      end
+    end
+    for (int k = 0; k < 7; k++) begin /* verilator unroll_disable */
+      for (int p = 0; p < 4; p++) begin /* verilator unroll_disable */
+        h = 160 + 32 * k + 8 * p + p + 4 * ((k + p) % 2);
+        send_tx(ev_sent(h));
+        send_acks(h, 0, 2);
+      end
+    end
+    drain("single");
     check_counters("single-bit errors");
 
     // a second injection replaces the first, and writes that are no command
@@ -1808,62 +1867,105 @@ module act_tb;
     drain("replace");
     check_counters("replace");
 
-    // a double-bit error loses the operation's target and window counts
-    h = 150;
-    open_and_send(h, 3, 80, 22, 0);
+    // a double-bit error in each partition loses its operation's counts
+    lost[0] = 148;
+    lost[1] = 149;
+    lost[2] = 150;
+    lost[3] = 151;
+    open_and_send(lost[0], 3, 80, 22, 0);
+    open_and_send(lost[1], 3, 300, 22, 0);
+    open_and_send(lost[2], 2, 81, 25, 1);
+    open_and_send(lost[3], 3, 301, 26, 0);
     drain("double");
-    inject(h, 7'b0000011);
-    send_tx(ev_sent(h));
-    wait_streams();
-    cycles(12);
-    send_acks(h, 0, 0);
+    for (int p = 0; p < 4; p++) begin /* verilator unroll_disable */
+      corrupt(lost[p], p == 2 ? 7'b1000001 : 7'(3 << p));
+      send_acks(lost[p], 0, 0);
+      drain("double");
+    end
+    send_acks(lost[0], 1, 1);
+    send_tx(ev_sent(lost[0]));
     drain("double");
-    send_acks(h, 1, 1);
-    send_tx(ev_sent(h));
-    drain("double");
-    check_counters("double-bit error");
+    check_counters("double-bit errors");
 
-    // flushes of the lost objects wait for their release
+    // flushes of the lost objects wait for their releases
     release_flush(0, 80);
-    send_flush(0, 80, 10);
-    send_flush(1, 22, 11);
+    send_flush(1, 22, 10);
+    send_flush(0, 80, 11);
+    send_flush(0, 300, 12);
+    send_flush(1, 25, 13);
+    send_flush(0, 81, 14);
     expect_flush_waits(10, 150);
     expect_flush_waits(11, 1);
-    release_flush(0, 80);
-    expect_flush_answered(10, 60);
-    expect_flush_waits(11, 20);
-    release_flush(1, 22);
+    expect_flush_waits(12, 1);
+    expect_flush_waits(13, 1);
+    expect_flush_answered(14, 60);
+    write_reg(REG_FLUSH_RELEASE, {1'b1, 21'b0, 1'b1, 9'd22});
+    write_reg(REG_FLUSH_RELEASE, {1'b1, 21'b0, 1'b0, 9'd80});
+    write_reg(REG_FLUSH_RELEASE, {1'b1, 21'b0, 1'b0, 9'd300});
+    command_pause();
     expect_flush_answered(11, 60);
+    expect_flush_answered(12, 60);
+    expect_flush_waits(10, 40);
+    expect_flush_waits(13, 1);
+    write_reg(REG_FLUSH_RELEASE, {1'b1, 21'b0, 1'b1, 9'd25});
+    write_reg(REG_FLUSH_RELEASE, {1'b1, 21'b0, 1'b1, 9'd22});
+    expect_flush_answered(10, 60);
+    expect_flush_answered(13, 60);
+    write_reg(REG_FLUSH_RELEASE, {1'b0, 21'b0, 1'b0, 9'd301});
+    write_reg(REG_FLUSH_RELEASE, {1'b1, 21'b0, 1'b0, 9'd301}, 4'b0111);
+    send_flush(0, 301, 15);
+    send_flush(1, 26, 16);
+    expect_flush_waits(15, 100);
+    expect_flush_waits(16, 1);
+    release_flush(0, 301);
+    expect_flush_answered(15, 60);
+    release_flush(1, 26);
+    expect_flush_answered(16, 60);
 
-    // a second double-bit error leaves the status with the first
-    h = 151;
-    open_and_send(h, 2, 81, 23, 1);
-    drain("second double");
-    inject(h, 7'b1000001);
-    send_tx(ev_sent(h));
-    wait_streams();
-    cycles(12);
-    send_acks(h, 1, 1);
-    drain("second double");
-    check_counters("second double-bit error");
+    // the status keeps the first double-bit error until it is cleared
     write_reg(REG_ECC_STATUS, 32'h7FFF_FFFF);
     check_counters("status kept");
     write_reg(REG_ECC_STATUS, 32'hFFFF_FFFF, 4'b0111);
     check_counters("status kept by its strobe");
     write_reg(REG_ECC_STATUS, 32'h8000_0000);
     check_counters("status cleared");
+    h = 155;
+    open_and_send(h, 2, 82, 27, 1);
+    drain("after clear");
+    corrupt(h, 7'b0110000);
+    send_acks(h, 1, 1);
+    drain("after clear");
+    check_counters("status refilled");
+
+    // double-bit errors on closed handles lose nothing
+    for (int k = 0; k < 2; k++) begin /* verilator unroll_disable */
+      h = 156 + k;
+      open_and_send(h, 1, 84 + k, 28, 1);
+      drain("closed handle");
+      inject(h, 7'b0000101);
+      send_acks(h, 0, 0);
+      drain("closed handle");
+      if (k == 1) begin
+        send_acks(h, 0, 0);
+        wait_streams();
+        cycles(12);
+      end
+      full_operation(h, 2, 86 + k, 28);
+      drain("closed handle");
+    end
+    check_counters("closed handles");
 
     // an operation opened after the flush is not released
-    send_flush(1, 23, 12);
-    expect_flush_waits(12, 100);
-    open_and_send(152, 1, 82, 23, 1);
+    send_flush(1, 27, 17);
+    expect_flush_waits(17, 100);
+    open_and_send(152, 1, 83, 27, 1);
     wait_streams();
-    release_flush(1, 23);
-    expect_flush_answered(12, 60);
-    send_flush(1, 23, 13);
-    expect_flush_waits(13, 60);
+    release_flush(1, 27);
+    expect_flush_answered(17, 60);
+    send_flush(1, 27, 18);
+    expect_flush_waits(18, 60);
     send_acks(152, 0, 0);
-    expect_flush_answered(13, 80);
+    expect_flush_answered(18, 80);
     drain("release");
   endtask
 
@@ -2049,11 +2151,43 @@ module act_tb;
       send_rx(ev_remote(600 + i, 0, op_cookie[600 + i]));
     end
     drain("one word");
+
+    // flush-locals one edge behind their opens, while decrements from two streams back up the queue
+    for (int i = 0; i < 64; i++) begin /* verilator unroll_disable */
+      open_and_send(700 + i, 2, 2 * i + 1, i % WINDOWS, i % 2);
+    end
+    drain("backlog");
+    for (int i = 0; i < 64; i++) begin /* verilator unroll_disable */
+      if (i % 2 == 1) begin
+        send_tx(ev_sent(700 + i));
+      end else begin
+        send_acks(700 + i, 0, 1);
+      end
+      if (i % 8 == 7) begin
+        h = 780 + i / 8;
+        op_cookie[h] = cookie();
+        send_tx(ev_open(h, 1, 4 * i, 3, op_cookie[h]));
+        send_flush(0, 4 * i, tag(), 0, tx_accepted + longint'(tx_items.size()));
+      end
+    end
+    wait_streams(8000);
+    cycles(20);
+    for (int i = 0; i < 8; i++) begin /* verilator unroll_disable */
+      send_tx(ev_sent(780 + i));
+    end
+    for (int i = 0; i < 64; i++) begin /* verilator unroll_disable */
+      if (i % 2 == 1) begin
+        send_acks(700 + i, 0, 1);
+      end
+    end
+    close_all("backlog");
   endtask
 
   // back-pressure at the completion port and same-bank bursts
 
   task automatic test_backpressure();
+    int h;
+
     // two banks of one partition completing at one edge
     open_and_send(0, 1, 1, 1, 1);
     open_and_send(4, 1, 2, 2, 1);
@@ -2067,32 +2201,32 @@ module act_tb;
     send_acks(8, 1, 1);
     drain("two banks");
 
-    // completion port held while closing acks arrive over both banks of partition 0
-    for (int round = 0; round < 2; round++) begin /* verilator unroll_disable */
+    // completion port held while closing acks arrive over both banks of each partition
+    for (int p = 0; p < 4; p++) begin /* verilator unroll_disable */
       for (int k = 0; k < 24; k++) begin /* verilator unroll_disable */
-        open_and_send(4 * k + 128 * round, 1, k, k, 1);
+        open_and_send(4 * k + p + 128 * (p % 2), 1, k, k, 1);
       end
       wait_streams();
       cycles(20);
       @(negedge clk);
       cpl_hold = 1'b1;
       for (int k = 0; k < 24; k++) begin /* verilator unroll_disable */
-        send_acks(4 * k + 128 * round, 0, 0);
+        send_acks(4 * k + p + 128 * (p % 2), 0, 0);
       end
-      cycles(round == 0 ? 30 : 300);
+      cycles(p == 0 ? 30 : 60 + 60 * p);
       cpl_hold = 1'b0;
       drain("held completions");
     end
 
     // a long stall must reach the streams without loss
     for (int k = 0; k < 120; k++) begin /* verilator unroll_disable */
-      open_and_send(4 * k + 512, 1, k, k % WINDOWS, 1);
+      open_and_send(4 * k + 514, 1, k, k % WINDOWS, 1);
     end
     wait_streams();
     @(negedge clk);
     cpl_hold = 1'b1;
     for (int k = 0; k < 120; k++) begin /* verilator unroll_disable */
-      send_acks(4 * k + 512, 0, 0);
+      send_acks(4 * k + 514, 0, 0);
     end
     cycles(400);
     if (rx_items.size() == 0) begin
@@ -2101,21 +2235,42 @@ module act_tb;
     cpl_hold = 1'b0;
     drain("long stall");
 
-    // bursts into one bank, beyond the queue depth, on every stream
-    for (int k = 0; k < 20; k++) begin /* verilator unroll_disable */
-      op_cookie[8 * k] = cookie();
-      send_tx(ev_open(8 * k, 2, 200 + k, k, op_cookie[8 * k]));
-      send_tx(ev_sent(8 * k));
-      send_tx(ev_sent(8 * k));
-    end
-    for (int k = 0; k < 20; k++) begin /* verilator unroll_disable */
-      send_rx(ev_remote(8 * k, 0, op_cookie[8 * k]), cycle + 30);
-      send_rx(ev_remote(8 * k, 1, op_cookie[8 * k]), cycle + 30);
-      send_rt(ev_remote(8 * k, 1, op_cookie[8 * k]), cycle + 30);
-      send_rt(ev_remote(8 * k, 0, op_cookie[8 * k]), cycle + 30);
-    end
+    // bursts into each bank beyond the queue depth, every stream at once
     cpl_ready_percent = 40;
-    drain("same bank");
+    for (int b = 0; b < 8; b++) begin /* verilator unroll_disable */
+      for (int k = 0; k < 20; k++) begin /* verilator unroll_disable */
+        h = 8 * k + b;
+        op_cookie[h] = cookie();
+        send_tx(ev_open(h, 2, 200 + k, k, op_cookie[h]));
+        send_tx(ev_sent(h));
+        send_tx(ev_sent(h));
+      end
+      for (int k = 0; k < 20; k++) begin /* verilator unroll_disable */
+        h = 8 * k + b;
+        send_rx(ev_remote(h, 0, op_cookie[h]), cycle + 30);
+        send_rx(ev_remote(h, 1, op_cookie[h]), cycle + 30);
+        send_rt(ev_remote(h, 1, op_cookie[h]), cycle + 30);
+        send_rt(ev_remote(h, 0, op_cookie[h]), cycle + 30);
+      end
+      drain("same bank");
+    end
+
+    // the same, with every stream racing for one bank from the start
+    for (int b = 0; b < 8; b += 3) begin /* verilator unroll_disable */
+      for (int k = 0; k < 16; k++) begin /* verilator unroll_disable */
+        h = 8 * k + b + 512;
+        op_cookie[h] = cookie();
+        send_tx(ev_open(h, 2, 220 + k, k, op_cookie[h]));
+        send_rx(ev_remote(h, 0, op_cookie[h]));
+        send_tx(ev_sent(h));
+        send_rt(ev_remote(h, 1, op_cookie[h]));
+        send_tx(ev_sent(h));
+        send_rx(ev_remote(h, 1, op_cookie[h]));
+        send_rt(ev_remote(h, 0, op_cookie[h]));
+      end
+      drain("racing streams");
+    end
+    close_all("racing streams");
 
     // random completion and flush response ports under mixed traffic
     flrsp_ready_percent = 50;

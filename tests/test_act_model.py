@@ -191,7 +191,7 @@ def test_double_bit_error_then_release():
     tracker.inject(50, 0b0000011)
     tracker.step(tx=m.tx_sent(50))
     tracker.step(rx=m.rx_event(50, 0, 7))
-    assert tracker.completions == [m.completion(50, error=True)]
+    assert tracker.completions == [m.completion(50, error=True, window_held=True, target_held=True)]
     assert tracker.ecc_uncorrected == 1
     assert tracker.ecc_status == 50 | 1 << 31
     tracker.release(m.KIND_TARGET, 60)
@@ -199,6 +199,30 @@ def test_double_bit_error_then_release():
     assert tracker.responses == []
     tracker.release(m.KIND_TARGET, 60)
     assert tracker.responses == [m.flush_response(m.KIND_TARGET, 4, m.STATUS_RELEASED)]
+
+
+def test_double_bit_error_after_local_completion_holds_only_the_window():
+    tracker = m.Tracker()
+    opened(tracker, 52, 1, target=61, window=9, cookie=8)
+    tracker.inject(52, 0b0011000)
+    tracker.step(tx=m.tx_sent(52))
+    tracker.step(rx=m.rx_event(52, 0, 8))
+    assert tracker.completions == [m.completion(52, error=True, window_held=True)]
+    assert tracker.target_count[61] == [0, 0]
+    assert tracker.window_count[9] == [1, 0]
+
+
+def test_double_bit_error_on_a_closed_handle_loses_nothing():
+    tracker = m.Tracker()
+    opened(tracker, 53, 1, cookie=8)
+    tracker.step(tx=m.tx_sent(53))
+    tracker.inject(53, 0b0000101)
+    tracker.step(rx=m.rx_event(53, 0, 8))
+    tracker.step(tx=m.tx_open(53, 2, 62, 10, 9))
+    assert tracker.ecc_uncorrected == 1
+    assert tracker.ecc_status == 0
+    assert tracker.handles[53].open
+    assert tracker.completions == [m.completion(53, 8, 9)]
 
 
 def test_single_bit_error_is_corrected_once():
