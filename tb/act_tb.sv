@@ -1334,8 +1334,27 @@ module act_tb;
     end
   endtask
 
+  // every object whose count the model holds at zero must answer a flush at once
+  task automatic sweep_flushes();
+    int object;
+    int kind;
+    for (int i = 0; i < TARGETS + WINDOWS; i++) begin /* verilator unroll_disable */
+      kind = i >= TARGETS;
+      object = kind == 1 ? i - TARGETS : i;
+      if (kind == 1 ? window_count[object][window_epoch[object]] == 0
+                    : target_count[object][target_epoch[object]] == 0) begin
+        while (fl_items.size() >= 4) begin
+          @(negedge clk);
+        end
+        send_flush(kind, object, tag());
+      end
+    end
+    drain("flush sweep");
+  endtask
+
   task automatic finish_run();
     drain("end of run");
+    sweep_flushes();
     check_counters("end of run");
     if (outstanding_cpl != 0) begin
       fail($sformatf("%0d completions never seen", outstanding_cpl));
@@ -1644,6 +1663,41 @@ module act_tb;
       drain("rows back to back");
     end
 
+    // events behind a full queue keep the order in which their ports took them
+    for (int round = 0; round < 4; round++) begin /* verilator unroll_disable */
+      h = 600 + 8 * round;
+      open_and_send(h, 1, 90 + round, 9, 0);
+      drain("behind a full queue");
+      for (int k = 0; k < 40; k++) begin /* verilator unroll_disable */
+        if (round < 2) begin
+          send_rt(ev_remote(8 * k + 512, 0, 0));
+        end else begin
+          send_tx(ev_sent(8 * k + 512));
+        end
+      end
+      case (round)
+        0: begin
+          send_tx(ev_sent(h), cycle + 6);
+          send_rx(ev_remote(h, 0, op_cookie[h]), cycle + 7);
+        end
+        1: begin
+          send_rx(ev_remote(h, 0, op_cookie[h]), cycle + 6);
+          send_tx(ev_sent(h), cycle + 7);
+        end
+        2: begin
+          send_rx(ev_remote(h, 0, op_cookie[h]), cycle + 6);
+          send_rt(ev_remote(h, 0, op_cookie[h]), cycle + 7);
+        end
+        default: begin
+          send_rt(ev_remote(h, 0, op_cookie[h]), cycle + 6);
+          send_rx(ev_remote(h, 0, op_cookie[h]), cycle + 7);
+        end
+      endcase
+      drain("behind a full queue");
+      check_counters("behind a full queue");
+    end
+    close_all("behind a full queue");
+
     // same-handle events a few cycles apart
     for (int gap = 1; gap <= 4; gap++) begin /* verilator unroll_disable */
       h = 500 + gap * 8;
@@ -1763,6 +1817,15 @@ module act_tb;
     send_rt(ev_remote(62, 0, 0));
     drain("count after a clear");
     check_counters("count after a clear");
+    send_tx(ev_sent(63));
+    send_rx(ev_remote(64, 0, 0));
+    drain("two clears");
+    write_reg(REG_STALE_COUNT, 32'h0);
+    write_reg(REG_PROTO_ERR_COUNT, 32'h0);
+    check_counters("two clears");
+    send_tx(ev_sent(65));
+    drain("two clears");
+    check_counters("two clears");
 
     // register map
     expect_reg(REG_ID, ID_VALUE, "ID");
@@ -1921,6 +1984,38 @@ module act_tb;
     expect_flush_answered(15, 60);
     release_flush(1, 26);
     expect_flush_answered(16, 60);
+
+    // a full pending table of lost windows, released out of order, window 0 three times
+    for (int k = 0; k < 10; k++) begin /* verilator unroll_disable */
+      open_and_send(400 + k, 2, 100 + k, k < 3 ? 0 : k - 2, 1);
+    end
+    drain("full table");
+    for (int k = 0; k < 10; k++) begin /* verilator unroll_disable */
+      corrupt(400 + k, 7'(3 << (k % 6)));
+      send_acks(400 + k, 0, 0);
+      drain("full table");
+    end
+    for (int w = 0; w < 8; w++) begin /* verilator unroll_disable */
+      send_flush(1, w, 20 + w);
+    end
+    expect_flush_waits(27, 100);
+    for (int w = 7; w >= 5; w--) begin /* verilator unroll_disable */
+      release_flush(1, w);
+      expect_flush_answered(20 + w, 60);
+    end
+    write_reg(REG_FLUSH_RELEASE, {1'b1, 21'b0, 1'b1, 9'd0});
+    write_reg(REG_FLUSH_RELEASE, {1'b1, 21'b0, 1'b1, 9'd0});
+    expect_flush_waits(20, 60);
+    for (int w = 1; w < 5; w++) begin /* verilator unroll_disable */
+      write_reg(REG_FLUSH_RELEASE, {1'b1, 21'b0, 1'b1, 9'(w)});
+    end
+    for (int w = 1; w < 5; w++) begin /* verilator unroll_disable */
+      expect_flush_answered(20 + w, 60);
+    end
+    expect_flush_waits(20, 1);
+    release_flush(1, 0);
+    expect_flush_answered(20, 60);
+    check_counters("full table");
 
     // the status keeps the first double-bit error until it is cleared
     write_reg(REG_ECC_STATUS, 32'h7FFF_FFFF);
@@ -2181,6 +2276,29 @@ module act_tb;
       end
     end
     close_all("backlog");
+
+    // runs of opens with the flush of the last one right behind, while closing acks keep the queue full
+    for (int i = 0; i < 64; i++) begin /* verilator unroll_disable */
+      open_and_send(800 + i, 1, 2 * i + 1, i % WINDOWS, 0);
+    end
+    drain("runs of opens");
+    for (int i = 0; i < 64; i++) begin /* verilator unroll_disable */
+      send_acks(800 + i, 0, 0);
+    end
+    for (int j = 0; j < 48; j++) begin /* verilator unroll_disable */
+      h = 900 + j;
+      op_cookie[h] = cookie();
+      send_tx(ev_open(h, 1, 130 + 2 * j, 4, op_cookie[h]));
+      if (j % 6 == 5) begin
+        send_flush(0, 130 + 2 * j, tag(), 0, tx_accepted + longint'(tx_items.size()));
+      end
+    end
+    wait_streams(8000);
+    cycles(20);
+    for (int j = 0; j < 48; j++) begin /* verilator unroll_disable */
+      send_tx(ev_sent(900 + j));
+    end
+    close_all("runs of opens");
   endtask
 
   // back-pressure at the completion port and same-bank bursts
