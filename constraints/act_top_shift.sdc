@@ -1,0 +1,18 @@
+# core clock at the scan shift rate
+create_clock -name core_clk -period 10000 [get_ports clk]
+
+# scan_mode holds the divider's clock gate open, so axi_clk follows core_clk undivided.
+# Its source is the clock port because OpenSTA does not return from a generated clock whose source is the gate's own CLK pin.
+set axi_gate [get_full_name [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name =~ *u_clock_div*" *]]
+create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 1 [get_pins $axi_gate/GCLK]
+
+# scan shift mode: scan enable and scan mode are held high
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+
+source constraints/act_top_common.tcl
+
+# scan ports
+set_input_delay {*}$core_outside -max 4000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,13 @@
+# core clock
+create_clock -name core_clk -period 1176 [get_ports clk]
+
+# functional mode: scan and bist pins are held low
+set_case_analysis 0 [get_ports {scan_en scan_mode bist_mode}]
+
+source constraints/act_tracker_common.tcl
+
+# scan ports, idle in functional use
+set_input_delay {*}$core_outside -max 700 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 700 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
