@@ -490,6 +490,8 @@ module act_tb;
   endfunction
 
   function automatic void model_reset();
+    // loops are kept rolled because Verilator would unroll them with every call inlined,
+    // and the bench would then take minutes to compile
     for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
       model_open[h] = 1'b0;
       model_inject[h] = '0;
@@ -678,8 +680,6 @@ module act_tb;
   longint grace_until = 0;
 
   always @(posedge clk) begin
-    logic [63:0] data;
-
     cycle++;
     if (cycle > WATCHDOG_CYCLES) begin
       $display("ERROR cycle %0d: watchdog", cycle);
@@ -1664,12 +1664,12 @@ module act_tb;
     end
 
     // events behind a full queue keep the order in which their ports took them
-    for (int round = 0; round < 4; round++) begin /* verilator unroll_disable */
+    for (int round = 0; round < 6; round++) begin /* verilator unroll_disable */
       h = 600 + 8 * round;
       open_and_send(h, 1, 90 + round, 9, 0);
       drain("behind a full queue");
       for (int k = 0; k < 40; k++) begin /* verilator unroll_disable */
-        if (round < 2) begin
+        if (round < 2 || round == 4) begin
           send_rt(ev_remote(8 * k + 512, 0, 0));
         end else begin
           send_tx(ev_sent(8 * k + 512));
@@ -1688,9 +1688,17 @@ module act_tb;
           send_rx(ev_remote(h, 0, op_cookie[h]), cycle + 6);
           send_rt(ev_remote(h, 0, op_cookie[h]), cycle + 7);
         end
-        default: begin
+        3: begin
           send_rt(ev_remote(h, 0, op_cookie[h]), cycle + 6);
           send_rx(ev_remote(h, 0, op_cookie[h]), cycle + 7);
+        end
+        4: begin
+          send_tx(ev_sent(h), cycle + 6);
+          send_rx(ev_remote(h, 0, op_cookie[h]), cycle + 6);
+        end
+        default: begin
+          send_rx(ev_remote(h, 0, op_cookie[h]), cycle + 6);
+          send_rt(ev_remote(h, 0, op_cookie[h]), cycle + 6);
         end
       endcase
       drain("behind a full queue");
