@@ -287,15 +287,17 @@ Where requests meet
    * - Open of target T or window W accepted at or before the edge at which a flush of T or W is accepted
      - counted before the flush; the flush waits for it
    * - Open accepted after a flush of its target or window
-     - counted after the flush; the flush does not wait for it
+     - counted after the flush while the flush is taken at once; if the flush is still held in the request buffer (below), the order is free and the flush may also wait for the open
    * - Flush of an object that has a flush pending
-     - not accepted until the pending one is answered; ``flreq_ready`` is low meanwhile, for any object
+     - accepted into the two-entry request buffer, but taken only after the pending one is answered; it holds every request behind it, and ``flreq_ready`` falls when the buffer is full
+   * - Two flushes of one object
+     - answered in the order accepted
    * - Flushes of different objects
      - independent; responses in any order
    * - Flush response against the completion events of the operations it waited for
      - order free: a response can leave while such a completion still waits at ``cpl_ready``
    * - More than eight flushes pending
-     - ``flreq_ready`` low until one is answered
+     - further requests wait in the request buffer until one is answered, and ``flreq_ready`` falls when the buffer is full
    * - Counter read at the edge at which an event increments it
      - returns the value before the increment
    * - Counter write (clear) at the edge at which an event increments it

@@ -278,8 +278,16 @@ Decrements may reach the fold pipeline before the matching increment. Counts
 are modulo 2^16 and are only compared with zero after the check has been
 applied, so a transient negative count has no effect.
 
-A flush whose object already has a flush pending is not taken until the
-pending flush is answered, so the flush request stream stalls behind it.
+Flush requests enter a two-entry request buffer. The head request is taken
+when the pending table has room, its object has no flush pending, its fold has
+room for the check, and every open accepted at the pins at or before the
+request's own edge has been steered. The last rule keeps the order of the pins
+although an open can wait in its input register (for queue credit, fold room,
+or an earlier event of its handle on another stream). A request that cannot be
+taken holds the requests behind it, and the stream stalls when the buffer is
+full. While a request waits in the buffer, an open accepted after it can be
+steered first and count in the old epoch, so the flush also waits for that
+open. This delays the answer and never makes it early.
 Responses carry the tag and a status and can leave in any order.
 
 .. list-table::

@@ -14,6 +14,7 @@ module act_flush (
   output logic            epoch_t,
   output logic            epoch_w,
   input  logic            open_take,
+  input  logic [1:0]      open_waiting,
   input  logic [3:0]      wdec_valid,
   input  logic [3:0][4:0] wdec_window,
   input  logic [3:0]      wdec_epoch,
@@ -43,6 +44,20 @@ module act_flush (
   logic [1:0]       slot_valid;
   logic [15:0]      slot_request [2];
   logic [1:0]       slot_releases [2];
+  logic [1:0]       slot_fresh;
+  logic [1:0]       slot_counted [2];
+  logic [1:0]       slot_opens [2];
+  logic             head_clear;
+
+  // opens accepted at or before a request's edge and still waiting in the ingress
+  // A request is taken only at or after the edge at which the last of them is steered, so each of
+  // them reads the old epoch. A slot filled at the last edge takes the ingress count of that edge.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      slot_opens[k] = slot_fresh[k] ? open_waiting : slot_counted[k];
+    end
+    head_clear = slot_opens[0] == '0 || (slot_opens[0] == 2'd1 && open_take);
+  end
 
   logic       head_kind;
   logic [8:0] head_object;
@@ -116,7 +131,7 @@ module act_flush (
         free_index = ENTRY_W'(i);
       end
     end
-    take_entry = slot_valid[0] && !bist_mode && !head_malformed && free_found && !conflict
+    take_entry = slot_valid[0] && !bist_mode && !head_malformed && free_found && !conflict && head_clear
                  && (head_kind || fold_chk_room[head_object[8]]);
     take_malformed = slot_valid[0] && !bist_mode && head_malformed && !grant_found && !spare_valid;
     take = take_entry || take_malformed;
@@ -377,6 +392,39 @@ module act_flush (
   always_ff @(posedge clk) begin
     slot_request[0] <= slot_request_next[0];
     slot_request[1] <= slot_request_next[1];
+  end
+
+  // opens ahead of each slot
+  logic [1:0] counted_next [2];
+  logic [1:0] fresh_next;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      counted_next[k] = slot_opens[k] - 2'(open_take && slot_opens[k] != '0);
+    end
+    fresh_next = '0;
+    if (take) begin
+      counted_next[0] = counted_next[1];
+    end
+    if (push_request) begin
+      if (take ? !slot_valid[1] : !slot_valid[0]) begin
+        fresh_next[0] = 1'b1;
+      end else begin
+        fresh_next[1] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_fresh <= '0;
+      slot_counted[0] <= '0;
+      slot_counted[1] <= '0;
+    end else begin
+      slot_fresh <= fresh_next;
+      slot_counted[0] <= counted_next[0];
+      slot_counted[1] <= counted_next[1];
+    end
   end
 
   // response register with one spare entry, so that flrsp_ready only moves them

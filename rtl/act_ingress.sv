@@ -26,6 +26,7 @@ module act_ingress
   input  logic                       epoch_t,
   input  logic                       epoch_w,
   output logic                       open_take,
+  output logic [1:0]                 open_waiting,
   input  logic [1:0]                 fold_inc_room
 );
 
@@ -212,6 +213,9 @@ module act_ingress
   assign open_target = head_entry[TX][TX_TARGET_LSB +: 9];
   assign open_window = head_entry[TX][TX_WINDOW_LSB +: 5];
   assign open_take = go[TX] && tx_open;
+
+  // opens still waiting, so that a flush accepted after them is not taken before them
+  assign open_waiting = 2'(head_valid[TX] && head_entry[TX][TX_KIND_BIT]) + 2'(spare_valid[TX] && spare_entry[TX][TX_KIND_BIT]);
 
   // lane registers
   always_ff @(posedge clk) begin

@@ -79,6 +79,7 @@ module act_top
   logic epoch_t;
   logic epoch_w;
   logic open_take;
+  logic [1:0] open_waiting;
   logic [1:0] fold_inc_room;
   logic [1:0] fold_chk_room;
 
@@ -181,6 +182,7 @@ module act_top
     .epoch_t(epoch_t),
     .epoch_w(epoch_w),
     .open_take(open_take),
+    .open_waiting(open_waiting),
     .fold_inc_room(fold_inc_room)
   );
 
@@ -329,6 +331,7 @@ module act_top
     .epoch_t(epoch_t),
     .epoch_w(epoch_w),
     .open_take(open_take),
+    .open_waiting(open_waiting),
     .wdec_valid(wdec_valid),
     .wdec_window(wdec_window),
     .wdec_epoch(wdec_epoch),
