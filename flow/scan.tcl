@@ -1,0 +1,161 @@
+# Scan flops replace the plain ones after floorplanning, so that placement and its timing see
+# them, and chains are stitched by location after global placement. The kit's SDFH cells have
+# only QN, so every chain inverts from one flop to the next.
+
+proc scan_swap {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(.+)$} $master -> drive flavour]} continue
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    incr swapped
+  }
+
+  # every register must now be a scan flop
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match DFF* $master] || [string match SDFL* $master]} {
+      utl::error FLW 910 "[$inst getName] ($master) has no scan counterpart"
+    }
+  }
+  utl::info FLW 911 "$swapped flip-flops swapped to scan flip-flops"
+}
+
+# Chains are shared out between clock nets in proportion to their flops, so that no chain crosses
+# from one clock to another. The flops of one clock are cut into vertical strips of equal count,
+# one strip a chain, and each strip is walked from south to north.
+proc scan_stitch {chain_pairs max_length} {
+  set block [ord::get_db_block]
+
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock [[[$inst findITerm CLK] getNet] getName]
+    dict lappend groups $clock $inst
+  }
+  set total 0
+  dict for {clock flops} $groups { incr total [llength $flops] }
+  set chain_count [llength $chain_pairs]
+  if {$chain_count < [dict size $groups]} {
+    utl::error FLW 912 "$chain_count chains for [dict size $groups] clocks"
+  }
+
+  # chains for each clock, largest first, at least one each
+  set shares {}
+  set left $chain_count
+  set remaining $total
+  foreach clock [lsort -command [list scan_by_size $groups] [dict keys $groups]] {
+    set count [llength [dict get $groups $clock]]
+    set others [expr {[dict size $groups] - [dict size $shares] - 1}]
+    set share [expr {max(1, min($left - $others, round(double($count) * $left / $remaining)))}]
+    dict set shares $clock $share
+    incr left -$share
+    incr remaining -$count
+  }
+
+  set chain 0
+  set longest 0
+  dict for {clock flops} $groups {
+    set strips [dict get $shares $clock]
+    set by_x [lsort -command scan_by_x $flops]
+    set length [expr {int(ceil(double([llength $by_x]) / $strips))}]
+    for {set strip 0} {$strip < $strips} {incr strip} {
+      set members [lrange $by_x [expr {$strip * $length}] [expr {($strip + 1) * $length - 1}]]
+      set ordered [lsort -command scan_by_y $members]
+      lassign [lindex $chain_pairs $chain] scan_in scan_out
+      scan_connect $block $scan_in $scan_out $ordered
+      set longest [expr {max($longest, [llength $ordered])}]
+      utl::info FLW 913 "chain $chain: $scan_in to $scan_out, [llength $ordered] flops on $clock"
+      incr chain
+    }
+  }
+  if {$longest > $max_length} {
+    utl::warn FLW 914 "longest chain has $longest flops, over the limit of $max_length"
+  }
+}
+
+proc scan_by_size {groups a b} {
+  expr {[llength [dict get $groups $b]] - [llength [dict get $groups $a]]}
+}
+
+proc scan_by_x {a b} {
+  expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+}
+
+proc scan_by_y {a b} {
+  expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
+}
+
+# Placement buffers every port before chains are stitched, so a chain starts on the net that the
+# scan input's buffer drives and ends on the input of the scan output's buffer.
+proc scan_port_buffer {net direction} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [expr {$direction eq "in" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+proc scan_pin {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {[expr {$direction eq "in" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]} { return $iterm }
+  }
+}
+
+# scan_in port, flops in order, scan_out port
+proc scan_connect {block scan_in scan_out flops} {
+  set net [[$block findBTerm $scan_in] getNet]
+  set buffer [scan_port_buffer $net in]
+  if {$buffer ne "NULL"} { set net [[scan_pin $buffer out] getNet] }
+  foreach flop $flops {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$flop getName]_scan"]
+      [$flop findITerm QN] connect $net
+    }
+  }
+  scan_drive_port $block $scan_out $net
+}
+
+# The RTL ties each scan output low: the tie cell is removed and the port, or its buffer, takes the
+# chain's last net.
+proc scan_drive_port {block port net} {
+  set bterm [$block findBTerm $port]
+  set buffer [scan_port_buffer [$bterm getNet] out]
+  if {$buffer ne "NULL"} {
+    set input [scan_pin $buffer in]
+    set tie_net [$input getNet]
+    $input disconnect
+    $input connect $net
+  } else {
+    set tie_net [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $net
+  }
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+    set drivers {}
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+    }
+    if {[llength [$tie_net getITerms]] == [llength $drivers]} {
+      foreach inst $drivers { odb::dbInst_destroy $inst }
+      odb::dbNet_destroy $tie_net
+    }
+  }
+}
