@@ -1,0 +1,32 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and M5 and M6 straps for the top's own cells, M7 straps over everything, and an M8 and M9
+# mesh for the bumps. M9 straps every 25 um put a strap of each supply under every bump of the 50 um array.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Vias above M6 take these cut pitches because pdngen's default arrays break V6 spacing and the GDS wire rules at V8.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# partitions: their M6 supply pins join the M7 straps that cross them
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells act_tracker -halo {0.54 0.54 0.54 0.54}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# register files: their M4 rails join the M5 straps that cross them
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.08 0.54 1.08 0.54}
+add_pdn_connect -grid register_files -layers {M4 M5}

@@ -1,0 +1,2 @@
+source flow/scan.tcl
+scan_swap
