@@ -217,21 +217,15 @@ module act_tb;
   int model_remote [HANDLES];
   int model_target [HANDLES];
   int model_window [HANDLES];
-  bit model_epoch_target [HANDLES];
-  bit model_epoch_window [HANDLES];
   bit model_retx [HANDLES];
   int model_cookie [HANDLES];
   logic [63:0] model_acks [HANDLES];
   logic [6:0] model_inject [HANDLES];
+  longint model_open_cycle [HANDLES];
   int model_damage [HANDLES];
   longint closing_cycle [HANDLES];
 
-  // reference model: flush counts and epochs
-
-  bit target_epoch [TARGETS];
-  bit window_epoch [WINDOWS];
-  int target_count [TARGETS][2];
-  int window_count [WINDOWS][2];
+  // reference model: flushes and lost operations
 
   typedef struct {
     int tag;
@@ -240,9 +234,20 @@ module act_tb;
     int epoch;
     bit released;
     bit malformed;
-    bit decided;
     longint accepted;
   } flush_t;
+
+  // an operation lost to a double-bit error keeps its window, and its target when held
+  typedef struct {
+    int target;
+    int window;
+    bit target_held;
+    bit target_released;
+    bit window_released;
+    longint opened;
+  } lost_t;
+
+  lost_t lost_ops [$];
 
   flush_t pending_flush [$];
 
@@ -310,6 +315,8 @@ module act_tb;
       word[46] = 1'b1;
       word[47] = model_local[handle] != 0;
       expect_cpl(handle, word);
+      lost_ops.push_back('{model_target[handle], model_window[handle], model_local[handle] != 0, 1'b0, 1'b0,
+                           model_open_cycle[handle]});
       model_open[handle] = 1'b0;
       return 1'b0;
     end
@@ -352,17 +359,14 @@ module act_tb;
         return;
       end
       model_open[handle] = 1'b1;
+      model_open_cycle[handle] = cycle;
       model_local[handle] = count;
       model_remote[handle] = count;
       model_target[handle] = target;
       model_window[handle] = window;
-      model_epoch_target[handle] = target_epoch[target];
-      model_epoch_window[handle] = window_epoch[window];
       model_retx[handle] = 1'b0;
       model_cookie[handle] = int'(data[56:32]);
       model_acks[handle] = count == 64 ? 64'd0 : ~((64'd1 << count) - 64'd1);
-      target_count[target][target_epoch[target]]++;
-      window_count[window][window_epoch[window]]++;
       write_back(handle);
       return;
     end
@@ -372,9 +376,6 @@ module act_tb;
       return;
     end
     model_local[handle]--;
-    if (model_local[handle] == 0) begin
-      target_count[model_target[handle]][model_epoch_target[handle]]--;
-    end
     write_back(handle);
   endfunction
 
@@ -404,10 +405,6 @@ module act_tb;
     model_remote[handle]--;
     if (model_remote[handle] == 0) begin
       expect_cpl(handle, cpl_word(handle, model_cookie[handle], model_target[handle], model_retx[handle], 1'b0));
-      window_count[model_window[handle]][model_epoch_window[handle]]--;
-      if (model_local[handle] != 0) begin
-        target_count[model_target[handle]][model_epoch_target[handle]]--;
-      end
       model_open[handle] = 1'b0;
     end
     write_back(handle);
@@ -423,53 +420,62 @@ module act_tb;
     write_back(handle);
   endfunction
 
-  function automatic int flush_count(input flush_t flush);
-    if (flush.kind == 1) begin
-      return window_count[flush.object][flush.epoch];
+  // operations on an object opened at or before a cycle and not yet complete for it
+  function automatic int waiting_ops(input int kind, input int object, input longint bound);
+    int count;
+    count = 0;
+    for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
+      if (model_open[h] && model_open_cycle[h] <= bound) begin
+        if (kind == 1 ? model_window[h] == object : model_target[h] == object && model_local[h] != 0) begin
+          count++;
+        end
+      end
     end
-    return target_count[flush.object][flush.epoch];
+    foreach (lost_ops[i]) begin
+      if (lost_ops[i].opened <= bound) begin
+        if (kind == 1 ? lost_ops[i].window == object && !lost_ops[i].window_released
+                      : lost_ops[i].target == object && lost_ops[i].target_held && !lost_ops[i].target_released) begin
+          count++;
+        end
+      end
+    end
+    return count;
   endfunction
 
+  function automatic bit earlier_flush_waits(input flush_t flush);
+    foreach (pending_flush[i]) begin
+      if (pending_flush[i].accepted < flush.accepted && !pending_flush[i].malformed && pending_flush[i].kind == flush.kind
+          && pending_flush[i].object == flush.object) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // a flush must never answer while an operation opened at or before its edge is outstanding,
+  // but one held in the request buffer may also wait for later opens, so only an object with
+  // nothing outstanding surely frees it
   function automatic bit answerable(input flush_t flush);
-    return flush.malformed || flush.decided || flush_count(flush) == 0;
+    if (flush.malformed) begin
+      return 1'b1;
+    end
+    if (earlier_flush_waits(flush)) begin
+      return 1'b0;
+    end
+    return waiting_ops(flush.kind, flush.object, cycle) == 0;
   endfunction
 
   function automatic void model_flush(input logic [15:0] data);
     flush_t flush;
-    int waiting;
     flush.tag = int'(data[15:10]);
     flush.kind = int'(data[9]);
     flush.object = int'(data[8:0]);
     flush.released = 1'b0;
-    flush.decided = 1'b0;
     flush.malformed = flush.kind == 1 && flush.object >= WINDOWS;
     flush.accepted = cycle;
-    flush.epoch = 0;
-    waiting = 0;
     foreach (pending_flush[i]) begin
       if (pending_flush[i].tag == flush.tag) begin
         fail($sformatf("bench: flush tag %0d reused while pending", flush.tag));
-      end
-      if (!answerable(pending_flush[i])) begin
-        waiting++;
-        if (!flush.malformed && pending_flush[i].kind == flush.kind && pending_flush[i].object == flush.object) begin
-          fail($sformatf("flush %h taken while flush tag %0d of its object waits", data, pending_flush[i].tag));
-        end
-      end else if (!flush.malformed && pending_flush[i].kind == flush.kind && pending_flush[i].object == flush.object) begin
-        // its count is zero now, so later opens in the reused epoch cannot hold it back
-        pending_flush[i].decided = 1'b1;
-      end
-    end
-    if (!flush.malformed) begin
-      if (waiting >= FLUSH_PENDING) begin
-        fail($sformatf("flush %h taken with %0d flushes waiting", data, waiting));
-      end
-      if (flush.kind == 1) begin
-        flush.epoch = int'(window_epoch[flush.object]);
-        window_epoch[flush.object] = ~window_epoch[flush.object];
-      end else begin
-        flush.epoch = int'(target_epoch[flush.object]);
-        target_epoch[flush.object] = ~target_epoch[flush.object];
       end
     end
     pending_flush.push_back(flush);
@@ -478,12 +484,20 @@ module act_tb;
   function automatic void model_release(input int kind, input int object);
     foreach (pending_flush[i]) begin
       if (!pending_flush[i].malformed && pending_flush[i].kind == kind && pending_flush[i].object == object) begin
-        if (kind == 1) begin
-          window_count[object][pending_flush[i].epoch]--;
-        end else begin
-          target_count[object][pending_flush[i].epoch]--;
-        end
         pending_flush[i].released = 1'b1;
+        foreach (lost_ops[j]) begin
+          if (lost_ops[j].opened <= pending_flush[i].accepted) begin
+            if (kind == 1 && lost_ops[j].window == object && !lost_ops[j].window_released) begin
+              lost_ops[j].window_released = 1'b1;
+              return;
+            end
+            if (kind == 0 && lost_ops[j].target == object && lost_ops[j].target_held && !lost_ops[j].target_released) begin
+              lost_ops[j].target_released = 1'b1;
+              return;
+            end
+          end
+        end
+        fail($sformatf("bench: release of object %0d kind %0d with no lost operation before its flush", object, kind));
         return;
       end
     end
@@ -500,17 +514,8 @@ module act_tb;
         grace_cpl.push_back(expected_cpl[h].pop_front());
       end
     end
-    for (int t = 0; t < TARGETS; t++) begin /* verilator unroll_disable */
-      target_epoch[t] = 1'b0;
-      target_count[t][0] = 0;
-      target_count[t][1] = 0;
-    end
-    for (int w = 0; w < WINDOWS; w++) begin /* verilator unroll_disable */
-      window_epoch[w] = 1'b0;
-      window_count[w][0] = 0;
-      window_count[w][1] = 0;
-    end
     pending_flush.delete();
+    lost_ops.delete();
     outstanding_cpl = 0;
     proto_count = 0;
     stale_count = 0;
@@ -891,10 +896,13 @@ module act_tb;
         if (int'(data[9]) != pending_flush[i].kind || int'(data[1:0]) != status) begin
           fail($sformatf("flush response %h, expected kind %0d status %0d", data, pending_flush[i].kind, status));
         end
-        if (!answerable(pending_flush[i])) begin
+        if (!pending_flush[i].malformed && earlier_flush_waits(pending_flush[i])) begin
+          fail($sformatf("flush tag %0d answered ahead of an earlier flush of its object", tag));
+        end
+        if (!pending_flush[i].malformed && waiting_ops(pending_flush[i].kind, pending_flush[i].object, pending_flush[i].accepted) != 0) begin
           fail($sformatf("flush tag %0d (kind %0d object %0d, taken at cycle %0d) answered while %0d operations opened before it are outstanding",
                          tag, pending_flush[i].kind, pending_flush[i].object, pending_flush[i].accepted,
-                         flush_count(pending_flush[i])));
+                         waiting_ops(pending_flush[i].kind, pending_flush[i].object, pending_flush[i].accepted)));
         end
         pending_flush.delete(i);
         return;
@@ -1196,6 +1204,27 @@ module act_tb;
     return tx_items.size() == 0 && rx_items.size() == 0 && rt_items.size() == 0 && fl_items.size() == 0;
   endfunction
 
+  function automatic bit events_empty();
+    return tx_items.size() == 0 && rx_items.size() == 0 && rt_items.size() == 0;
+  endfunction
+
+  // a flush may legally wait at the pins behind one that waits for these events, so only they are awaited
+  task automatic wait_events(input int timeout = 4000);
+    longint start;
+    start = cycle;
+    while (!events_empty()) begin
+      @(negedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("events not taken: tx %0d rx %0d rt %0d left", tx_items.size(), rx_items.size(), rt_items.size()));
+        tx_items.delete();
+        rx_items.delete();
+        rt_items.delete();
+        return;
+      end
+    end
+    @(negedge clk);
+  endtask
+
   task automatic wait_streams(input int timeout = 4000);
     longint start;
     start = cycle;
@@ -1239,6 +1268,16 @@ module act_tb;
     end
   endtask
 
+  // the flush stream can move while nothing that waits ahead of it is held by an outstanding operation
+  function automatic bit flushes_can_move();
+    foreach (pending_flush[i]) begin
+      if (!answerable(pending_flush[i])) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   function automatic bit flush_waiting_answer();
     foreach (pending_flush[i]) begin
       if (answerable(pending_flush[i])) begin
@@ -1250,9 +1289,9 @@ module act_tb;
 
   task automatic drain(input string where, input int timeout = 4000);
     longint start;
-    wait_streams(timeout);
+    wait_events(timeout);
     start = cycle;
-    while (outstanding_cpl != 0 || flush_waiting_answer()) begin
+    while (outstanding_cpl != 0 || flush_waiting_answer() || (fl_items.size() != 0 && flushes_can_move())) begin
       @(negedge clk);
       if (cycle - start > timeout) begin
         fail($sformatf("%s: %0d completions and answerable flushes still outstanding", where, outstanding_cpl));
@@ -1262,8 +1301,9 @@ module act_tb;
           end
         end
         foreach (pending_flush[i]) begin
-          $display("  pending flush tag %0d kind %0d object %0d count %0d", pending_flush[i].tag,
-                   pending_flush[i].kind, pending_flush[i].object, flush_count(pending_flush[i]));
+          $display("  pending flush tag %0d kind %0d object %0d waits for %0d", pending_flush[i].tag,
+                   pending_flush[i].kind, pending_flush[i].object,
+                   waiting_ops(pending_flush[i].kind, pending_flush[i].object, cycle));
         end
         for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
           expected_cpl[h].delete();
@@ -1334,15 +1374,14 @@ module act_tb;
     end
   endtask
 
-  // every object whose count the model holds at zero must answer a flush at once
+  // every object with nothing outstanding must answer a flush at once
   task automatic sweep_flushes();
     int object;
     int kind;
     for (int i = 0; i < TARGETS + WINDOWS; i++) begin /* verilator unroll_disable */
       kind = i >= TARGETS;
       object = kind == 1 ? i - TARGETS : i;
-      if (kind == 1 ? window_count[object][window_epoch[object]] == 0
-                    : target_count[object][target_epoch[object]] == 0) begin
+      if (waiting_ops(kind, object, cycle) == 0) begin
         while (fl_items.size() >= 4) begin
           @(negedge clk);
         end
@@ -1354,6 +1393,9 @@ module act_tb;
 
   task automatic finish_run();
     drain("end of run");
+    if (fl_items.size() != 0) begin
+      fail($sformatf("%0d flush requests never taken", fl_items.size()));
+    end
     sweep_flushes();
     check_counters("end of run");
     if (outstanding_cpl != 0) begin
@@ -2133,7 +2175,7 @@ module act_tb;
       end
     end
 
-    // a second flush of one object waits behind the first, and holds the stream
+    // a second flush of one object waits in the request buffer behind the first, and holds the stream
     open_and_send(20, 1, 40, 20, 0);
     wait_streams();
     send_flush(0, 40, 20);
@@ -2142,9 +2184,10 @@ module act_tb;
     wait_streams();
     send_flush(0, 40, 21);
     send_flush(1, 20, 22);
+    send_flush(0, 41, 23);
     expect_flush_waits(20, 80);
-    if (fl_items.size() != 2) begin
-      fail("bench: second flush not held");
+    if (fl_items.size() != 1) begin
+      fail($sformatf("%0d flushes held at the pins behind a full request buffer, expected one", fl_items.size()));
     end
     send_tx(ev_sent(20));
     expect_flush_answered(20, 60);
@@ -2156,6 +2199,7 @@ module act_tb;
     cycles(30);
     send_acks(21, 0, 0);
     expect_flush_answered(22, 80);
+    expect_flush_answered(23, 80);
 
     // a rejected open is undone, so flushes of its objects are answered
     open_and_send(5, 2, 3, 1, 0);
@@ -2182,7 +2226,7 @@ module act_tb;
     send_flush(1, 32, 36);
     expect_flush_answered(36, 60);
 
-    // eight flushes wait, the ninth is held
+    // eight flushes wait, two more fill the request buffer, the eleventh is held
     for (int w = 0; w < 8; w++) begin /* verilator unroll_disable */
       open_and_send(64 + w, 1, 400 + w, w, 1);
     end
@@ -2191,14 +2235,19 @@ module act_tb;
       send_flush(1, w, 40 + w);
     end
     send_flush(0, 480, 48);
+    send_flush(0, 481, 49);
+    send_flush(0, 482, 50);
     cycles(80);
     if (fl_items.size() != 1) begin
-      fail($sformatf("bench: %0d flushes held, meant one", fl_items.size()));
+      fail($sformatf("%0d flushes held at the pins behind eight waiting ones, expected one", fl_items.size()));
     end
     send_acks(64, 0, 0);
     expect_flush_answered(40, 60);
     expect_flush_answered(48, 60);
-    for (int w = 1; w < 8; w++) begin /* verilator unroll_disable */
+    send_acks(65, 0, 0);
+    expect_flush_answered(49, 60);
+    expect_flush_answered(50, 60);
+    for (int w = 2; w < 8; w++) begin /* verilator unroll_disable */
       send_acks(64 + w, 0, 0);
     end
     drain("eight pending");
@@ -2406,7 +2455,7 @@ module act_tb;
         send_flush(k % 16 == 0, k % WINDOWS, tag());
       end
     end
-    wait_streams();
+    wait_events();
     for (int k = 0; k < 64; k++) begin /* verilator unroll_disable */
       send_acks(k * 5 % HANDLES + 256, 0, 2);
     end
@@ -2660,7 +2709,7 @@ module act_tb;
             send_rx(ev_remote(h, f, op_cookie[h]), cycle + longint'(random_below(60)));
           end
         end
-        if (random_below(4) == 0) begin
+        if (random_below(4) == 0 && fl_items.size() < 4) begin
           send_flush(random_below(2), random_below(2) == 0 ? random_below(8) : random_below(16) * 32, tag(),
                      cycle + longint'(random_below(30)));
         end
@@ -2676,7 +2725,7 @@ module act_tb;
     rready_delay = 0;
     cpl_ready_percent = 100;
     flrsp_ready_percent = 100;
-    drain("random", 20000);
+    wait_events(20000);
 
     // close what the random acks left open
     for (int pass = 0; pass < 3; pass++) begin /* verilator unroll_disable */
