@@ -9,6 +9,7 @@ WINDOWS = 32
 MAX_FRAGMENTS = 64
 COOKIE_MASK = (1 << 25) - 1
 FLUSH_PENDING = 8
+REQUEST_BUFFER = 2
 COUNTER_MAX = (1 << 32) - 1
 
 STATUS_DONE = 0
@@ -134,6 +135,7 @@ class Tracker:
     target_count: list = field(default_factory=lambda: [[0, 0] for _ in range(TARGETS)])
     window_count: list = field(default_factory=lambda: [[0, 0] for _ in range(WINDOWS)])
     pending: list = field(default_factory=list)
+    buffered: list = field(default_factory=list)
     completions: list = field(default_factory=list)
     responses: list = field(default_factory=list)
     proto_errors: int = 0
@@ -259,35 +261,48 @@ class Tracker:
         obj = data & 0x1FF
         kind = (data >> 9) & 1
         tag = (data >> 10) & 0x3F
-        if kind == KIND_WINDOW and obj >= WINDOWS:
+        if kind == KIND_WINDOW and obj >= WINDOWS and not self.buffered:
             self.responses.append(flush_response(kind, tag, STATUS_MALFORMED))
             return
-        if any(p.kind == kind and p.obj == obj for p in self.pending):
-            raise ValueError("flush taken while its object has a flush pending")
-        if len(self.pending) >= FLUSH_PENDING:
-            raise ValueError("more than eight flushes pending")
-        epochs = self.window_epoch if kind == KIND_WINDOW else self.target_epoch
-        self.pending.append(PendingFlush(tag, kind, obj, epochs[obj]))
-        epochs[obj] ^= 1
+        if len(self.buffered) >= REQUEST_BUFFER:
+            raise ValueError("flush accepted with the request buffer full")
+        self.buffered.append(PendingFlush(tag, kind, obj, 0))
+        self.take_flushes()
+
+    # the head of the request buffer is taken when its object has no flush pending and the table has room
+    def take_flushes(self):
+        while self.buffered:
+            flush = self.buffered[0]
+            if flush.kind == KIND_WINDOW and flush.obj >= WINDOWS:
+                self.responses.append(flush_response(flush.kind, flush.tag, STATUS_MALFORMED))
+                self.buffered.pop(0)
+                continue
+            busy = any(p.kind == flush.kind and p.obj == flush.obj for p in self.pending)
+            if busy or len(self.pending) >= FLUSH_PENDING:
+                return
+            epochs = self.window_epoch if flush.kind == KIND_WINDOW else self.target_epoch
+            flush.epoch = epochs[flush.obj]
+            epochs[flush.obj] ^= 1
+            self.pending.append(self.buffered.pop(0))
 
     def flush_count(self, flush):
         counts = self.window_count if flush.kind == KIND_WINDOW else self.target_count
         return counts[flush.obj][flush.epoch]
 
     def answer_flushes(self):
-        for flush in list(self.pending):
-            if self.flush_count(flush) == 0:
-                status = STATUS_RELEASED if flush.released else STATUS_DONE
-                self.responses.append(flush_response(flush.kind, flush.tag, status))
-                self.pending.remove(flush)
+        answered = True
+        while answered:
+            answered = False
+            for flush in list(self.pending):
+                if self.flush_count(flush) == 0:
+                    status = STATUS_RELEASED if flush.released else STATUS_DONE
+                    self.responses.append(flush_response(flush.kind, flush.tag, status))
+                    self.pending.remove(flush)
+                    answered = True
+            self.take_flushes()
 
-    def can_take_flush(self, data):
-        obj = data & 0x1FF
-        kind = (data >> 9) & 1
-        if kind == KIND_WINDOW and obj >= WINDOWS:
-            return True
-        busy = any(p.kind == kind and p.obj == obj for p in self.pending)
-        return not busy and len(self.pending) < FLUSH_PENDING
+    def can_take_flush(self):
+        return len(self.buffered) < REQUEST_BUFFER
 
     # axi4-lite commands
 

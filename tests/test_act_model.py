@@ -169,13 +169,33 @@ def test_duplicate_open_then_flush_is_answered():
     assert len(tracker.responses) == 2
 
 
-def test_second_flush_of_one_object_is_refused():
+def test_second_flush_of_one_object_waits_in_the_buffer():
     tracker = m.Tracker()
-    opened(tracker, 6, 1, target=3)
+    opened(tracker, 6, 1, target=3, cookie=1)
     tracker.step(flreq=m.flush_request(m.KIND_TARGET, 3, 1))
-    assert not tracker.can_take_flush(m.flush_request(m.KIND_TARGET, 3, 2))
+    tracker.step(flreq=m.flush_request(m.KIND_TARGET, 3, 2))
+    tracker.step(flreq=m.flush_request(m.KIND_WINDOW, 5, 3))
+    assert not tracker.can_take_flush()
     with pytest.raises(ValueError):
-        tracker.step(flreq=m.flush_request(m.KIND_TARGET, 3, 2))
+        tracker.step(flreq=m.flush_request(m.KIND_WINDOW, 6, 4))
+    opened(tracker, 7, 1, target=3, cookie=2)
+    tracker.step(tx=m.tx_sent(6))
+    assert tracker.responses == [m.flush_response(m.KIND_TARGET, 1, m.STATUS_DONE),
+                                 m.flush_response(m.KIND_WINDOW, 3, m.STATUS_DONE)]
+    tracker.step(tx=m.tx_sent(7))
+    assert tracker.responses[2:] == [m.flush_response(m.KIND_TARGET, 2, m.STATUS_DONE)]
+
+
+def test_ninth_flush_waits_for_room_in_the_table():
+    tracker = m.Tracker()
+    for window in range(8):
+        opened(tracker, 100 + window, 1, window=window, cookie=window)
+        tracker.step(flreq=m.flush_request(m.KIND_WINDOW, window, window))
+    tracker.step(flreq=m.flush_request(m.KIND_TARGET, 480, 8))
+    assert tracker.responses == []
+    tracker.step(tx=m.tx_sent(100), rx=m.rx_event(100, 0, 0))
+    assert tracker.responses == [m.flush_response(m.KIND_WINDOW, 0, m.STATUS_DONE),
+                                 m.flush_response(m.KIND_TARGET, 8, m.STATUS_DONE)]
 
 
 def test_malformed_window_flush():
