@@ -310,16 +310,22 @@ Where requests meet
      - either may come first; the write takes effect when both are taken
    * - Read and write of one register at one AXI edge
      - the read returns the value before the write
+   * - ``ECC_STATUS`` cleared at the edge at which a new error completion is recorded
+     - the new handle is recorded
 
 AXI4-Lite registers
 -------------------
 
-Addresses are byte addresses of 32-bit registers. A read of an address not
-listed returns zero with ``DECERR``, and a write to it has no effect and
-returns ``DECERR``. Write strobes select the bytes written. Writes to the
-command registers while the core domain is in reset or clearing
-(``STATUS.init_done`` low) have no effect and return ``SLVERR``. One read and
-one write can be in progress at a time.
+Addresses are byte addresses of 32-bit registers, decoded on bits [11:2]. A
+read of an address not listed returns zero with ``DECERR``, and a write to it
+has no effect and returns ``DECERR``. A write to a read-only register returns
+``OKAY`` and has no effect. Write strobes select the bytes written, a counter
+is cleared by any write with at least one strobe set, and a write with no
+strobe set changes nothing. Writes to the command registers while the core
+domain is in reset or clearing (``STATUS.init_done`` low) have no effect and
+return ``SLVERR``. One read and one write can be in progress at a time, and no
+new write address or data is taken while a write response waits on
+``axi_bready``.
 
 .. list-table::
    :header-rows: 1

@@ -226,8 +226,8 @@ and the rest follows from the flags.
      - any
      - the event is dropped, the handle is closed (a zero word is written) and
        an error completion is emitted with window held set and target held
-       equal to the flag; an open is a rejected duplicate and sends back its
-       own decrements; the handle is recorded in the sticky ECC status
+       equal to the flag; an open is a rejected duplicate, counts as a
+       protocol error and sends back its own decrements; the handle is recorded in the sticky ECC status
        register if it is empty
 
 The lost operation keeps one count of its window, and of its target when
