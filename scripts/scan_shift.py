@@ -308,6 +308,8 @@ def chain_map(level, partition):
         while True:
             if current["error"]:
                 error = current["error"]
+                length += len(current["flops"])
+                flops += current["flops"]
                 break
             length += len(current["flops"])
             inversions += current["inversions"]
