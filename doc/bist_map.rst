@@ -1,7 +1,7 @@
 Memory BIST and scan map
 ========================
 
-This page is generated from the RTL and ``act_pkg`` by ``python3 scripts/bist_map.py --partition build/tracker/place/act_tracker.odb --top build/top/place/act_top.odb``, so it is not edited by hand.
+This page is generated from the RTL and ``act_pkg`` by ``python3 scripts/bist_map.py --partition build/tracker/place/act_tracker.odb``, so it is not edited by hand.
 
 Every register file sits behind a collar and is tested by the March C- controller of its own
 level. A partition's controller tests its four macros and the top's controller the two target
@@ -143,11 +143,10 @@ the last ports.
      - 4,508
      - 376
    * - ``act_top``
-     - 48 to 59
-     - 12
-     - 5,924
-     - 529
+     - 48 to 63
+     - 16
+     - not traced
+     - not traced
 
-Flip-flop counts are traced from the scan ports through the stitched chains of ``build/tracker/place/act_tracker.odb`` and ``build/top/place/act_top.odb``.
+Flip-flop counts are traced from the scan ports through the stitched chains of ``build/tracker/place/act_tracker.odb``.
 A partition's figures hold for each of its copies.
-The chains of ``act_top`` are over the specification's limit of 400 flip-flops in this database.

@@ -81,6 +81,11 @@ def controller(text):
     return name, int(macros.group(1)) if macros else 4
 
 
+def constants_of_level(design):
+    constants = package_constants(read("rtl/act_pkg.sv"))
+    return constants["TRACKER_SCAN_CHAINS"] if design == "act_tracker" else constants["SCAN_CHAINS"]
+
+
 def chain_lengths(database, partition):
     work = os.path.abspath("build/checks/bist_map")
     os.makedirs(work, exist_ok=True)
@@ -91,6 +96,10 @@ def chain_lengths(database, partition):
     import json
     level = json.load(open(chains))
     traced = scan_shift.chain_map(level, partition)
+    expected = constants_of_level(level["design"])
+    missing = [f"scan_in[{i}]" for i in range(expected) if f"scan_in[{i}]" not in traced]
+    if missing or len(traced) != expected:
+        fail(f"{database} has {len(traced)} scan inputs where the RTL has {expected}, so it predates the RTL")
     broken = [name for name, chain in traced.items() if chain["error"]]
     if broken:
         fail(f"chains from {', '.join(broken[:4])} are not stitched in {database}")
