@@ -36,10 +36,7 @@ set result_readies [get_ports {cpl_ready flrsp_ready}]
 set_input_delay {*}$core_outside -max 530 $result_readies
 set_input_delay {*}$core_outside -min 0 $result_readies
 
-# flush requests
-set flush_inputs [get_ports {flreq_valid flreq_data[*]}]
-set_input_delay {*}$core_outside -max 470 $flush_inputs
-set_input_delay {*}$core_outside -min 0 $flush_inputs
+# flush requests, whose input budget differs by mode
 set_output_delay {*}$core_outside -max 590 [get_ports flreq_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports flreq_ready]
 

@@ -6,15 +6,13 @@ create_clock -name core_clk -period 1176 [get_ports clk]
 set axi_gate [get_full_name [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name =~ *u_clock_div*" *]]
 create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} [get_pins $axi_gate/GCLK]
 
-# The flow times the functional and bist modes together, so that placement and repair serve both.
-# Only scan shift is held off, since it runs at 10 ns and is judged in its own mode.
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-
+# The flow holds no pin by case analysis, so that placement and repair serve the functional, bist and
+# shift paths together, the last at the functional period, and buffer every test pin.
 source constraints/act_top_common.tcl
 
-# bist_mode is static: every mode holds it by case analysis, and this file, which times the functional
-# and bist modes together, leaves out the paths that start at it.
-set_false_path -from [get_ports bist_mode]
+# flush request inputs
+set_input_delay {*}$core_outside -max 470 [get_ports {flreq_valid flreq_data[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {flreq_valid flreq_data[*]}]
 
 # scan ports
 set_input_delay {*}$core_outside -max 530 [get_ports {scan_in[*]}]

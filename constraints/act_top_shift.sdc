@@ -11,6 +11,10 @@ set_case_analysis 1 [get_ports {scan_en scan_mode}]
 
 source constraints/act_top_common.tcl
 
+# flush request inputs
+set_input_delay {*}$core_outside -max 530 [get_ports {flreq_valid flreq_data[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {flreq_valid flreq_data[*]}]
+
 # scan ports
 set_input_delay {*}$core_outside -max 4000 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]

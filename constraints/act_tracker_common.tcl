@@ -24,7 +24,8 @@ set spine_inputs [get_ports {rst_n lane_tx_valid lane_tx_data[*] lane_rx_valid l
 set_input_delay {*}$core_outside -max 700 $spine_inputs
 set_input_delay {*}$core_outside -min 0 $spine_inputs
 
-# spine outputs: retire records, credits, status pulses and bist results, 700 ps of the cycle left to the top
+# spine outputs: retire records, credits, status pulses and bist results, 800 ps of the cycle left to
+# the top, whose retire queue bypass and completion merge follow the pin
 set spine_outputs [get_ports {credit_return[*] ret_valid ret_data[*] init_done proto_err[*] stale[*] ecc_corr[*] ecc_uncorr[*] bist_done bist_fail[*]}]
-set_output_delay {*}$core_outside -max 700 $spine_outputs
+set_output_delay {*}$core_outside -max 800 $spine_outputs
 set_output_delay {*}$core_outside -min 0 $spine_outputs
