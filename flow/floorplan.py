@@ -1,6 +1,5 @@
-"""Outlines of the partition and the top, written as make settings for the flow.
+"""Usage, from the project's root:
 
-Run inside OpenROAD's Python:
     openroad -python -exit flow/floorplan.py tracker build/tracker/results/1_synth.odb build/tracker/outline.mk
     openroad -python -exit flow/floorplan.py top build/tracker/views/act_tracker.lef build/top/outline.mk
 """
@@ -96,7 +95,7 @@ def top(partition_lef):
     master = library.findMaster("act_tracker")
     if master is None:
         sys.exit(f"floorplan: {partition_lef} holds no act_tracker")
-    units = library.getDbUnitsPerMicron() if hasattr(library, "getDbUnitsPerMicron") else 1000
+    units = library.getDbUnitsPerMicron()
     width = master.getWidth() / units
     height = master.getHeight() / units
 

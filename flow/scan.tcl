@@ -99,8 +99,8 @@ proc scan_by_y {a b} {
   expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
 }
 
-# Placement buffers every port before chains are stitched, so a chain starts on the net that the
-# scan input's buffer drives and ends on the input of the scan output's buffer.
+# Placement buffers ports before chains are stitched, and a scan input that fed nothing then got no
+# buffer, so the stitch puts a buffer at each end of a chain that lacks one, at the port.
 proc scan_port_buffer {net direction} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -117,11 +117,30 @@ proc scan_pin {inst direction} {
   }
 }
 
+proc scan_add_buffer {block bterm input_net output_net} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "[regsub -all {[][]} [$bterm getName] _]_buffer"]
+  [scan_pin $buffer in] connect $input_net
+  [scan_pin $buffer out] connect $output_net
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # scan_in port, flops in order, scan_out port
 proc scan_connect {block scan_in scan_out flops} {
-  set net [[$block findBTerm $scan_in] getNet]
+  set bterm [$block findBTerm $scan_in]
+  set net [$bterm getNet]
   set buffer [scan_port_buffer $net in]
-  if {$buffer ne "NULL"} { set net [[scan_pin $buffer out] getNet] }
+  if {$buffer ne "NULL"} {
+    set net [[scan_pin $buffer out] getNet]
+  } else {
+    set port_net $net
+    set net [odb::dbNet_create $block "[regsub -all {[][]} $scan_in _]_buffered"]
+    scan_add_buffer $block $bterm $port_net $net
+  }
   foreach flop $flops {
     [$flop findITerm SI] connect $net
     set net [[$flop findITerm QN] getNet]
@@ -146,7 +165,9 @@ proc scan_drive_port {block port net} {
   } else {
     set tie_net [$bterm getNet]
     $bterm disconnect
-    $bterm connect $net
+    set port_net [odb::dbNet_create $block "[regsub -all {[][]} $port _]_buffered"]
+    $bterm connect $port_net
+    scan_add_buffer $block $bterm $net $port_net
   }
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
     set drivers {}
