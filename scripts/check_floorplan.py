@@ -1,0 +1,336 @@
+"""Usage, from the project's root:
+
+    openroad -python -exit scripts/check_floorplan.py tracker build/tracker/place/act_tracker.odb
+    openroad -python -exit scripts/check_floorplan.py top build/top/place/act_top.odb
+"""
+
+import os
+import re
+import sys
+
+import odb
+
+UTILIZATION = 0.54
+# placement and timing repair move the placed figure within this many points of the target
+UTILIZATION_TOLERANCE = 0.02
+MAX_CHANNEL_UM = 12.0
+MAX_CHAIN = 400
+KEEPOUT_OFFSET_UM = 15.0
+KEEPOUT_SIZE_UM = (20.0, 30.0)
+KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+TOP_LAYER = {"tracker": "M6", "top": "M7"}
+POWER_ONLY_LAYERS = ["M8", "M9"]
+PARTITION_PIN_LAYERS = {"M4", "M6"}
+TOP_EDGES = {
+    "south": ["tx_", "rx_", "rt_", "clk", "rst_n"],
+    "north": ["cpl_", "flreq_", "flrsp_"],
+    "west": ["axi_", "scan_", "bist_"],
+}
+EAST_PARTITIONS = {"u_tracker_se", "u_tracker_ne"}
+WEST_PARTITIONS = {"u_tracker_sw", "u_tracker_nw"}
+
+failures = []
+notes = []
+
+
+def check(condition, message):
+    if not condition:
+        failures.append(message)
+    return condition
+
+
+def um(value):
+    return value / UNITS
+
+
+def flow_setting(level, name):
+    for path in (f"flow/{level}/config.mk", f"flow/{level}/floorplan.mk", f"flow/{level}/place.mk"):
+        with open(path) as handle:
+            for line in handle:
+                found = re.match(rf"\s*export\s+{name}\s*\??=\s*(\S+)", line)
+                if found:
+                    return found.group(1)
+    raise SystemExit(f"check_floorplan: no {name} in the flow settings of {level}")
+
+
+def layer_number(name):
+    found = re.fullmatch(r"M([0-9])", name)
+    if not found:
+        raise SystemExit(f"check_floorplan: unknown layer {name}")
+    return int(found.group(1))
+
+
+def rect(box):
+    return odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def crosses(a, b):
+    return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
+
+
+def area(inst):
+    master = inst.getMaster()
+    return master.getWidth() * master.getHeight()
+
+
+def utilization(block):
+    core = block.getCoreArea()
+    used = sum(area(inst) for inst in block.getInsts()
+               if not inst.getMaster().getName().startswith(("FILLER", "DECAP")))
+    return used / (core.dx() * core.dy())
+
+
+def pin_edge(bterm, die):
+    box = bterm.getBBox()
+    if box.xMin() == die.xMin():
+        return "west"
+    if box.xMax() == die.xMax():
+        return "east"
+    if box.yMin() == die.yMin():
+        return "south"
+    if box.yMax() == die.yMax():
+        return "north"
+    return "inside"
+
+
+def pin_layers(bterm):
+    return {box.getTechLayer().getName() for pin in bterm.getBPins() for box in pin.getBoxes()}
+
+
+def signal_bterms(block):
+    return [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
+
+
+def check_routing_layers(level, block):
+    top_layer = flow_setting(level, "MAX_ROUTING_LAYER")
+    check(top_layer == TOP_LAYER[level],
+          f"MAX_ROUTING_LAYER is {top_layer}, the {level} uses {TOP_LAYER[level]} at most")
+    limit = layer_number(TOP_LAYER[level])
+    for net in block.getNets():
+        supply = net.getSigType() in ("POWER", "GROUND")
+        for wire in net.getSWires():
+            for box in wire.getWires():
+                layer = box.getTechLayer()
+                if layer is None:
+                    continue
+                name = layer.getName()
+                if not supply:
+                    check(layer_number(name) <= limit, f"special wire of {net.getName()} on {name}")
+                elif level == "tracker":
+                    check(layer_number(name) <= limit, f"supply wire of {net.getName()} on {name}")
+    for bterm in signal_bterms(block):
+        for name in pin_layers(bterm):
+            check(layer_number(name) <= limit, f"pin {bterm.getName()} on {name}")
+    if level == "top":
+        for name in POWER_ONLY_LAYERS:
+            straps = [net.getName() for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")
+                      for wire in net.getSWires() for box in wire.getWires()
+                      if box.getTechLayer() is not None and box.getTechLayer().getName() == name]
+            check(len(set(straps)) == 2, f"{name} carries straps of {sorted(set(straps))}, not of both supplies")
+    else:
+        supplies = [bterm for bterm in block.getBTerms() if bterm.getSigType() in ("POWER", "GROUND")]
+        check(len(supplies) == 2, f"partition has {len(supplies)} supply pins")
+        for bterm in supplies:
+            check(pin_layers(bterm) == {"M6"}, f"supply pin {bterm.getName()} on {sorted(pin_layers(bterm))}, not M6")
+
+
+def is_repeater(inst):
+    """A buffer or inverter that repair placed on a chain link."""
+    name = inst.getMaster().getName()
+    return name.startswith(("BUF", "INV", "HB"))
+
+
+def scan_sinks(net):
+    """Scan inputs and scan output ports reached from a net, through repeaters only."""
+    sinks = []
+    ports = []
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current is None or current.getId() in seen:
+            continue
+        seen.add(current.getId())
+        ports += [bterm.getName() for bterm in current.getBTerms() if bterm.getName().startswith("scan_out")]
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if pin == "SI" or (inst.getMaster().getName() == "act_tracker" and pin.startswith("scan_in")):
+                sinks.append(iterm)
+            elif is_repeater(inst):
+                pending += [other.getNet() for other in inst.getITerms() if other.isOutputSignal()]
+    return sinks, ports
+
+
+def trace_chain(block, bterm):
+    """Flops from a scan input to a scan output; partitions on the way are passed through."""
+    net = bterm.getNet()
+    length = 0
+    seen = set()
+    while True:
+        if net is None or net.getId() in seen:
+            return length, None, "loop or open net"
+        seen.add(net.getId())
+        sinks, ports = scan_sinks(net)
+        if len(sinks) > 1:
+            return length, None, f"net {net.getName()} feeds {len(sinks)} scan inputs"
+        if not sinks:
+            return length, (ports[0] if len(ports) == 1 else None), None
+        iterm = sinks[0]
+        inst = iterm.getInst()
+        if iterm.getMTerm().getName() == "SI":
+            length += 1
+            net = inst.findITerm("QN").getNet()
+        else:
+            net = inst.findITerm(iterm.getMTerm().getName().replace("scan_in", "scan_out")).getNet()
+
+
+def check_scan(block):
+    plain = [inst.getName() for inst in block.getInsts()
+             if inst.getMaster().getName().startswith(("DFF", "SDFL"))]
+    check(not plain, f"{len(plain)} flip-flops are not scan flip-flops, such as {plain[:3]}")
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    scan_inputs = [bterm for bterm in block.getBTerms() if re.fullmatch(r"scan_in\[[0-9]+\]", bterm.getName())]
+    if not check(scan_inputs, "no scan_in ports, so no chains"):
+        return
+    chained = 0
+    longest = 0
+    for bterm in scan_inputs:
+        length, end, fault = trace_chain(block, bterm)
+        name = bterm.getName()
+        check(fault is None, f"chain from {name}: {fault}")
+        check(end == name.replace("scan_in", "scan_out"), f"chain from {name} ends at {end}")
+        check(length <= MAX_CHAIN, f"chain from {name} holds {length} flops, over {MAX_CHAIN}")
+        chained += length
+        longest = max(longest, length)
+    check(chained == len(flops), f"chains hold {chained} of {len(flops)} scan flip-flops")
+    notes.append(f"{len(scan_inputs)} chains, {chained} flops, longest {longest}")
+
+
+def check_tracker(block):
+    core = block.getCoreArea()
+    die = block.getDieArea()
+    value = utilization(block)
+    notes.append(f"utilization {100 * value:.1f}%")
+    check(abs(value - UTILIZATION) <= UTILIZATION_TOLERANCE,
+          f"utilization {100 * value:.1f}%, target {100 * UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} points")
+
+    for bterm in signal_bterms(block):
+        check(pin_edge(bterm, die) == "west", f"pin {bterm.getName()} on the {pin_edge(bterm, die)} edge, not west")
+        check(pin_layers(bterm) <= PARTITION_PIN_LAYERS, f"pin {bterm.getName()} on {sorted(pin_layers(bterm))}")
+
+    columns = {}
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        found = re.search(r"u_bank([01])_(state|acks)", inst.getName())
+        if not check(found, f"macro {inst.getName()} is not a bank macro"):
+            continue
+        check(inst.getOrient() == "R0", f"{inst.getName()} in {inst.getOrient()}, pins must face west (R0)")
+        columns.setdefault(int(found.group(1)), {})[found.group(2)] = inst.getBBox()
+    if check(sorted(columns) == [0, 1] and all(len(column) == 2 for column in columns.values()),
+             "bank macros missing"):
+        for bank, column in columns.items():
+            check(column["state"].xMin() == column["acks"].xMin(), f"bank {bank} macros are not in one column")
+            check(column["state"].yMin() >= column["acks"].yMax(), f"bank {bank} state macro is not above its acks macro")
+        check(columns[1]["state"].xMin() > columns[0]["state"].xMax(), "bank 1's column is not east of bank 0's")
+        check(columns[1]["state"].xMax() == core.xMax(), "bank 1's column is not at the outer edge")
+
+
+def check_top(block, tech):
+    die = block.getDieArea()
+    partitions = {inst.getName(): inst for inst in block.getInsts()
+                  if inst.getMaster().getName() == "act_tracker"}
+    if not check(set(partitions) == EAST_PARTITIONS | WEST_PARTITIONS, f"partitions {sorted(partitions)}"):
+        return
+    for name, inst in partitions.items():
+        expected = "R0" if name in EAST_PARTITIONS else "MY"
+        check(inst.getOrient() == expected, f"{name} in {inst.getOrient()}, expected {expected}")
+    box = {name: inst.getBBox() for name, inst in partitions.items()}
+    spine_west = max(box["u_tracker_sw"].xMax(), box["u_tracker_nw"].xMax())
+    spine_east = min(box["u_tracker_se"].xMin(), box["u_tracker_ne"].xMin())
+    centre = (spine_west + spine_east) / 2
+    notes.append(f"spine {um(spine_east - spine_west):.2f} um")
+    for south, north in (("u_tracker_sw", "u_tracker_nw"), ("u_tracker_se", "u_tracker_ne")):
+        channel = um(box[north].yMin() - box[south].yMax())
+        check(0 < channel <= MAX_CHANNEL_UM, f"channel between {south} and {north} is {channel:.2f} um")
+        notes.append(f"channel {south[-2:]}-{north[-2:]} {channel:.2f} um")
+
+    # macros face the spine: R0 east of it, MY west of it
+    for inst in block.getInsts():
+        if inst.getMaster().getName() == "fakeregfile_128x64":
+            bbox = inst.getBBox()
+            expected = "MY" if (bbox.xMin() + bbox.xMax()) / 2 < centre else "R0"
+            check(inst.getOrient() == expected, f"{inst.getName()} in {inst.getOrient()}, its pins must face the spine")
+
+    # keep-out: placement blockage, routing blockages on M1 to M7, and nothing placed or drawn in it
+    x0 = centre + KEEPOUT_OFFSET_UM * UNITS
+    expected = (round(x0), die.yMin(), round(x0 + KEEPOUT_SIZE_UM[0] * UNITS), die.yMin() + round(KEEPOUT_SIZE_UM[1] * UNITS))
+    keepout = odb.Rect(*expected)
+
+    def near(rect):
+        return all(abs(a - b) <= 10 for a, b in zip((rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()), expected))
+
+    check(any(near(rect(blockage.getBBox())) for blockage in block.getBlockages()),
+          f"no placement blockage at the keep-out {[um(value) for value in expected]}")
+    layers = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
+              if obstruction.getBBox().getTechLayer() is not None and near(rect(obstruction.getBBox()))}
+    check(set(KEEPOUT_LAYERS) <= layers, f"keep-out routing blockages missing on {sorted(set(KEEPOUT_LAYERS) - layers)}")
+    inside = [inst.getName() for inst in block.getInsts() if inst.isPlaced() and crosses(rect(inst.getBBox()), keepout)]
+    check(not inside, f"{len(inside)} instances in the keep-out, such as {inside[:3]}")
+    rows = [row.getName() for row in block.getRows() if crosses(row.getBBox(), keepout)]
+    check(not rows, f"rows {rows[:3]} cross the keep-out")
+    for net in block.getNets():
+        for wire in net.getSWires():
+            for shape in wire.getWires():
+                layer = shape.getTechLayer()
+                if layer is not None and layer.getName() in KEEPOUT_LAYERS and crosses(rect(shape), keepout):
+                    check(False, f"{net.getName()} has a {layer.getName()} shape in the keep-out")
+
+    # pin sides, with the south pins between the south-west partition and the keep-out
+    for bterm in signal_bterms(block):
+        name = bterm.getName()
+        side = pin_edge(bterm, die)
+        wanted = [edge for edge, prefixes in TOP_EDGES.items()
+                  if any(name == prefix or name.startswith(prefix) for prefix in prefixes)]
+        if not check(wanted, f"pin {name} has no edge assignment"):
+            continue
+        check(side == wanted[0], f"pin {name} on the {side} edge, assigned {wanted[0]}")
+        if wanted[0] == "south":
+            pin = bterm.getBBox()
+            check(box["u_tracker_sw"].xMax() <= pin.xMin() and pin.xMax() <= keepout.xMin(),
+                  f"pin {name} at {um(pin.xMin()):.2f} um is not between the south-west partition and the keep-out")
+    notes.append(f"utilization {100 * utilization(block):.1f}% (top, for information)")
+
+
+def main():
+    global UNITS
+    level, path = sys.argv[1:3]
+    if level not in TOP_LAYER:
+        raise SystemExit(f"check_floorplan: level is tracker or top, not {level}")
+    if not os.path.isfile(path):
+        raise SystemExit(f"check_floorplan: no database at {path}")
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, path) is None:
+        raise SystemExit(f"check_floorplan: cannot read {path}")
+    block = db.getChip().getBlock()
+    UNITS = block.getDbUnitsPerMicron()
+    unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
+    check(not unplaced, f"{len(unplaced)} instances are not placed")
+    if level == "tracker":
+        check_tracker(block)
+    else:
+        check_top(block, db.getTech())
+    check_routing_layers(level, block)
+    check_scan(block)
+    for note in notes:
+        print(f"check_floorplan: {level}: {note}")
+    for failure in failures:
+        print(f"check_floorplan: {level}: FAIL {failure}")
+    print(f"check_floorplan: {level}: {'FAIL' if failures else 'PASS'}")
+    sys.exit(1 if failures else 0)
+
+
+main()
