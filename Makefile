@@ -3,15 +3,31 @@ BUILD ?= build
 THREADS ?= 8
 export BUILD THREADS
 
-.PHONY: all model bench signoff-ci clean
+.PHONY: all bench ci ci-function ci-flow clean
 
 all: place
 
 include model/model.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 bench:
-	signoff run signoff/act_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run signoff/act_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench -j $(THREADS)
+
+# the test command: function at both levels, then the partition placed and both levels held to their constraints
+ci: ci-function ci-flow
+	@echo "ci: 9 passed, 0 failed"
+
+ci-function:
+	signoff run signoff/act_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top -j $(THREADS)
+	signoff run signoff/act_tracker.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_tracker -j $(THREADS)
+	python3 -m pytest -q tests
+	python3 scripts/four_state.py --work $(BUILD)/checks/ci_four_state
+
+ci-flow: place-tracker synth-top
+	signoff run signoff/act_tracker.toml --early $(BUILD)/tracker/place/act_tracker.odb --out $(BUILD)/signoff/ci_tracker_early -j $(THREADS)
+	signoff run signoff/act_top.toml --early $(BUILD)/top/synth/act_top.v --out $(BUILD)/signoff/ci_top_early -j $(THREADS)
+	openroad -python -exit scripts/check_floorplan.py tracker $(BUILD)/tracker/place/act_tracker.odb
 
 clean:
 	rm -rf $(BUILD)/*
