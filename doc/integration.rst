@@ -274,7 +274,10 @@ outputs leave 800 ps to the top and take 341 ps inside the partition.
 
 The figures were checked on the placed databases, with placement parasitics
 and ideal clocks at both levels, and with the partition's views carrying its
-own clock tree latency of about 225 ps.
+own clock tree latency of about 225 ps. The top's side of the retire path
+overruns its share by up to 29 ps on some bits. Those bits leave the
+partition well inside its own share, so the whole path meets, but the split
+must be revisited once both levels have clock trees.
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +286,7 @@ own clock tree latency of about 225 ps.
      - Placed figure
      - Share
    * - lane register at the spine's south end to the north-east partition's lane pins, the longest spine run
-     - 306 ps (63 ps clock-to-output, the rest buffered wire)
+     - 313 ps (65 ps clock-to-output, the rest buffered wire)
      - 700 ps
    * - partition lane pin to lane register
      - at most 206 ps (235 ps of slack)
@@ -291,8 +294,8 @@ own clock tree latency of about 225 ps.
    * - partition retire register to its pins
      - at most 220 ps (121 ps of slack)
      - 341 ps
-   * - south-west partition's retire pins through the bypass and merge to a retire queue register
-     - 739 ps
+   * - south-west partition's retire pins through the bypass and merge to a fold or retire queue register
+     - up to 829 ps
      - 800 ps
 
 .. list-table::
@@ -342,16 +345,15 @@ output, so the data inverts at every stage of a chain.
      - 4,508
      - 376
    * - top, own chains
-     - ``TOP_SCAN_CHAINS`` = 12
+     - ``TOP_SCAN_CHAINS`` = 16
      - 5,924 (106 on ``axi_clk``)
-     - 529, over the limit of 400
+     - 388
 
 The partition chains reach the top's ``scan_in`` and ``scan_out`` bits
 12 x partition to 12 x partition + 11 in the RTL. The top's own chains take
-bits 48 to 59, whose outputs the RTL ties low; the stitching removes the tie
-and drives each output from its chain's last flip-flop. With 5,924
-flip-flops at the top, chains of at most 400 need ``TOP_SCAN_CHAINS`` of at
-least 16 (15 for ``core_clk`` and one for ``axi_clk``).
+bits 48 to 63, whose outputs the RTL ties low; the stitching removes the tie
+and drives each output from its chain's last flip-flop. Fifteen chains carry
+the ``core_clk`` flip-flops and one the ``axi_clk`` flip-flops.
 
 Memory BIST
 -----------
@@ -416,14 +418,14 @@ itself, with placement parasitics.
      - 53.6%
      - ``build/tracker/place/act_tracker.odb``
    * - top, func
-     - -1.0 ps
-     - -4.3 ps
-     - 81.1% with partitions and macros
+     - +9.8 ps
+     - 0
+     - 81.2% with partitions and macros
      - ``build/top/place/act_top.odb``
    * - top, mbist
-     - -1.0 ps
-     - -4.3 ps
-     - 81.1% with partitions and macros
+     - +10.0 ps
+     - 0
+     - 81.2% with partitions and macros
      - ``build/top/place/act_top.odb``
 
 The partition's worst paths start at bank 0's read data register
@@ -434,7 +436,7 @@ open, cookie and bitmap checks and the bitmap merge. The same paths in bank 1
 have about 35 ps more slack, because bank 0 shares the area west of its column
 with the lane, merge and BIST logic. Paths out of the register files have
 870 ps of slack and paths into them at least 331 ps, against the required
-50 ps. At the top the worst paths run within the fold queue of
-``u_fold_lo``, through its merge of updates to one word, and from the retire
-queues into both fold queues. Register file paths there have at least 709 ps of
-slack.
+50 ps. At the top the worst paths run from the fold queue of ``u_fold_hi``
+to the flush logic's target epoch bits, from the partitions' scan outputs to
+the scan output pins, and from the retire queues into both fold queues.
+Register file paths there have at least 717 ps of slack.
