@@ -1,12 +1,13 @@
-# OpenROAD-flow-scripts for both levels, one database saved after each stage.
-# A stage reruns when the content of its own inputs changes, or when the stage before it was rebuilt.
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 openroad_python = openroad -python -no_splash -exit
+# The list goes on make's command line because the platform's settings replace a design's own. It
+# adds DFFHQx4, so that every register maps to a flip-flop with a scan counterpart.
 dont_use = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 slow_libs = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
-# stamp files change only with the hash of what they list
+# A stage reruns when the content of its own inputs changes, or when the stage before it was rebuilt:
+# a stamp file changes only with the hash of what it lists.
 define stamp
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new
