@@ -12,6 +12,24 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["tb/fakeregfile_128x64.sv"]
 
+# partition port budgets, derived from the spine's timing (Pambiche-ACT integration notes, Port budgets)
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["credit_return*", "ret_valid", "ret_data*", "init_done", "proto_err*", "stale*", "ecc_corr*", "ecc_uncorr*", "bist_done", "bist_fail*"]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/act_tracker_func.sdc"]
