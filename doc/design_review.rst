@@ -19,12 +19,12 @@ Bench runs are named by their plusargs in the top's design file.
      - Both banks of one partition complete at one edge into a single completion register, and with ``cpl_ready`` low for 20 cycles the queues keep draining, so completions are lost.
      - high
      - Each bank has an output queue, bypassed when empty, and issues only while it has room for every event in flight. Partition and top merge round-robin, with a skid buffer behind ``cpl_ready``. A bank that cannot retire returns no credits.
-     - bench ``+test=backpressure``; bank pipeline model
+     - bench ``+test=backpressure``; bank pipeline model (``bank_pipeline``)
    * - DR-2
      - Single-fragment operations on targets of one macro use every read of that macro, and a flush-local adds a backlog that never drains.
      - high
      - A fold queue in front of each target macro merges updates to one word and gives room indications. The retire queues and the transmit stream wait when it is full.
-     - bench ``+test=flush``
+     - bench ``+test=fold``
    * - DR-3
      - A rejected duplicate open leaves its target and window counts raised, and a double-bit error loses a handle's target and window, so a later flush waits forever.
      - high
@@ -34,22 +34,22 @@ Bench runs are named by their plusargs in the top's design file.
      - If the divider's reset stops ``axi_clk``, a synchronous AXI reset never acts; if it runs the gate open, AXI logic runs at 850 MHz during a core reset alone.
      - high
      - The toggle register is reset only while both resets are asserted, with the gate held open meanwhile. A reset of one domain alone leaves ``axi_clk`` running divided.
-     - bench ``+test=resets``; four-state reset simulation
+     - bench ``+test=reset``; four-state reset simulation (``make four-state``)
    * - DR-5
      - A late ack of a resent fragment, arriving after the handle was closed and reopened, decrements the new operation's count.
      - medium
      - Acks and resends carry the cookie, and one with another cookie is stale.
-     - bench ``+test=errors``; flush protocol model
+     - bench ``+test=stale``; flush protocol model
    * - DR-6
      - An open with count 65 never closes, count 0 stays open, and an ack at index 40 of an eight-fragment operation completes it.
      - medium
      - Counts outside 1 to 64 are protocol errors, undone as in DR-3. The open sets the bitmap at every index at or above the count.
-     - bench ``+test=errors``
+     - bench ``+test=stale``
    * - DR-7
      - An open counted in epoch 0 by the fold is recorded as epoch 1 by the bank after a flush toggles the epoch, so the flush waits forever.
      - medium
      - Epochs are read once, at steering, and travel with the open. The steering logic makes the increments and toggles epochs at the same point, and a target check is queued behind every earlier increment.
-     - bench ``+test=flush``; flush protocol model
+     - bench ``+test=flush`` and ``+test=fold``; flush protocol model (``flush_epoch_at_bank`` shows the failure)
    * - DR-8
      - Latency counted to the launch of ``cpl_valid`` is one cycle short of what a testbench measures.
      - medium
@@ -59,9 +59,9 @@ Bench runs are named by their plusargs in the top's design file.
      - With the input logic east of the keep-out, about 200 wires pass through a 6 um gap between the keep-out and the east column.
      - medium
      - Event, clock and reset pins sit on the 27 um of south edge west of the keep-out, and the east column starts 40 um up.
-     - floorplan check; global route of the top
+     - floorplan check (``scripts/check_floorplan.py``, pin sides and keep-out); the global route of the top has not run yet
    * - DR-10
      - A die of exactly 214 x 218 um leaves no core margin, and the target macros do not fit their strip with a halo.
      - low
      - North strip and east column offset of 40 um, 1 um core margin, die near 216 x 224 um.
-     - floorplan check; illegal macro check in CI's placement
+     - floorplan check; legal macro placement in CI's partition placement and the placed top
