@@ -89,6 +89,17 @@ class HandleState:
         word |= self.cookie << 32
         return word
 
+    def unpack(self, word):
+        self.open = bool(word & 1)
+        self.local = (word >> 1) & 0x7F
+        self.remote = (word >> 8) & 0x7F
+        self.target = (word >> 15) & 0x1FF
+        self.window = (word >> 24) & 0x1F
+        self.epoch_target = (word >> 29) & 1
+        self.epoch_window = (word >> 30) & 1
+        self.retransmitted = bool((word >> 31) & 1)
+        self.cookie = (word >> 32) & COOKIE_MASK
+
 
 # event and record formats at the pins
 
@@ -162,15 +173,20 @@ class Tracker:
 
     # ecc on the read of a handle, returns false when the event is dropped
     # the open and target-held flags beside the macro survive a double-bit error
+    # damage holds the mask written into the check field, and a mask of odd weight above one
+    # is miscorrected into a data bit as the decoder would
 
     def read_state(self, handle):
         state = self.handles[handle]
-        if state.damage == 1:
+        if not state.damage:
+            return True
+        data, outcome = ecc_decode(ecc_encode(state.pack()) ^ state.damage << 57)
+        state.damage = 0
+        if outcome == "corrected":
             self.count("ecc_corrected")
-            state.damage = 0
-        elif state.damage == 2:
+            state.unpack(data)
+        elif outcome == "double":
             self.count("ecc_uncorrected")
-            state.damage = 0
             if not state.open:
                 return True
             if not self.ecc_status & (1 << 31):
@@ -184,7 +200,7 @@ class Tracker:
     def write_back(self, handle):
         state = self.handles[handle]
         if state.inject_mask:
-            state.damage = 1 if bin(state.inject_mask).count("1") == 1 else 2
+            state.damage = state.inject_mask
             state.inject_mask = 0
 
     def transmit(self, data):

@@ -223,6 +223,7 @@ module act_tb;
   logic [6:0] model_inject [HANDLES];
   longint model_open_cycle [HANDLES];
   int model_damage [HANDLES];
+  int model_flip [HANDLES];
   longint closing_cycle [HANDLES];
 
   // reference model: flushes and lost operations
@@ -294,6 +295,41 @@ module act_tb;
     closing_cycle[handle] = cycle;
   endfunction
 
+  // data bit that the decoder flips for a syndrome, -1 when the syndrome names a check bit
+  function automatic int corrected_bit(input int syndrome);
+    int checks;
+    if ((syndrome & (syndrome - 1)) == 0) begin
+      return -1;
+    end
+    checks = 0;
+    for (int k = 0; k < 6; k++) begin /* verilator unroll_disable */
+      if ((1 << k) < syndrome) begin
+        checks++;
+      end
+    end
+    return syndrome - checks - 1;
+  endfunction
+
+  // a mask of odd weight above one reads as a single-bit error in the data bit at its
+  // syndrome, which the decoder then flips
+  function automatic void miscorrect(input int handle, input int bit_index);
+    if (bit_index == ST_OPEN) begin
+      model_open[handle] = !model_open[handle];
+    end else if (bit_index < ST_REMOTE_LSB) begin
+      model_local[handle] ^= 1 << (bit_index - ST_LOCAL_LSB);
+    end else if (bit_index < ST_TARGET_LSB) begin
+      model_remote[handle] ^= 1 << (bit_index - ST_REMOTE_LSB);
+    end else if (bit_index < ST_WINDOW_LSB) begin
+      model_target[handle] ^= 1 << (bit_index - ST_TARGET_LSB);
+    end else if (bit_index == ST_RETX) begin
+      model_retx[handle] = !model_retx[handle];
+    end else if (bit_index >= ST_COOKIE_LSB) begin
+      model_cookie[handle] ^= 1 << (bit_index - ST_COOKIE_LSB);
+    end else begin
+      fail($sformatf("bench: miscorrected bit %0d of handle %0d is not modelled", bit_index, handle));
+    end
+  endfunction
+
   // a single-bit error is counted on the read and cleared by the write-back, and the flags
   // beside the macro decide what a double-bit error does
   function automatic bit read_state(input int handle);
@@ -301,6 +337,9 @@ module act_tb;
     if (model_damage[handle] == 1) begin
       count_event(COUNT_CORR);
       model_damage[handle] = 0;
+      if (model_flip[handle] >= 0) begin
+        miscorrect(handle, model_flip[handle]);
+      end
     end else if (model_damage[handle] == 2) begin
       count_event(COUNT_UNCORR);
       model_damage[handle] = 0;
@@ -325,7 +364,8 @@ module act_tb;
 
   function automatic void write_back(input int handle);
     if (model_inject[handle] != '0) begin
-      model_damage[handle] = $countones(model_inject[handle]) == 1 ? 1 : 2;
+      model_damage[handle] = ^model_inject[handle] ? 1 : 2;
+      model_flip[handle] = corrected_bit(int'(model_inject[handle][5:0]));
       model_inject[handle] = '0;
     end
   endfunction
@@ -420,12 +460,13 @@ module act_tb;
     write_back(handle);
   endfunction
 
-  // operations on an object opened at or before a cycle and not yet complete for it
+  // operations on an object opened at or before a cycle and not yet complete for it, where a
+  // word opened by a miscorrection has no remote count and holds nothing
   function automatic int waiting_ops(input int kind, input int object, input longint bound);
     int count;
     count = 0;
     for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
-      if (model_open[h] && model_open_cycle[h] <= bound) begin
+      if (model_open[h] && model_remote[h] != 0 && model_open_cycle[h] <= bound) begin
         if (kind == 1 ? model_window[h] == object : model_target[h] == object && model_local[h] != 0) begin
           count++;
         end
@@ -1928,6 +1969,191 @@ module act_tb;
     cycles(12);
   endtask
 
+  task automatic arm_injection(input int handle, input logic [6:0] mask);
+    write_reg(REG_ECC_INJECT, {1'b1, 8'b0, mask, 6'b0, handle[9:0]});
+  endtask
+
+  function automatic logic [6:0] double_mask(input int handle);
+    int first;
+    int second;
+    first = handle % 7;
+    second = (first + 1 + (handle / 7) % 6) % 7;
+    return 7'((1 << first) | (1 << second));
+  endfunction
+
+  function automatic logic [6:0] miscorrection_mask(input int bit_index);
+    logic [5:0] syndrome;
+    for (int position = 3; position < 64; position++) begin /* verilator unroll_disable */
+      if (corrected_bit(position) == bit_index) begin
+        syndrome = 6'(position);
+        return {~^syndrome, syndrome};
+      end
+    end
+    return '0;
+  endfunction
+
+  // the flags of every row: a double-bit error on an open and on a closed handle
+  task automatic ecc_flag_sweep();
+    for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
+      if (model_open[h]) begin
+        fail($sformatf("bench: handle %0d open before the flag sweep", h));
+      end
+    end
+
+    for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
+      open_and_send(h, 2, 500 + h % 12, 28 + h % 4, ((h >> 2) ^ (h >> 3)) % 2 == 1 ? 1 : 2);
+    end
+    drain("flag sweep open");
+    // each read follows an update of the next row of its bank
+    for (int h = 0; h < HANDLES + 8; h++) begin /* verilator unroll_disable */
+      if (h < HANDLES) begin
+        arm_injection(h, double_mask(h));
+        send_rt(ev_remote(h, 1, op_cookie[h]));
+        wait_streams();
+      end
+      if (h >= 8) begin
+        send_rx(ev_remote(h - 8, 0, op_cookie[h - 8]));
+      end
+      cycles(10);
+    end
+    drain("flag sweep open");
+    check_counters("flag sweep open");
+
+    for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
+      open_and_send(h, 1, 500 + h % 12, 28 + h % 4, 1);
+    end
+    drain("flag sweep closed");
+    for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
+      arm_injection(h, double_mask(h + 3));
+      send_rx(ev_remote(h, 0, op_cookie[h]));
+      wait_streams();
+      cycles(10);
+    end
+    drain("flag sweep closed");
+    for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
+      open_and_send(h, 1 + h % 3, 500 + h % 12, 28 + h % 4, 1 + h % 3);
+    end
+    wait_streams();
+    for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
+      send_acks(h, 0, h % 3);
+    end
+    drain("flag sweep closed");
+    check_counters("flag sweep closed");
+  endtask
+
+  // masks of three or more bits miscorrect one data bit each; window and epoch bits move counts
+  // between objects and remote bit 6 cannot be cleared, so those are left out
+  task automatic ecc_miscorrection();
+    int h;
+    int count;
+    for (int b = 0; b < ST_DATA_W; b++) begin /* verilator unroll_disable */
+      for (int bank = 0; bank < 2; bank++) begin /* verilator unroll_disable */
+        h = 8 * ((79 + b) % ROWS) + 4 * bank;
+        if (b == ST_REMOTE_LSB + 6 || (b >= ST_WINDOW_LSB && b < ST_RETX)) begin
+          continue;
+        end
+        if (b == ST_OPEN) begin
+          open_and_send(h, 1, 420 + bank, 20, 1);
+        end else if (b < ST_REMOTE_LSB) begin
+          open_and_send(h, 3, 420 + bank, 20, 0);
+        end else if (b < ST_TARGET_LSB) begin
+          count = b == ST_REMOTE_LSB ? 3 : (1 << (b - ST_REMOTE_LSB)) + 1;
+          open_and_send(h, count, 420 + bank, 21, count - 1);
+        end else if (b < ST_COOKIE_LSB) begin
+          open_and_send(h, 2, 422 + bank, 22, 1);
+        end else begin
+          open_and_send(h, 3, 424 + bank, 23, 1);
+        end
+      end
+    end
+    drain("miscorrection");
+    for (int b = 0; b < ST_DATA_W; b++) begin /* verilator unroll_disable */
+      for (int bank = 0; bank < 2; bank++) begin /* verilator unroll_disable */
+        h = 8 * ((79 + b) % ROWS) + 4 * bank;
+        if (b == ST_REMOTE_LSB + 6 || (b >= ST_WINDOW_LSB && b < ST_RETX)) begin
+          continue;
+        end
+        inject(h, miscorrection_mask(b));
+        if (b == ST_OPEN || (b > ST_OPEN && b < ST_REMOTE_LSB)) begin
+          send_rx(ev_remote(h, 0, op_cookie[h]));
+        end else begin
+          send_tx(ev_sent(h));
+        end
+        wait_streams();
+        cycles(12);
+        if (b == ST_OPEN) begin
+          send_tx(ev_open(h, 2, 426, 23, cookie()));
+        end else if (b < ST_COOKIE_LSB) begin
+          send_rx(ev_remote(h, 1, op_cookie[h]));
+        end else begin
+          send_tx(ev_sent(h));
+        end
+        wait_streams();
+        cycles(12);
+      end
+    end
+    drain("miscorrection");
+    check_counters("miscorrection");
+    close_all("miscorrection");
+    check_counters("miscorrection closed");
+  endtask
+
+  // events that follow the corrupting write-back of their handle take the forwarded state, which
+  // must read as the corrupted word
+  task automatic ecc_forwarding();
+    int h;
+    longint start;
+    logic [6:0] mask;
+    for (int d = 1; d <= 4; d++) begin /* verilator unroll_disable */
+      for (int bank = 0; bank < 2; bank++) begin /* verilator unroll_disable */
+        for (int kind = 0; kind < 2; kind++) begin /* verilator unroll_disable */
+          h = 8 * (62 + 2 * d + kind) + 4 * bank;
+          open_and_send(h, 4, 430 + bank, 24, 0);
+        end
+      end
+    end
+    for (int bank = 0; bank < 2; bank++) begin /* verilator unroll_disable */
+      for (int kind = 0; kind < 2; kind++) begin /* verilator unroll_disable */
+        h = 8 * (72 + kind) + 4 * bank;
+        open_and_send(h, 4, 430 + bank, 24, 0);
+      end
+    end
+    drain("forwarding");
+
+    for (int d = 1; d <= 4; d++) begin /* verilator unroll_disable */
+      for (int bank = 0; bank < 2; bank++) begin /* verilator unroll_disable */
+        for (int kind = 0; kind < 2; kind++) begin /* verilator unroll_disable */
+          h = 8 * (62 + 2 * d + kind) + 4 * bank;
+          mask = kind == 0 ? 7'(1 << ((d + bank) % 7)) : double_mask(h);
+          inject(h, mask);
+          start = cycle;
+          send_tx(ev_sent(h), start);
+          send_tx(ev_sent(h), start + d);
+          send_tx(ev_sent(h), start + d + 1);
+          wait_streams();
+          if (tx_last_cycle != start + d + 2) begin
+            fail($sformatf("bench: events of handle %0d taken %0d cycles apart, not %0d", h, tx_last_cycle - start - 2, d));
+          end
+          cycles(12);
+        end
+      end
+    end
+
+    // carrying write, then an ack and a resend in the same edge
+    for (int bank = 0; bank < 2; bank++) begin /* verilator unroll_disable */
+      for (int kind = 0; kind < 2; kind++) begin /* verilator unroll_disable */
+        h = 8 * (72 + kind) + 4 * bank;
+        inject(h, kind == 0 ? 7'(1 << (4 + bank)) : double_mask(h));
+        one_edge(1'b1, ev_sent(h), 1'b1, ev_remote(h, 0, op_cookie[h]), 1'b1, ev_remote(h, 1, op_cookie[h]));
+        cycles(12);
+      end
+    end
+    drain("forwarding");
+    check_counters("forwarding");
+    close_all("forwarding");
+    check_counters("forwarding closed");
+  endtask
+
   task automatic test_ecc();
     int h;
     int lost [4];
@@ -2112,6 +2338,10 @@ module act_tb;
     send_acks(152, 0, 0);
     expect_flush_answered(18, 80);
     drain("release");
+
+    ecc_flag_sweep();
+    ecc_miscorrection();
+    ecc_forwarding();
   endtask
 
   // flush and flush-local
