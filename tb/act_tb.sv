@@ -2041,8 +2041,8 @@ module act_tb;
     check_counters("flag sweep closed");
   endtask
 
-  // masks of three or more bits miscorrect one data bit each; window and epoch bits move counts
-  // between objects and remote bit 6 cannot be cleared, so those are left out
+  // masks of three or more bits miscorrect one data bit each. Window and epoch bits would move
+  // counts between objects and remote bit 6 cannot be cleared, so they are left out.
   task automatic ecc_miscorrection();
     int h;
     int count;
@@ -2074,7 +2074,7 @@ module act_tb;
           continue;
         end
         inject(h, miscorrection_mask(b));
-        if (b == ST_OPEN || (b > ST_OPEN && b < ST_REMOTE_LSB)) begin
+        if (b < ST_REMOTE_LSB) begin
           send_rx(ev_remote(h, 0, op_cookie[h]));
         end else begin
           send_tx(ev_sent(h));
@@ -2139,7 +2139,7 @@ module act_tb;
       end
     end
 
-    // carrying write, then an ack and a resend in the same edge
+    // a write, an ack and a resend at one edge
     for (int bank = 0; bank < 2; bank++) begin /* verilator unroll_disable */
       for (int kind = 0; kind < 2; kind++) begin /* verilator unroll_disable */
         h = 8 * (72 + kind) + 4 * bank;
