@@ -63,31 +63,75 @@ $(tracker)/place/act_tracker.odb: $(tracker)/stamps/place $(tracker)/floorplan/a
 	mkdir -p $(@D)
 	cp $(tracker)/results/3_6_place_repair_timing.odb $@
 
-# A clock tree, built only so that the timing views carry its latency. A view of the placed
-# partition would count the unbuffered clock net's delay into every arc.
+# From the clock tree on, the stages read the corners and hooks of route.mk.
+tracker_layout_orfs = $(subst flow/tracker/config.mk,flow/tracker/route.mk,$(tracker_orfs))
+fast_libs = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_2*) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+.PHONY: cts-tracker grt-tracker route-tracker final-tracker
+cts-tracker: $(tracker)/cts/act_tracker.odb
+grt-tracker: $(tracker)/grt/act_tracker.odb
+route-tracker: $(tracker)/route/act_tracker.odb
+final-tracker: $(tracker)/final/act_tracker.odb
+
 $(tracker)/stamps/cts: FORCE
-	$(call stamp,flow/tracker/cts.mk)
+	$(call stamp,flow/tracker/route.mk flow/tracker/cts.mk flow/tracker/cts_pre.tcl flow/tracker/cts_post.tcl)
 
 $(tracker)/cts/act_tracker.odb: $(tracker)/stamps/cts $(tracker)/place/act_tracker.odb
-	rm -f $(tracker)/results/[4-6]_* $(tracker)/logs/[4-6]_*
-	$(tracker_orfs) do-cts
+	rm -f $(tracker)/results/[4-6]_* $(tracker)/logs/[4-6]_* $(tracker)/reports/[4-6]_*
+	$(tracker_layout_orfs) do-cts
 	mkdir -p $(@D)
+	cp $(tracker)/results/4_cts.sdc $(@D)/act_tracker.sdc
 	cp $(tracker)/results/4_cts.odb $@
 
-# timing views for the top, each corner in a session of its own
-$(tracker)/views/act_tracker.lef: $(tracker)/cts/act_tracker.odb
+# global route, with repair on its parasitics
+$(tracker)/grt/act_tracker.odb: $(tracker)/cts/act_tracker.odb
+	rm -f $(tracker)/results/5_* $(tracker)/results/6_* $(tracker)/logs/[56]_* $(tracker)/reports/[56]_* $(tracker)/reports/congestion*
+	$(tracker_layout_orfs) do-5_1_grt
 	mkdir -p $(@D)
+	cp $(tracker)/results/5_1_grt.odb $@
+
+$(tracker)/route/act_tracker.odb: $(tracker)/grt/act_tracker.odb
+	rm -f $(tracker)/results/5_[23]* $(tracker)/results/5_route* $(tracker)/results/6_* $(tracker)/logs/5_[23]* $(tracker)/logs/6_*
+	$(tracker_layout_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mkdir -p $(@D)
+	cp $(tracker)/results/5_route.odb $@
+
+# fill, final report with extraction, and the GDS
+$(tracker)/final/act_tracker.odb: $(tracker)/route/act_tracker.odb
+	rm -f $(tracker)/results/6_* $(tracker)/logs/6_*
+	$(tracker_layout_orfs) do-finish
+	$(tracker_layout_orfs) do-gds
+	mkdir -p $(@D) $(tracker)/timing
+	for corner in SS FF; do for mode in func shift mbist; do \
+		TIMING_MODE=$$mode TIMING_ODB=$(tracker)/results/6_final.odb TIMING_SPEF=$(tracker)/results/6_final.spef \
+		TIMING_SDC=constraints/act_tracker_$$mode.sdc TIMING_LIBS="$$([ $$corner = SS ] && echo $(slow_libs) || echo $(fast_libs))" \
+		openroad -no_splash -exit -threads $(THREADS) flow/final_timing.tcl > $(tracker)/timing/$${mode}_$$corner.log || exit 1; \
+	done; done
+	cp $(tracker)/results/6_final.gds $(@D)/act_tracker.gds
+	for kind in v sdc spef; do cp $(tracker)/results/6_final.$$kind $(@D)/act_tracker.$$kind; done
+	cp $(tracker)/results/6_final.odb $@
+
+$(tracker)/cts/act_tracker.lef: $(tracker)/cts/act_tracker.odb
 	$(tracker_orfs) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNER=WC
 	cp $(tracker)/results/act_tracker_typ.lib $(@D)/act_tracker_SS.lib
-	$(tracker_orfs) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNER=TC
+	cp $(tracker)/results/act_tracker.lef $@
+
+# timing views for the top from the final database, each corner in a session of its own, because
+# with several corners loaded every view would take the slow clock-to-output
+$(tracker)/views/act_tracker.lef: $(tracker)/final/act_tracker.odb
+	mkdir -p $(@D)
+	$(tracker_orfs) do-generate_abstract CORNER=WC
+	cp $(tracker)/results/act_tracker_typ.lib $(@D)/act_tracker_SS.lib
+	$(tracker_orfs) do-generate_abstract CORNER=TC
 	cp $(tracker)/results/act_tracker_typ.lib $(@D)/act_tracker_TT.lib
-	$(tracker_orfs) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNER=BC
+	$(tracker_orfs) do-generate_abstract CORNER=BC
 	cp $(tracker)/results/act_tracker_typ.lib $(@D)/act_tracker_FF.lib
 	cp $(tracker)/results/act_tracker.lef $@
 
 top = $(BUILD)/top
 top_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/act_top.json"))["files"]))')
-top_orfs = $(orfs) DESIGN_CONFIG=flow/top/config.mk LEVEL_DIR=$(top) PARTITION_VIEWS=$(abspath $(tracker)/views) \
+top_orfs = $(orfs) DESIGN_CONFIG=flow/top/config.mk LEVEL_DIR=$(top) PARTITION_VIEWS=$(abspath $(tracker)/cts) \
 	WORK_HOME=$(abspath $(top)) RESULTS_DIR=$(abspath $(top)/results) LOG_DIR=$(abspath $(top)/logs) \
 	REPORTS_DIR=$(abspath $(top)/reports) OBJECTS_DIR=$(abspath $(top)/objects) \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(dont_use)"
@@ -99,14 +143,15 @@ place-top: $(top)/place/act_top.odb
 $(top)/stamps/synth: FORCE
 	$(call stamp,$(top_rtl) designs/act_top.json flow/top/config.mk constraints/act_top_flow.sdc constraints/act_top_common.tcl,$(dont_use))
 
-$(top)/stamps/floorplan: FORCE
-	$(call stamp,flow/floorplan.py flow/top/floorplan.mk flow/top/floorplan.tcl flow/top/scan_swap.tcl flow/top/pdn.tcl flow/scan.tcl $(tracker)/views/act_tracker.lef $(tracker)/views/act_tracker_SS.lib)
+$(top)/stamps/floorplan: FORCE | $(tracker)/cts/act_tracker.lef
+	$(call stamp,flow/floorplan.py flow/top/floorplan.mk flow/top/floorplan.tcl flow/top/scan_swap.tcl flow/top/pdn.tcl flow/scan.tcl $(tracker)/cts/act_tracker.lef $(tracker)/cts/act_tracker_SS.lib)
 
 $(top)/stamps/place: FORCE
 	$(call stamp,flow/top/place.mk flow/top/repair.tcl flow/top/scan_stitch.tcl flow/scan.tcl flow/mode_timing.tcl constraints/act_top_func.sdc constraints/act_top_mbist.sdc)
 
-# the partition's views must exist, since synthesis reads its liberty view as a black box
-$(top)/synth/act_top.v: $(top)/stamps/synth | $(tracker)/views/act_tracker.lef
+# Synthesis, floorplan and placement read the abstract of the partition's clock-tree database,
+# so they need no routed partition.
+$(top)/synth/act_top.v: $(top)/stamps/synth | $(tracker)/cts/act_tracker.lef
 	rm -rf $(top)/results $(top)/logs $(top)/reports $(top)/synth
 	$(top_orfs) do-yosys-canonicalize do-yosys do-1_synth
 	mkdir -p $(@D)
@@ -114,7 +159,7 @@ $(top)/synth/act_top.v: $(top)/stamps/synth | $(tracker)/views/act_tracker.lef
 
 $(top)/floorplan/act_top.odb: $(top)/stamps/floorplan $(top)/synth/act_top.v
 	rm -f $(top)/results/[2-6]_* $(top)/logs/[2-6]_*
-	$(openroad_python) flow/floorplan.py top $(tracker)/views/act_tracker.lef $(top)/outline.mk
+	$(openroad_python) flow/floorplan.py top $(tracker)/cts/act_tracker.lef $(top)/outline.mk
 	$(top_orfs) do-floorplan
 	mkdir -p $(@D)
 	cp $(top)/results/2_floorplan.odb $@
@@ -124,11 +169,83 @@ $(top)/place/act_top.odb: $(top)/stamps/place $(top)/floorplan/act_top.odb
 	$(top_orfs) do-place do-3_6_place_repair_timing
 	for mode in func mbist; do \
 		TIMING_MODE=$$mode TIMING_ODB=$(top)/results/3_6_place_repair_timing.odb TIMING_SDC=constraints/act_top_$$mode.sdc \
-		TIMING_LIBS="$(slow_libs) $(tracker)/views/act_tracker_SS.lib" \
+		TIMING_LIBS="$(slow_libs) $(tracker)/cts/act_tracker_SS.lib" \
 		openroad -no_splash -exit -threads $(THREADS) flow/mode_timing.tcl > $(top)/reports/timing_$$mode.log || exit 1; \
 	done
 	mkdir -p $(@D)
 	cp $(top)/results/3_6_place_repair_timing.odb $@
+
+# From the clock tree on, the top reads the partition's final views and GDS.
+top_layout_orfs = $(subst flow/top/config.mk,flow/top/route.mk,$(top_orfs)) PARTITION_VIEWS=$(abspath $(tracker)/views) \
+	PARTITION_GDS=$(abspath $(tracker)/final/act_tracker.gds)
+register_file_lib = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+top_slow_libs = $(slow_libs) $(tracker)/views/act_tracker_SS.lib
+top_fast_libs = $(fast_libs) $(tracker)/views/act_tracker_FF.lib
+
+.PHONY: cts-top grt-top route-top final-top views-top
+cts-top: $(top)/cts/act_top.odb
+grt-top: $(top)/grt/act_top.odb
+route-top: $(top)/route/act_top.odb
+final-top: $(top)/final/act_top.odb
+views-top: $(top)/views/act_top.lef
+
+$(top)/stamps/cts: FORCE
+	$(call stamp,flow/top/route.mk flow/top/cts_pre.tcl flow/top/cts_post.tcl $(tracker)/views/act_tracker_FF.lib)
+
+$(top)/cts/act_top.odb: $(top)/stamps/cts $(top)/place/act_top.odb $(tracker)/views/act_tracker.lef
+	rm -f $(top)/results/[4-6]_* $(top)/logs/[4-6]_* $(top)/reports/[4-6]_*
+	$(top_layout_orfs) do-cts
+	mkdir -p $(@D)
+	cp $(top)/results/4_cts.sdc $(@D)/act_top.sdc
+	cp $(top)/results/4_cts.odb $@
+
+$(top)/grt/act_top.odb: $(top)/cts/act_top.odb
+	rm -f $(top)/results/5_* $(top)/results/6_* $(top)/logs/[56]_* $(top)/reports/[56]_* $(top)/reports/congestion*
+	$(top_layout_orfs) do-5_1_grt
+	mkdir -p $(@D)
+	cp $(top)/results/5_1_grt.odb $@
+
+$(top)/route/act_top.odb: $(top)/grt/act_top.odb
+	rm -f $(top)/results/5_[23]* $(top)/results/5_route* $(top)/results/6_* $(top)/logs/5_[23]* $(top)/logs/6_*
+	$(top_layout_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mkdir -p $(@D)
+	cp $(top)/results/5_route.odb $@
+
+$(top)/final/act_top.odb: $(top)/route/act_top.odb $(tracker)/final/act_tracker.odb
+	rm -f $(top)/results/6_* $(top)/logs/6_*
+	$(top_layout_orfs) do-finish
+	$(top_layout_orfs) do-gds
+	mkdir -p $(@D) $(top)/timing
+	for corner in SS FF; do for mode in func shift mbist; do \
+		TIMING_MODE=$$mode TIMING_ODB=$(top)/results/6_final.odb TIMING_SPEF=$(top)/results/6_final.spef \
+		TIMING_SDC=constraints/act_top_$$mode.sdc TIMING_LIBS="$$([ $$corner = SS ] && echo $(top_slow_libs) || echo $(top_fast_libs))" \
+		openroad -no_splash -exit -threads $(THREADS) flow/final_timing.tcl > $(top)/timing/$${mode}_$$corner.log || exit 1; \
+	done; done
+	cp $(top)/results/6_final.gds $(@D)/act_top.gds
+	for kind in v sdc spef; do cp $(top)/results/6_final.$$kind $(@D)/act_top.$$kind; done
+	cp $(top)/results/6_final.odb $@
+
+# hand-off views of the top, each corner in a session of its own
+$(top)/views/act_top.lef: $(top)/final/act_top.odb
+	mkdir -p $(@D)
+	$(top_layout_orfs) CORNERS= ADDITIONAL_LIBS="$(register_file_lib) $(abspath $(tracker)/views)/act_tracker_SS.lib" do-generate_abstract CORNER=WC
+	cp $(top)/results/act_top_typ.lib $(@D)/act_top_SS.lib
+	$(top_layout_orfs) CORNERS= ADDITIONAL_LIBS="$(register_file_lib) $(abspath $(tracker)/views)/act_tracker_TT.lib" do-generate_abstract CORNER=TC
+	cp $(top)/results/act_top_typ.lib $(@D)/act_top_TT.lib
+	$(top_layout_orfs) CORNERS= ADDITIONAL_LIBS="$(register_file_lib) $(abspath $(tracker)/views)/act_tracker_FF.lib" do-generate_abstract CORNER=BC
+	cp $(top)/results/act_top_typ.lib $(@D)/act_top_FF.lib
+	cp $(top)/results/act_top.lef $@
+
+# Both levels are judged on their final databases, the partition first, since the top's check of
+# levels reads its run. Every step runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff: final-tracker views-tracker final-top views-top
+	status=0; \
+	signoff run signoff/act_tracker.toml --out $(BUILD)/signoff/act_tracker -j $(THREADS) || status=1; \
+	signoff run signoff/act_top.toml --out $(BUILD)/signoff/act_top -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_PARTITION_ODB=$(tracker)/final/act_tracker.odb CHECK_TOP_ODB=$(top)/final/act_top.odb \
+		CHECK_PARTITION_SPEF=$(tracker)/final/act_tracker.spef CHECK_TOP_SPEF=$(top)/final/act_top.spef || status=1; \
+	exit $$status
 
 .PHONY: place
 place: place-tracker place-top

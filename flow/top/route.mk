@@ -1,0 +1,21 @@
+include flow/top/config.mk
+
+# From the clock tree on, repair sees the slow and the fast corner together, each with the
+# partition's own view. The register file's typical-only view stands in both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(PARTITION_VIEWS)/act_tracker_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(PARTITION_VIEWS)/act_tracker_FF.lib
+export HOLD_SLACK_MARGIN = 10
+
+# clock tree
+# The tree is built without the stock repair, because the port budgets follow the tree. The post hook
+# applies them and repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/top/cts_pre.tcl
+export POST_CTS_TCL = flow/top/cts_post.tcl
+export LEVEL_SDC = constraints/act_top_flow.sdc
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# final report and layout
+export PRE_FINAL_REPORT_TCL = flow/top/final_pre.tcl
+export ADDITIONAL_GDS = $(PARTITION_GDS)
