@@ -53,3 +53,47 @@ ideal clocks.
      - 254.016 x 244.350 um
      - ``5d87067``
      - Placement of both levels
+   * - route-tracker, run 1
+     - partition
+     - global route (detailed route stopped, DRT-0255)
+     - +0.3 (global route, slow and fast)
+     - 0
+     - +20 (margin)
+     - 0
+     - not run
+     - 6,289 um2, 59%
+     - ``714911c`` with the columns at 51.192 and 105.256 um
+     - Partition from placement to GDS
+   * - route-tracker, run 2
+     - partition
+     - global route (detailed route stopped, DRT-0206)
+     - 0.0 (global route, slow and fast)
+     - 0
+     - +10 (margin)
+     - 0
+     - not run
+     - 5,986 um2, 56%
+     - ``714911c`` with the columns at 51.192 and 105.192 um
+     - Partition from placement to GDS
+   * - route-tracker, run 3
+     - partition
+     - global route (detailed route stopped, DRT-0255)
+     - +1.9 (global route, slow and fast)
+     - 0
+     - +10 (margin)
+     - 0
+     - not run
+     - 5,995 um2, 56%
+     - ``714911c`` with the columns at 51.408 and 104.976 um
+     - Partition from placement to GDS
+   * - signoff act_tracker
+     - partition
+     - placement (no final database)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 35,728 synthesized cells
+     - ``30bf6c9``
+     - Partition from placement to GDS

@@ -1,0 +1,149 @@
+Partition from placement to GDS
+===============================
+
+The partition ``act_tracker`` was taken from its placed database through the
+clock tree and global routing with ``make route-tracker`` on 8 threads, in
+three runs. Every run stopped in detailed routing at the register file pins,
+so there is no final database, GDS or timing view of the partition yet, and
+the top was not taken past placement. The second and third runs each moved
+the register file columns in the floorplan. Figures below are from the flow's
+own reports, with the parasitics of the stage named, unless a sign-off run is
+named.
+
+Clock tree
+----------
+
+Every stage from the clock tree on reads the slow and the fast corner
+together. The register files are disconnected from ``clk`` before the tree is
+built and joined afterwards to the leaf net of the nearest flip-flop, so they
+are not balanced on a macro tree of their own. The tree is estimated with M5
+wire resistance. After the tree, the post hook reads the flow constraints
+again with the tree built, so the port budgets count from the mean clock
+arrival, and then repairs setup and hold.
+
+The first run repaired hold with a margin of 20 ps::
+
+    [INFO CTS-0099]  Sinks 4881
+    [INFO CTS-0100]  Leaf buffers 422
+    [INFO CTS-0102]  Path depth 4 - 5
+    [INFO RSZ-0046] Found 4349 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5973 hold buffers.
+
+Of the 5,170 buffers that kept their ``hold`` names, 3,830 drive a scan input
+(``SDFHx1/SI``), where a chain goes from one flip-flop's output straight to the
+next one's scan input. The margin was set to 10 ps, which covers the 4 to 6 ps
+by which hold inside a partition reads worse in flat timing, and the second
+run then needed 1,786 hold buffers for 715 endpoints.
+
+Detailed routing
+----------------
+
+The first run stopped in the first pass of detailed routing, at the west edge
+of bank 1's column::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net u_bank1_state.rdata\[16\] in worker of routeBox ( 103740 47880 ) ( 107730 51870 ).
+    [ERROR DRT-0255] Maze Route cannot find path of net clknet_leaf_213_clk in worker of routeBox ( 103740 79800 ) ( 107730 83790 ).
+
+The register file pins are 24 nm squares on M4 at the macro's west edge, with
+M3 obstructed over the whole macro and M4 from 0.1 um in. Pin access found
+only via access points (``#macroValidPlanarAp = 0``), so each pin is reached
+by a via from an M5 track. The second run placed bank 1 at bank 0's offset to
+the site and track grids (105.192 um), on the reading that bank 0 had routed. It passed the first pass with 9,905
+markers and then stopped at the connectivity check on one pin of each bank::
+
+    Error: _0514_ 1 pin not visited #guides = 9
+    Error: u_bank1_state.u_sram/net5961 1 pin not visited #guides = 9
+    frVia: at ( 105180 63840 )
+
+The via stands on the M5 track at 105.180 um, 12 nm west of the pin's edge at
+105.192 um. The M5 tracks run at 0.012 um plus multiples of 0.048 um, and with
+the columns at 51.192 and 105.192 um no track crossed any pin. The third run
+moved each column by whole sites to where an M5 track crosses the centre of
+its pins (51.408 and 104.976 um). It stopped in the first pass again, now at
+both banks::
+
+    Failed to find a path between pin u_bank0_acks.u_sram/u_macro/rdata_out[25] and source aps:
+    ( 633 485 5 ) (Idx) / ( 51870 17168 ) (coords)
+    [ERROR DRT-0255] Maze Route cannot find path of net u_bank0_acks.rdata\[25\] in worker of routeBox ( 47880 15960 ) ( 51870 19950 ).
+    [ERROR DRT-0255] Maze Route cannot find path of net clknet_leaf_219_clk in worker of routeBox ( 103740 79800 ) ( 107730 83790 ).
+
+Here the unreachable access point lies on the worker's edge at 51.870 um,
+0.46 um inside the macro, where M1 to M4 are obstructed. The global route
+cells are 0.57 um wide, so the cell that holds a pin reaches up to 0.57 um
+into the macro, and the guides lead the net into it there. Which positions
+route is therefore set by both the M5 tracks and the global route cells, and
+none of the three positions served both. The column change of the second and
+third runs was not kept, and the floorplan is as the first run had it.
+
+What should fix it, in order of cost: a run-time copy of the register file
+LEF under ``build/`` with each pin drawn 0.1 um long into the macro (the M4
+obstruction already starts there), so that an M5 track always crosses a pin
+and the via can sit inside it; the columns placed on the M5 track and with
+their west edge on a global route cell boundary; or a routing blockage on
+M2 to M4 over the first 0.6 um of each macro, so that the guides meet the
+pins from outside. Each needs one run through detailed routing (about 25
+minutes from the floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Columns (um)
+     - Hold margin
+     - Hold buffers after the tree
+     - Global route overflow
+     - Setup at global route, before and after repair
+     - Detailed route
+   * - 1
+     - 51.192, 105.256
+     - 20 ps
+     - 5,973
+     - 0 (M2 at 48.6%)
+     - -57.7 ps, +0.3 ps
+     - DRT-0255 in the first pass, bank 1
+   * - 2
+     - 51.192, 105.192
+     - 10 ps
+     - 1,786
+     - 0 (M2 at 48.1%)
+     - -54.0 ps, 0.0 ps
+     - DRT-0206 after the first pass, one pin in each bank
+   * - 3
+     - 51.408, 104.976
+     - 10 ps
+     - 1,741
+     - 0 (M2 at 47.2%)
+     - -114.0 ps, +1.9 ps
+     - DRT-0255 in the first pass, both banks
+
+Sign-off
+--------
+
+``signoff run signoff/act_tracker.toml --out build/signoff/act_tracker -j 8``
+was run after the third run, with the partition synthesized and placed but not
+routed. It took 2 minutes 39 seconds and ended::
+
+    SIGNOFF FAIL act_tracker (not signed off): 6 passed; failed: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, record
+
+Lock, design, size (35,728 synthesized cells), bench, coverage and mutants
+passed, and the bench figures were 3 events a cycle, 9 cycles of idle latency
+and 5,127 BIST cycles. Every layout, deck and timing check failed with the
+same line, because there is no final database::
+
+    error run: files.odb: there is no file build/tracker/final/act_tracker.odb
+
+One failure does not depend on routing. Gate-level simulation of the
+synthesized netlist fails in all 13 bench runs, from three random starts and
+from all ones::
+
+    ERROR cycle 1: bist_fail high
+
+The RTL bench passes, so a BIST fail bit that starts at one in the netlist is
+not cleared by reset before the bench first looks at it. The record check
+fails because ``runs/signoff.csv`` has no row for the partition yet. Every
+failing item stands in ``signoff/pending``.
+
+Not run: detailed routing to completion, fill, the final report, the GDS, the
+partition's timing views, the routed timing per mode at SS and FF, the top
+from its clock tree on, the top's sign-off, and the project's own checks on
+final databases.
