@@ -14,6 +14,7 @@ UTILIZATION = 0.54
 # placement and timing repair move the placed figure within this many points of the target
 UTILIZATION_TOLERANCE = 0.02
 MAX_CHANNEL_UM = 12.0
+OUTER_EDGE_UM = 1.0
 MAX_CHAIN = 400
 KEEPOUT_OFFSET_UM = 15.0
 KEEPOUT_SIZE_UM = (20.0, 30.0)
@@ -236,7 +237,9 @@ def check_tracker(block):
             check(column["state"].xMin() == column["acks"].xMin(), f"bank {bank} macros are not in one column")
             check(column["state"].yMin() >= column["acks"].yMax(), f"bank {bank} state macro is not above its acks macro")
         check(columns[1]["state"].xMin() > columns[0]["state"].xMax(), "bank 1's column is not east of bank 0's")
-        check(columns[1]["state"].xMax() == core.xMax(), "bank 1's column is not at the outer edge")
+        # the column may step a few sites in from the edge to put an M5 track over its pins
+        edge_gap = (core.xMax() - columns[1]["state"].xMax()) / block.getDbUnitsPerMicron()
+        check(0 <= edge_gap <= OUTER_EDGE_UM, f"bank 1's column is {edge_gap:.3f} um from the outer edge")
 
 
 def check_top(block, tech):
