@@ -13,8 +13,10 @@ OpenROAD-flow-scripts.
 ![act_top after placement](runs/act_top_place.png)
 
 The design is **not signed off**. Both levels are placed from committed
-scripts and the RTL passes its bench with mutants; clock tree, routing, GDS
-and the full sign-off runs are the next stage.
+scripts and the RTL passes its bench with mutants at both levels. The
+partition's clock tree and global route are clean, but its detailed route
+stops at the register file pins (`runs/route_tracker.rst`), so no GDS exists
+yet, and every open sign-off item is listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -28,7 +30,7 @@ and the full sign-off runs are the next stage.
 | Placed setup slack, top, func / mbist (SS, OCV) | no worse than -59 ps at placement | +9.8 / +10.0 ps, TNS 0 (estimate, partition views) | `make place-top`, 5d87067 |
 | Macro path setup slack (SS) | at least 50 ps | into +331 ps, out of +871 ps (estimate, typical-only macro model) | `make place`, 5d87067 |
 | Flat timing over both levels, func (placed, ideal clocks) | setup and hold not negative | setup +82.7 ps; hold -10.4 ps at FF before any hold repair | `make flat-timing`, c79c2f8 |
-| Sign-off, both levels | SIGNOFF PASS | not reached: no routed database yet | `make signoff` |
+| Sign-off, partition | SIGNOFF PASS | FAIL: function, size and coverage pass; detailed routing stops at the register file pins, so every layout and timing check has no database; gate simulation fails (listed in `signoff/pending`) | `signoff run signoff/act_tracker.toml`, 714911c |
 | Partition utilization | 54% | 53.6% | `make place-tracker`, 5d87067 |
 | SLVT share | at most 28% | 0% (LVT only) | `make check-targets`, ed8fcae |
 | Scan chain length | at most 400 | partition 376, top 388 | `make place`, 5d87067 |
