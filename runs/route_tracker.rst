@@ -3,7 +3,8 @@ Partition from placement to GDS
 
 The partition ``act_tracker`` was taken from its placed database through the
 clock tree and global routing with ``make route-tracker`` on 8 threads, in
-three runs. Every run stopped in detailed routing at the register file pins,
+three runs and one trial of a fix. The three runs stopped in detailed routing
+at the register file pins,
 so there is no final database, GDS or timing view of the partition yet, and
 the top was not taken past placement. The second and third runs each moved
 the register file columns in the floorplan. Figures below are from the flow's
@@ -75,14 +76,30 @@ route is therefore set by both the M5 tracks and the global route cells, and
 none of the three positions served both. The column change of the second and
 third runs was not kept, and the floorplan is as the first run had it.
 
-What should fix it, in order of cost: a run-time copy of the register file
-LEF under ``build/`` with each pin drawn 0.1 um long into the macro (the M4
-obstruction already starts there), so that an M5 track always crosses a pin
-and the via can sit inside it; the columns placed on the M5 track and with
-their west edge on a global route cell boundary; or a routing blockage on
-M2 to M4 over the first 0.6 um of each macro, so that the guides meet the
-pins from outside. Each needs one run through detailed routing (about 25
-minutes from the floorplan).
+A fourth run tested the first candidate fix: a run-time copy of the register
+file LEF under ``build/`` in which each signal pin is drawn 0.1 um long into
+the macro, where the M4 obstruction starts, given to the flow as
+``ADDITIONAL_LEFS`` on make's command line, in a build folder of its own, with
+the columns where the first run had them. Pin access then found five via
+access points for each macro pin in place of one::
+
+    #macroValidViaAp       = 4200
+
+The first pass of detailed routing finished, and the passes converged::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 100% with 8740 violations.
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 100% with 3566 violations.
+
+Its clock tree inserted 1,769 hold buffers, global routing had no overflow
+(M2 at 48.3%), and repair took setup from -67.2 ps to +2.3 ps. The run was
+still in its third pass when this record was written, so whether it routes
+clean is not known. The fix is not in the flow yet. It needs the copy made
+by the flow, the partition's configuration to name it, and the sign-off
+configurations' ``[[macro]]`` entries to name the same file, since sign-off
+holds the layout to the LEF it was made with. The register files have no
+drawn layout, so the longer pins contradict no GDS.
 
 .. list-table::
    :header-rows: 1
@@ -115,6 +132,13 @@ minutes from the floorplan).
      - 0 (M2 at 47.2%)
      - -114.0 ps, +1.9 ps
      - DRT-0255 in the first pass, both banks
+   * - 4, pins 0.1 um long
+     - 51.192, 105.256
+     - 10 ps
+     - 1,769
+     - 0 (M2 at 48.3%)
+     - -67.2 ps, +2.3 ps
+     - 8,740 markers after the first pass, 3,566 after the second, still running
 
 Sign-off
 --------

@@ -95,5 +95,16 @@ ideal clocks.
      - not routed
      - not run
      - 35,728 synthesized cells
-     - ``30bf6c9``
+     - ``714911c``
+     - Partition from placement to GDS
+   * - route-tracker, run 4 (trial, pins 0.1 um long)
+     - partition
+     - detailed route, second pass done (still running)
+     - +2.3 (global route, slow and fast)
+     - 0
+     - +10 (margin)
+     - 0
+     - 3,566 router markers after the second pass
+     - 5,984 um2, 56%
+     - ``30bf6c9`` with a run-time LEF on make's command line
      - Partition from placement to GDS
