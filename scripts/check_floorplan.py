@@ -237,7 +237,7 @@ def check_tracker(block):
             check(column["state"].xMin() == column["acks"].xMin(), f"bank {bank} macros are not in one column")
             check(column["state"].yMin() >= column["acks"].yMax(), f"bank {bank} state macro is not above its acks macro")
         check(columns[1]["state"].xMin() > columns[0]["state"].xMax(), "bank 1's column is not east of bank 0's")
-        # the column may step a few sites in from the edge to put an M5 track over its pins
+        # the column may stand a few sites in from the edge, to align its pins with the M5 tracks
         edge_gap = (core.xMax() - columns[1]["state"].xMax()) / block.getDbUnitsPerMicron()
         check(0 <= edge_gap <= OUTER_EDGE_UM, f"bank 1's column is {edge_gap:.3f} um from the outer edge")
 
