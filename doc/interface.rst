@@ -396,7 +396,10 @@ master must launch and sample on those edges only, with 940 ps of budget each
 way against ``axi_clk``. In shift mode ``scan_mode`` holds the divider open.
 
 ``rst_n`` must be held low for at least four ``clk`` cycles and ``axi_rst_n``
-for at least four ``axi_clk`` cycles. Either can be asserted alone, at any
+for at least four ``axi_clk`` cycles. The resets are synchronous, so from
+power-up every output is undefined until ``rst_n`` has been sampled low at two
+rising edges of ``clk``, and the AXI4-Lite outputs until ``axi_rst_n`` has
+been sampled low at two rising edges of ``axi_clk``. Either can be asserted alone, at any
 time, and both may be released at one edge.
 
 .. list-table::
