@@ -141,7 +141,7 @@ $(tracker)/views/act_tracker.lef: $(tracker)/final/act_tracker.odb
 
 top = $(BUILD)/top
 top_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/act_top.json"))["files"]))')
-top_orfs = $(orfs) DESIGN_CONFIG=flow/top/config.mk LEVEL_DIR=$(top) PARTITION_VIEWS=$(abspath $(tracker)/cts) \
+top_orfs = $(orfs) DESIGN_CONFIG=flow/top/config.mk LEVEL_DIR=$(top) PARTITION_VIEWS=$(abspath $(tracker)/views) \
 	WORK_HOME=$(abspath $(top)) RESULTS_DIR=$(abspath $(top)/results) LOG_DIR=$(abspath $(top)/logs) \
 	REPORTS_DIR=$(abspath $(top)/reports) OBJECTS_DIR=$(abspath $(top)/objects) \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(dont_use)" REGISTER_FILE_LEF=$(abspath $(register_file_lef))
@@ -153,24 +153,25 @@ place-top: $(top)/place/act_top.odb
 $(top)/stamps/synth: FORCE $(register_file_lef)
 	$(call stamp,$(register_file_lef) $(top_rtl) designs/act_top.json flow/top/config.mk constraints/act_top_flow.sdc constraints/act_top_common.tcl,$(dont_use))
 
-$(top)/stamps/floorplan: FORCE | $(tracker)/cts/act_tracker.lef
-	$(call stamp,flow/floorplan.py flow/top/floorplan.mk flow/top/floorplan.tcl flow/top/scan_swap.tcl flow/top/pdn.tcl flow/scan.tcl $(tracker)/cts/act_tracker.lef $(tracker)/cts/act_tracker_SS.lib)
+$(top)/stamps/floorplan: FORCE | $(tracker)/views/act_tracker.lef
+	$(call stamp,flow/floorplan.py flow/top/floorplan.mk flow/top/floorplan.tcl flow/top/scan_swap.tcl flow/top/pdn.tcl flow/scan.tcl $(tracker)/views/act_tracker.lef $(tracker)/views/act_tracker_SS.lib)
 
 $(top)/stamps/place: FORCE
 	$(call stamp,flow/top/place.mk flow/top/repair.tcl flow/top/scan_stitch.tcl flow/scan.tcl flow/mode_timing.tcl constraints/act_top_func.sdc constraints/act_top_mbist.sdc)
 
-# Synthesis, floorplan and placement read the abstract of the partition's clock-tree database,
-# so they need no routed partition.
+# Synthesis reads only the partition's ports and arcs, so the abstract of its clock-tree database
+# serves, and the top can be synthesized without a routed partition. Floorplan and placement read
+# the final views, because the clock-tree abstract's latency differs from the routed partition's.
 $(top)/synth/act_top.v: $(top)/stamps/synth | $(tracker)/cts/act_tracker.lef
 	rm -rf $(top)/results $(top)/logs $(top)/reports $(top)/synth
-	$(top_orfs) do-yosys-canonicalize do-yosys do-1_synth
+	$(top_orfs) PARTITION_VIEWS=$(abspath $(tracker)/cts) do-yosys-canonicalize do-yosys
 	mkdir -p $(@D)
 	cp $(top)/results/1_2_yosys.v $@
 
 $(top)/floorplan/act_top.odb: $(top)/stamps/floorplan $(top)/synth/act_top.v
 	rm -f $(top)/results/[2-6]_* $(top)/logs/[2-6]_*
-	$(openroad_python) flow/floorplan.py top $(tracker)/cts/act_tracker.lef $(top)/outline.mk
-	$(top_orfs) do-floorplan
+	$(openroad_python) flow/floorplan.py top $(tracker)/views/act_tracker.lef $(top)/outline.mk
+	$(top_orfs) do-1_synth do-floorplan
 	mkdir -p $(@D)
 	cp $(top)/results/2_floorplan.odb $@
 
@@ -179,14 +180,14 @@ $(top)/place/act_top.odb: $(top)/stamps/place $(top)/floorplan/act_top.odb
 	$(top_orfs) do-place do-3_6_place_repair_timing
 	for mode in func mbist; do \
 		TIMING_MODE=$$mode TIMING_ODB=$(top)/results/3_6_place_repair_timing.odb TIMING_SDC=constraints/act_top_$$mode.sdc \
-		TIMING_LIBS="$(slow_libs) $(tracker)/cts/act_tracker_SS.lib" \
+		TIMING_LIBS="$(slow_libs) $(tracker)/views/act_tracker_SS.lib" \
 		openroad -no_splash -exit -threads $(THREADS) flow/mode_timing.tcl > $(top)/reports/timing_$$mode.log || exit 1; \
 	done
 	mkdir -p $(@D)
 	cp $(top)/results/3_6_place_repair_timing.odb $@
 
-# From the clock tree on, the top reads the partition's final views and GDS.
-top_layout_orfs = $(subst flow/top/config.mk,flow/top/route.mk,$(top_orfs)) PARTITION_VIEWS=$(abspath $(tracker)/views) \
+# From the clock tree on, the top also reads the partition's GDS.
+top_layout_orfs = $(subst flow/top/config.mk,flow/top/route.mk,$(top_orfs)) \
 	PARTITION_GDS=$(abspath $(tracker)/final/act_tracker.gds)
 register_file_lib = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 top_slow_libs = $(slow_libs) $(tracker)/views/act_tracker_SS.lib
