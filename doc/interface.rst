@@ -143,7 +143,7 @@ Bits not listed are ignored.
    * - 31:27
      - window (open only)
    * - 56:32
-     - cookie (open only)
+     - cookie (open and fragment sent)
 
 .. list-table:: ``rx_data`` and ``rt_data``
    :header-rows: 1
@@ -219,14 +219,17 @@ Event outcomes
      - handle open, or count 0 or above 64
      - protocol error counted; no state change; counts unchanged in the end
    * - fragment sent
-     - handle open, local count above zero
-     - local count lowered; at zero the target count is lowered
+     - handle open, cookie equal, local count above zero
+     - local count lowered; at zero the target count is lowered, and if the remote count is zero a completion is emitted and the handle closes
    * - fragment sent
-     - handle closed, or local count zero
+     - handle open, cookie differs
+     - stale event counted; no state change
+   * - fragment sent
+     - handle closed, or cookie equal and local count zero
      - protocol error counted; no state change
    * - ack
      - handle open, cookie equal, bit clear
-     - bit set, remote count lowered; at zero a completion is emitted, the handle closes, the window count is lowered, and the target count too if the local count was not zero
+     - bit set, remote count lowered; at zero the window count is lowered, and if the local count is zero a completion is emitted and the handle closes
    * - ack
      - handle closed, cookie differs, or bit already set
      - stale event counted; no state change
@@ -238,7 +241,9 @@ Event outcomes
      - stale event counted; no state change
 
 The open writes ones into the bitmap at every index at or above its count, so
-an ack or resend with an index at or above the count is stale.
+an ack or resend with an index at or above the count is stale. A handle stays
+open until both counts are zero, so the completion follows both the last
+fragment sent and the last ack, in whichever order they arrive.
 
 A single-bit ECC error found on the read of an event's handle is corrected,
 counted in ``ECC_CORR_COUNT``, and the event then has its normal outcome. A
@@ -246,18 +251,25 @@ double-bit error counts in ``ECC_UNCORR_COUNT``. If the handle was closed, the
 event has the outcome it has on a closed handle. If an operation was open, the
 event is dropped, the handle closes, an error completion is emitted and
 ``ECC_STATUS`` records the handle if it is empty. The window count keeps the lost
-operation, and so does the target count when target held is set in the error
-completion. Software releases those counts with ``FLUSH_RELEASE``.
+operation when window held is set in the error completion, and the target
+count when target held is set. Software releases those counts with
+``FLUSH_RELEASE``.
 
 Software rules
 --------------
 
-* A cookie is reused on a handle only when no ack or resend carrying its
-  earlier use can still arrive. A late event with the same cookie is otherwise
-  applied to the new operation.
+* A cookie is reused on a handle only when no fragment sent, ack or resend
+  carrying its earlier use can still arrive. A late event with the same cookie
+  is otherwise applied to the new operation.
+* The transmit engine delivers the events of one operation in order, the open
+  first.
 * An error completion ends the operation that software has open on its
-  handle. Software releases the window of that operation, and its target when
-  target held is set, once a flush of the object is pending.
+  handle. Software releases the window of that operation when window held is
+  set, and its target when target held is set, under the conditions of the
+  specification (Pambiche-ACT specification, Release after a double-bit
+  error). In short, a lost operation is released once, for the only
+  outstanding flush of the object, and only if its open was accepted at or
+  before that flush.
 
 Throughput and latency
 ----------------------
@@ -287,7 +299,7 @@ Where requests meet
    * - Open of target T or window W accepted at or before the edge at which a flush of T or W is accepted
      - counted before the flush; the flush waits for it
    * - Open accepted after a flush of its target or window
-     - counted after the flush while the flush is taken at once; if the flush is still held in the request buffer (below), the order is free and the flush may also wait for the open
+     - counted after the flush, also while the flush waits in the request buffer; if an earlier flush of the same object is still pending when the open is steered, the order against the later flush is free and it may also wait for the open
    * - Flush of an object that has a flush pending
      - accepted into the two-entry request buffer, but taken only after the pending one is answered; it holds every request behind it, and ``flreq_ready`` falls when the buffer is full
    * - Two flushes of one object
@@ -304,6 +316,10 @@ Where requests meet
      - the counter holds that edge's increments after the clear
    * - ``ECC_INJECT`` written while an event for its handle is in flight
      - order free: the injection may land on that event's write-back or on the next one; every event accepted after the write response sees it
+   * - Last fragment sent and last ack of one operation
+     - either order; the target count is lowered at the fragment sent, the window count at the ack, and one completion follows the later of the two
+   * - ``FLUSH_RELEASE`` while the flush of its object waits in the request buffer
+     - held with the request and applied when the flush is taken
    * - ``FLUSH_RELEASE`` at the edge at which a decrement of the same count arrives
      - both are applied; the order is free and the result is the same
    * - AW and W channels

@@ -86,17 +86,23 @@ to the event. The bank then loads both outstanding counts with the fragment
 count, writes the ack bitmap with ones at every index at or above the count,
 and records target, window, epochs and cookie.
 
-Each fragment sent decrements the local count. When it reaches zero the
-operation is locally complete, and a decrement of the target count in the
-recorded target epoch is sent to the top.
+Each fragment sent carries the operation's cookie and decrements the local
+count. When the local count reaches zero the operation is locally complete,
+and a decrement of the target count in the recorded target epoch is sent to
+the top.
 
 Each remote acknowledgement sets its fragment's bitmap bit and decrements the
-remote count. When it reaches zero the operation is remotely complete. The
-handle is closed, a completion event is emitted, and a decrement of the window
-count in the recorded window epoch is sent to the top. If the local count is
-still above zero at that point, the target decrement is sent with it, so that
-the target count never keeps an operation that is closed. A fragment sent
-event that arrives after the handle is closed is then a protocol error.
+remote count. When the remote count reaches zero the operation is remotely
+complete, and a decrement of the window count in the recorded window epoch is
+sent to the top.
+
+The handle closes when both counts are zero, and its completion event is
+emitted at that point, by whichever of the two events comes last. The last
+acknowledgement can come before the last fragment sent, because the transmit
+stream can be held behind an event for a stalled bank while the receive stream
+goes on. The handle then stays open with a remote count of zero and a full
+bitmap, and its window count has already been lowered. The completion and the
+decrement of the event that closes the handle leave the bank in one record.
 
 A fragment resent event marks the handle as retransmitted. The flag is
 reported in the completion event.
@@ -104,11 +110,17 @@ reported in the completion event.
 Stale events
 ~~~~~~~~~~~~
 
-An acknowledgement or resend is stale when its handle is closed, its cookie
-differs from the handle's cookie, or its fragment's bitmap bit is already set.
-The last case covers a duplicate acknowledgement and an index at or above the
-fragment count, because the open set those bits. A stale event changes no
-handle state and increments the stale event counter.
+A fragment sent, acknowledgement or resend whose handle is open but whose
+cookie differs from the handle's cookie is stale. An acknowledgement or resend
+is also stale when its handle is closed or its fragment's bitmap bit is
+already set. The last case covers a duplicate acknowledgement and an index at
+or above the fragment count, because the open set those bits. A stale event
+changes no handle state and increments the stale event counter.
+
+The cookie lets a handle be opened again while events of its earlier
+operation can still arrive, for example the fragment sent events of an
+operation lost to a double-bit error, as long as the new operation has another
+cookie.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
@@ -119,7 +131,8 @@ state and increment the protocol error counter.
 * An open for a handle that is open.
 * An open whose fragment count is 0 or above 64.
 * A fragment sent for a handle that is closed.
-* A fragment sent for a handle whose local count is already zero.
+* A fragment sent with the handle's cookie when the local count is already
+  zero.
 
 An open that is a protocol error is a rejected open. Its target and window
 counts were already incremented at steering, so the bank sends back a
@@ -203,39 +216,42 @@ ECC corrected counter is incremented.
 Handle flags
 ~~~~~~~~~~~~
 
-Each bank keeps two flip-flops for every row beside the state macro: open,
-and target held (open with a local count above zero). They are written with
-every update, so a double-bit error in the word leaves them intact and tells
-what the word held. A double-bit error increments the ECC uncorrected counter,
-and the rest follows from the flags.
+Each bank keeps two flip-flops for every row beside the state macro: target
+held (local count above zero) and window held (remote count above zero). A
+handle is open exactly when one of them is set, because it closes when both
+counts reach zero. They are written with every update, so a double-bit error
+in the word leaves them intact and tells what the word held. A double-bit
+error increments the ECC uncorrected counter, and the rest follows from the
+flags.
 
 .. list-table::
    :header-rows: 1
 
-   * - Open flag
+   * - Flags
      - Event
      - Outcome
-   * - clear
+   * - both clear
      - open with a count of 1 to 64
      - applied as to a closed handle
-   * - clear
+   * - both clear
      - any other event
      - the outcome for a closed handle (protocol error or stale event), and a
        zero word is written
-   * - set
+   * - either set
      - any
      - the event is dropped, the handle is closed (a zero word is written) and
-       an error completion is emitted with window held set and target held
-       equal to the flag; an open is a rejected duplicate, counts as a
-       protocol error and sends back its own decrements; the handle is recorded in the sticky ECC status
-       register if it is empty
+       an error completion is emitted with window held and target held equal
+       to the flags; an open is a rejected duplicate, counts as a protocol
+       error and sends back its own decrements; the handle is recorded in the
+       sticky ECC status register if it is empty
 
-The lost operation keeps one count of its window, and of its target when
-target held is set, because the target and window fields cannot be trusted.
-Software knows them from its own open and releases exactly those counts
-(see Release after a double-bit error). An error completion is emitted only
-for an operation that was open, so it always names the operation that
-software has open on that handle.
+The lost operation keeps one count of its window when window held is set,
+and one count of its target when target held is set, and nothing will lower
+them because the target and window fields cannot be trusted. Software knows
+them from its own open and releases exactly those counts (see Release after a
+double-bit error). An error completion is emitted only for an operation that
+was open, so it always names the operation that software has open on that
+handle.
 
 Without the flags a double-bit error on a closed handle's word drops an open
 whose counts were already raised, and software cannot tell a lost operation
@@ -265,11 +281,13 @@ opens (both), in the epoch that the operation carried.
 
 A flush request names a target (flush-local) or a window (flush), and carries
 a 6-bit tag. When the steering logic takes it, it toggles the object's epoch
-bit at the same clock edge, so every open taken before the flush counts in the
-old epoch and every later one in the new epoch. An open taken at the same edge
-as a flush of its target or window counts in the old epoch. The flush is
-answered when the old epoch's count is zero, which can be at once. It
-therefore waits only for operations opened before it.
+bit at the same clock edge. Every open accepted at the pins at or before the
+flush's own edge counts in the old epoch and every later one in the new epoch.
+The flush is answered when the old epoch's count is zero, which can be at
+once, so it waits exactly for the operations opened before it. The one
+exception is an open of the object accepted after the flush while an earlier
+flush of the same object is still pending. That open counts in the epoch
+between the two flushes, so the later flush also waits for it.
 
 Window counts are registers and are checked directly. Target counts live in
 the two target macros, so the check of a target flush is a read-modify-write
@@ -285,9 +303,12 @@ request's own edge has been steered. The last rule keeps the order of the pins
 although an open can wait in its input register (for queue credit, fold room,
 or an earlier event of its handle on another stream). A request that cannot be
 taken holds the requests behind it, and the stream stalls when the buffer is
-full. While a request waits in the buffer, an open accepted after it can be
-steered first and count in the old epoch, so the flush also waits for that
-open. This delays the answer and never makes it early.
+full. An open accepted after a request can be steered while the request still
+waits in the buffer. The steering logic then reads the open's epoch as the
+request will leave it, so the open counts in the new epoch although the
+toggle has not happened yet. This is not done while the object has a flush in
+the pending table, because the epoch after the waiting request is still
+counted by that flush, and the open then counts before the waiting request.
 Responses carry the tag and a status and can leave in any order.
 
 .. list-table::
@@ -305,17 +326,37 @@ Responses carry the tag and a status and can leave in any order.
 Release after a double-bit error
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An operation lost to a double-bit error keeps one count of its window, and of
-its target when the error completion has target held set, that nothing will
-decrement. Software knows the target and window that it opened on the handle
-named in the error completion. A write to
-``FLUSH_RELEASE`` naming an object that has a flush pending decrements the
-count of the pending flush's epoch by one and marks the flush as released. The
-flush is then answered with status 1 when its count reaches zero, which is at
-once if the lost operation was the last. A release for an object with no
-flush pending has no effect. Software must release only an operation that was
-opened before the pending flush, otherwise the count of that epoch is left one
-too low.
+An operation lost to a double-bit error keeps one count of its window when
+its error completion has window held set, and one count of its target when it
+has target held set, and nothing else will lower them. A write to
+``FLUSH_RELEASE`` names an object and applies to the oldest flush of that
+object that has been accepted and not yet answered, whether it is pending or
+still waits in the request buffer. It decrements the count of that flush's
+old epoch by one and marks the flush as released, and the flush is then
+answered with status 1 when the count reaches zero, which is at once if the
+lost operation was the last. A release for an object with no such flush has
+no effect.
+
+A release is right only when the lost operation is counted in that flush's
+old epoch. Software issues exactly one release for each lost operation and
+each object that the operation holds, when all of the following are true:
+
+* the error completion has the held flag for that object set (target held for
+  the operation's target, window held for its window);
+* a flush of the object has been accepted and its response has not yet been
+  accepted, and it is the only flush of the object outstanding;
+* the open of the lost operation was accepted at the pins at or before the
+  edge at which that flush was accepted.
+
+The release can be written at any time while the flush is outstanding, before
+or after the other operations opened before it have completed. A lost
+operation opened after the flush is released for a later flush of the object.
+If a second flush of an object is accepted while the first is outstanding, an
+open accepted after the second can count before it, and a lost operation
+opened then has no known epoch. Software that may have to release therefore
+waits for a flush's response before it flushes the same object again. A
+release that breaks these rules leaves one epoch's count one too low, which
+answers a later flush of the object early.
 
 Completions
 -----------
