@@ -248,10 +248,13 @@ $(top)/views/act_top.lef: $(top)/final/act_top.odb
 	cp $(top)/results/act_top.lef $@
 
 # Both levels are judged on their final databases, the partition first, since the top's check of
-# levels reads its run. Every step runs, and the target fails if any of them failed.
+# levels reads its run. Every step runs, and the target fails if any of them failed. The committed
+# bump feed points must equal those written from the final top's grid.
 .PHONY: signoff
 signoff: final-tracker views-tracker final-top views-top
 	status=0; \
+	$(openroad_python) scripts/bump_sources.py $(top)/final/act_top.odb $(top)/final/bumps.toml && \
+		cmp $(top)/final/bumps.toml signoff/act_top_bumps.toml || status=1; \
 	signoff run signoff/act_tracker.toml --out $(BUILD)/signoff/act_tracker -j $(THREADS) || status=1; \
 	signoff run signoff/act_top.toml --out $(BUILD)/signoff/act_top -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_PARTITION_ODB=$(tracker)/final/act_tracker.odb CHECK_TOP_ODB=$(top)/final/act_top.odb \

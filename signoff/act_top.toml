@@ -1,4 +1,4 @@
-include = "signoff/act_top.limits.toml"
+include = ["signoff/act_top.limits.toml", "signoff/act_top_bumps.toml"]
 design = "designs/act_top.json"
 
 [files]
