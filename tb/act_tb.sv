@@ -658,6 +658,8 @@ module act_tb;
   longint write_taken_cycle = 0;
   longint axi_reset_edges = 0;
   longint axi_released_edges = 0;
+  int axi_power_up_edges = 0;
+  bit axi_outputs_defined = 1'b0;
 
   function automatic bit listed(input logic [11:0] addr);
     case (addr)
@@ -704,12 +706,15 @@ module act_tb;
 
   // monitor: every check that follows the pins sits here, in a fixed order per edge
 
+  int power_up_edges = 0;
+  bit core_outputs_defined = 1'b0;
   logic [3:0] core_reset_history = '0;
   logic [3:0] both_reset_history = '0;
   logic [3:0] bist_history = '0;
   longint core_release_cycle = 0;
   bit waiting_init = 1'b0;
   bit previous_phase = 1'b0;
+  bit previous_defined = 1'b0;
   bit cpl_stall = 1'b0;
   logic [47:0] cpl_stall_data;
   bit flrsp_stall = 1'b0;
@@ -733,27 +738,35 @@ module act_tb;
       $finish;
     end
 
+    // outputs seen at this edge were launched at the previous one, and from power-up they are
+    // undefined until two earlier edges have sampled rst_n low; later resets do not undefine them
+    core_outputs_defined = power_up_edges >= 2;
+    if (!rst_n && power_up_edges < 2) begin
+      power_up_edges++;
+    end
+
     core_reset_history = {core_reset_history[2:0], !rst_n};
     both_reset_history = {both_reset_history[2:0], !rst_n && !axi_rst_n};
     bist_history = {bist_history[2:0], bist_mode};
 
     // clock divider
-    if (both_reset_history[2:1] == 2'b11) begin
+    if (core_outputs_defined && both_reset_history[2:1] == 2'b11) begin
       if (!axi_phase) begin
         fail("axi_phase low while both resets are held");
       end
-    end else if (cycle > 4 && both_reset_history[3:1] == 3'b000 && axi_phase == previous_phase) begin
+    end else if (core_outputs_defined && previous_defined && both_reset_history[3:1] == 3'b000 && axi_phase == previous_phase) begin
       fail($sformatf("axi_phase did not alternate (%0b twice)", axi_phase));
     end
     previous_phase = axi_phase;
+    previous_defined = core_outputs_defined;
 
     // ports of the core domain during reset, clear and bist
-    if (core_reset_history[2:1] == 2'b11 || bist_history[2:1] == 2'b11) begin
+    if (core_outputs_defined && (core_reset_history[2:1] == 2'b11 || bist_history[2:1] == 2'b11)) begin
       if (tx_ready || rx_ready || rt_ready || flreq_ready) begin
         fail($sformatf("event or flush port ready during reset or bist (%b%b%b%b)", tx_ready, rx_ready, rt_ready, flreq_ready));
       end
     end
-    if (core_reset_history[2:1] == 2'b11 && (cpl_valid || flrsp_valid)) begin
+    if (core_outputs_defined && core_reset_history[2:1] == 2'b11 && (cpl_valid || flrsp_valid)) begin
       fail("completion or flush response valid during reset");
     end
     if (!rst_n && core_reset_history[1] == 1'b0) begin
@@ -786,13 +799,13 @@ module act_tb;
     end
 
     // bist pins
-    if (bist_fail) begin
+    if (core_outputs_defined && bist_fail) begin
       fail("bist_fail high");
     end
-    if (bist_done && !bist_started && core_reset_history[2:0] == 3'b000) begin
+    if (core_outputs_defined && bist_done && !bist_started && core_reset_history[2:0] == 3'b000) begin
       fail("bist_done high with no bist run since reset");
     end
-    if (bist_done && bist_started) begin
+    if (core_outputs_defined && bist_done && bist_started) begin
       bist_complete = 1'b1;
       if (bist_done_cycle == 0) begin
         bist_done_cycle = cycle;
@@ -800,7 +813,7 @@ module act_tb;
     end
 
     // completions
-    if (cpl_valid && !cpl_data[45] && cpl_data[47:46] != 2'b00) begin
+    if (core_outputs_defined && cpl_valid && !cpl_data[45] && cpl_data[47:46] != 2'b00) begin
       fail($sformatf("held bits set in a completion without error: %h", cpl_data));
     end
     if (cpl_stall && (!cpl_valid || cpl_data != cpl_stall_data) && core_reset_history[2:0] == 3'b000) begin
@@ -824,20 +837,20 @@ module act_tb;
     if (trace && flreq_valid && flreq_ready) begin
       $display("%0d flreq %h", cycle, flreq_data);
     end
-    if (cpl_valid && cpl_ready) begin
+    if (core_outputs_defined && cpl_valid && cpl_ready) begin
       check_completion(cpl_data);
     end
-    cpl_stall = cpl_valid && !cpl_ready;
+    cpl_stall = core_outputs_defined && cpl_valid && !cpl_ready;
     cpl_stall_data = cpl_data;
 
     // flush responses
     if (flrsp_stall && (!flrsp_valid || flrsp_data != flrsp_stall_data) && core_reset_history[2:0] == 3'b000) begin
       fail($sformatf("flush response changed while held: %h then %0b %h", flrsp_stall_data, flrsp_valid, flrsp_data));
     end
-    if (flrsp_valid && flrsp_ready) begin
+    if (core_outputs_defined && flrsp_valid && flrsp_ready) begin
       check_response(flrsp_data);
     end
-    flrsp_stall = flrsp_valid && !flrsp_ready;
+    flrsp_stall = core_outputs_defined && flrsp_valid && !flrsp_ready;
     flrsp_stall_data = flrsp_data;
 
     // events in stream order, then the flush request
@@ -873,14 +886,14 @@ module act_tb;
 
     // axi4-lite, on edges of axi_clk only
     axi_outputs_now = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rresp[1]};
-    axi_edge_now = axi_phase;
+    axi_edge_now = core_outputs_defined && axi_phase;
     aw_fire_now = 1'b0;
     w_fire_now = 1'b0;
     b_fire_now = 1'b0;
     ar_fire_now = 1'b0;
     r_fire_now = 1'b0;
-    if (axi_phase) begin
-      if (axi_between_valid && both_reset_history[1:0] == 2'b00 && axi_outputs_now != axi_outputs_between) begin
+    if (axi_edge_now) begin
+      if (axi_between_valid && axi_outputs_defined && both_reset_history[1:0] == 2'b00 && axi_outputs_now != axi_outputs_between) begin
         fail($sformatf("axi outputs changed on an edge that is not an axi_clk edge (%b to %b)", axi_outputs_between, axi_outputs_now));
       end
       axi_monitor();
@@ -954,11 +967,16 @@ module act_tb;
     end
   endfunction
 
+  // from power-up the axi outputs wait for two axi_clk edges that sample axi_rst_n low
   function automatic void axi_monitor();
+    axi_outputs_defined = axi_power_up_edges >= 2;
+    if (!axi_rst_n && axi_power_up_edges < 2) begin
+      axi_power_up_edges++;
+    end
     if (!axi_rst_n) begin
       axi_reset_edges++;
       axi_released_edges = 0;
-      if (axi_reset_edges >= 2 && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)) begin
+      if (axi_outputs_defined && axi_reset_edges >= 2 && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)) begin
         fail($sformatf("axi ready or valid during axi reset (aw %b w %b ar %b b %b r %b)",
                        axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
       end
@@ -972,6 +990,9 @@ module act_tb;
     end
     axi_reset_edges = 0;
     axi_released_edges++;
+    if (!axi_outputs_defined) begin
+      return;
+    end
 
     if (b_stall && (!axi_bvalid || axi_bresp != b_stall_resp)) begin
       fail("write response changed while held");
