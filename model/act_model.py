@@ -107,8 +107,8 @@ def tx_open(handle, count, target, window, cookie):
     return handle | 1 << 10 | (count & 0x7F) << 11 | target << 18 | window << 27 | cookie << 32
 
 
-def tx_sent(handle):
-    return handle
+def tx_sent(handle, cookie):
+    return handle | cookie << 32
 
 
 def rx_event(handle, index, cookie):
@@ -136,6 +136,7 @@ class PendingFlush:
     obj: int
     epoch: int
     released: bool = False
+    owed: int = 0
 
 
 @dataclass
@@ -172,7 +173,7 @@ class Tracker:
         setattr(self, counter, min(getattr(self, counter) + 1, COUNTER_MAX))
 
     # ecc on the read of a handle, returns false when the event is dropped
-    # the open and target-held flags beside the macro survive a double-bit error
+    # the target-held and window-held flags beside the macro survive a double-bit error
     # damage holds the mask written into the check field, and a mask of odd weight above one
     # is miscorrected into a data bit as the decoder would
 
@@ -191,7 +192,7 @@ class Tracker:
                 return True
             if not self.ecc_status & (1 << 31):
                 self.ecc_status = handle | 1 << 31
-            self.completions.append(completion(handle, error=True, window_held=True,
+            self.completions.append(completion(handle, error=True, window_held=state.remote > 0,
                                                target_held=state.local > 0))
             self.handles[handle] = HandleState()
             return False
@@ -216,8 +217,8 @@ class Tracker:
             if state.open or count == 0 or count > MAX_FRAGMENTS:
                 self.count("proto_errors")
                 return
-            epoch_target = self.target_epoch[target]
-            epoch_window = self.window_epoch[window]
+            epoch_target = self.target_epoch[target] ^ self.waiting(KIND_TARGET, target)
+            epoch_window = self.window_epoch[window] ^ self.waiting(KIND_WINDOW, window)
             self.target_count[target][epoch_target] += 1
             self.window_count[window][epoch_window] += 1
             mask = state.inject_mask
@@ -227,13 +228,25 @@ class Tracker:
                 acks=(((1 << MAX_FRAGMENTS) - 1) >> count) << count, inject_mask=mask)
             self.write_back(handle)
             return
+        cookie = (data >> 32) & COOKIE_MASK
+        if state.open and state.cookie != cookie:
+            self.count("stale")
+            return
         if not state.open or state.local == 0:
             self.count("proto_errors")
             return
         state.local -= 1
         if state.local == 0:
             self.target_count[state.target][state.epoch_target] -= 1
+            if state.remote == 0:
+                self.close(handle)
         self.write_back(handle)
+
+    # a handle closes when both counts are zero, at whichever completion comes last
+    def close(self, handle):
+        state = self.handles[handle]
+        self.completions.append(completion(handle, state.cookie, state.target, state.retransmitted))
+        state.open = False
 
     def remote_event(self, data):
         handle = data & 0x3FF
@@ -255,12 +268,9 @@ class Tracker:
         state.acks |= 1 << index
         state.remote -= 1
         if state.remote == 0:
-            self.completions.append(completion(
-                handle, state.cookie, state.target, state.retransmitted))
             self.window_count[state.window][state.epoch_window] -= 1
-            if state.local:
-                self.target_count[state.target][state.epoch_target] -= 1
-            state.open = False
+            if state.local == 0:
+                self.close(handle)
         self.write_back(handle)
 
     def resend(self, data):
@@ -299,7 +309,17 @@ class Tracker:
             epochs = self.window_epoch if flush.kind == KIND_WINDOW else self.target_epoch
             flush.epoch = epochs[flush.obj]
             epochs[flush.obj] ^= 1
+            counts = self.window_count if flush.kind == KIND_WINDOW else self.target_count
+            counts[flush.obj][flush.epoch] -= flush.owed
+            flush.released = flush.owed > 0
             self.pending.append(self.buffered.pop(0))
+
+    # an open accepted after a waiting flush of its object counts after it, unless the object
+    # still has a flush pending, whose epoch the open would otherwise join
+    def waiting(self, kind, obj):
+        if any(p.kind == kind and p.obj == obj for p in self.pending):
+            return 0
+        return int(any(b.kind == kind and b.obj == obj for b in self.buffered))
 
     def flush_count(self, flush):
         counts = self.window_count if flush.kind == KIND_WINDOW else self.target_count
@@ -325,13 +345,19 @@ class Tracker:
     def inject(self, handle, mask):
         self.handles[handle].inject_mask = mask & 0x7F
 
+    # a release goes to the oldest unanswered flush of its object, and waits with it in the buffer
     def release(self, kind, obj):
         for flush in self.pending:
             if flush.kind == kind and flush.obj == obj:
                 counts = self.window_count if kind == KIND_WINDOW else self.target_count
                 counts[obj][flush.epoch] -= 1
                 flush.released = True
-        self.answer_flushes()
+                self.answer_flushes()
+                return
+        for flush in self.buffered:
+            if flush.kind == kind and flush.obj == obj:
+                flush.owed += 1
+                return
 
 
 # random event vectors for the bench
@@ -352,7 +378,10 @@ def random_groups(seed, groups):
                 events[0] = tx_open(handle, count, rng.randrange(TARGETS), rng.randrange(WINDOWS),
                                     rng.randrange(1 << 25))
             else:
-                events[0] = tx_sent(handle)
+                cookie = state.cookie
+                if rng.random() < 0.04:
+                    cookie ^= 1 << rng.randrange(25)
+                events[0] = tx_sent(handle, cookie)
         for lane in (1, 2):
             if rng.random() < 0.25:
                 continue

@@ -57,7 +57,7 @@ def test_injection_masks_on_check_bits():
 def test_single_fragment_operation_completes():
     tracker = m.Tracker()
     opened(tracker, 5, 1, cookie=0xABC)
-    tracker.step(tx=m.tx_sent(5))
+    tracker.step(tx=m.tx_sent(5, 0xABC))
     tracker.step(rx=m.rx_event(5, 0, 0xABC))
     assert tracker.completions == [m.completion(5, 0xABC, 9)]
     assert tracker.target_count[9] == [0, 0]
@@ -67,9 +67,9 @@ def test_single_fragment_operation_completes():
 def test_one_edge_order_is_tx_rx_rt():
     tracker = m.Tracker()
     opened(tracker, 7, 2, cookie=1)
-    tracker.step(tx=m.tx_sent(7), rx=m.rx_event(7, 0, 1), rt=m.rx_event(7, 0, 1))
+    tracker.step(tx=m.tx_sent(7, 1), rx=m.rx_event(7, 0, 1), rt=m.rx_event(7, 0, 1))
     assert tracker.stale == 1
-    tracker.step(tx=m.tx_sent(7), rx=m.rx_event(7, 1, 1), rt=m.rx_event(7, 1, 1))
+    tracker.step(tx=m.tx_sent(7, 1), rx=m.rx_event(7, 1, 1), rt=m.rx_event(7, 1, 1))
     assert tracker.stale == 2
     assert tracker.completions == [m.completion(7, 1, 9, False)]
 
@@ -78,7 +78,7 @@ def test_resend_before_ack_marks_completion():
     tracker = m.Tracker()
     opened(tracker, 8, 1, cookie=3)
     tracker.step(rt=m.rx_event(8, 0, 3))
-    tracker.step(tx=m.tx_sent(8), rx=m.rx_event(8, 0, 3))
+    tracker.step(tx=m.tx_sent(8, 3), rx=m.rx_event(8, 0, 3))
     assert tracker.completions == [m.completion(8, 3, 9, True)]
 
 
@@ -86,7 +86,7 @@ def test_late_ack_after_reuse_is_stale():
     tracker = m.Tracker()
     opened(tracker, 12, 1, cookie=100)
     tracker.step(rt=m.rx_event(12, 0, 100))
-    tracker.step(tx=m.tx_sent(12), rx=m.rx_event(12, 0, 100))
+    tracker.step(tx=m.tx_sent(12, 100), rx=m.rx_event(12, 0, 100))
     opened(tracker, 12, 2, cookie=101)
     tracker.step(rx=m.rx_event(12, 0, 100), rt=m.rx_event(12, 0, 100))
     assert tracker.stale == 2
@@ -106,6 +106,8 @@ def test_fragment_count_limits(count, error):
 def test_acks_at_and_above_the_count_are_stale():
     tracker = m.Tracker()
     opened(tracker, 21, 8, cookie=5)
+    for _ in range(8):
+        tracker.step(tx=m.tx_sent(21, 5))
     for index in range(7):
         tracker.step(rx=m.rx_event(21, index, 5))
     tracker.step(rx=m.rx_event(21, 8, 5), rt=m.rx_event(21, 40, 5))
@@ -117,24 +119,90 @@ def test_acks_at_and_above_the_count_are_stale():
 
 def test_protocol_errors_change_no_state():
     tracker = m.Tracker()
-    tracker.step(tx=m.tx_sent(30))
+    tracker.step(tx=m.tx_sent(30, 9))
     opened(tracker, 30, 1, cookie=9)
     opened(tracker, 30, 3, target=11, window=6, cookie=10)
-    tracker.step(tx=m.tx_sent(30))
-    tracker.step(tx=m.tx_sent(30))
+    tracker.step(tx=m.tx_sent(30, 9))
+    tracker.step(tx=m.tx_sent(30, 9))
     assert tracker.proto_errors == 3
     assert tracker.handles[30].cookie == 9
     assert tracker.target_count[11] == [0, 0]
 
 
-def test_close_before_local_completion_lowers_target():
+def test_last_ack_before_last_fragment_sent():
     tracker = m.Tracker()
     opened(tracker, 31, 2, cookie=1)
+    tracker.step(tx=m.tx_sent(31, 1))
     tracker.step(rx=m.rx_event(31, 0, 1))
     tracker.step(rx=m.rx_event(31, 1, 1))
+    assert tracker.window_count[4] == [0, 0]
+    assert tracker.target_count[9] == [1, 0]
+    assert tracker.handles[31].open
+    assert tracker.completions == []
+    tracker.step(tx=m.tx_sent(31, 1))
+    assert tracker.completions == [m.completion(31, 1, 9)]
     assert tracker.target_count[9] == [0, 0]
-    tracker.step(tx=m.tx_sent(31))
+    assert tracker.proto_errors == 0
+    assert not tracker.handles[31].open
+
+
+def test_fragment_sent_behind_a_stalled_bank_finds_its_handle():
+    tracker = m.Tracker()
+    opened(tracker, 1, 1, target=20, window=2, cookie=0x55)
+    tracker.step(rx=m.rx_event(1, 0, 0x55))
+    tracker.step(rt=m.rx_event(1, 0, 0x55))
+    assert tracker.completions == []
+    assert tracker.stale == 1
+    tracker.step(tx=m.tx_sent(1, 0x55))
+    assert tracker.completions == [m.completion(1, 0x55, 20)]
+    assert tracker.proto_errors == 0
+    opened(tracker, 1, 1, target=21, cookie=0x56)
+    assert tracker.handles[1].local == 1
+
+
+def test_fragment_sent_after_close_is_a_protocol_error():
+    tracker = m.Tracker()
+    opened(tracker, 32, 1, cookie=2)
+    tracker.step(tx=m.tx_sent(32, 2), rx=m.rx_event(32, 0, 2))
+    tracker.step(tx=m.tx_sent(32, 2))
     assert tracker.proto_errors == 1
+    assert tracker.stale == 0
+
+
+def test_fragment_sent_past_zero_with_acks_outstanding_is_a_protocol_error():
+    tracker = m.Tracker()
+    opened(tracker, 33, 1, cookie=3)
+    tracker.step(tx=m.tx_sent(33, 3))
+    tracker.step(tx=m.tx_sent(33, 3))
+    assert tracker.proto_errors == 1
+    assert tracker.handles[33].open
+    assert tracker.target_count[9] == [0, 0]
+
+
+def test_fragment_sent_with_another_cookie_is_stale():
+    tracker = m.Tracker()
+    opened(tracker, 34, 2, cookie=4)
+    tracker.step(tx=m.tx_sent(34, 5))
+    assert tracker.stale == 1
+    assert tracker.proto_errors == 0
+    assert tracker.handles[34].local == 2
+
+
+def test_late_fragment_sent_after_error_completion_is_stale():
+    tracker = m.Tracker()
+    opened(tracker, 35, 3, target=70, window=11, cookie=0x100)
+    tracker.inject(35, 0b0000011)
+    tracker.step(tx=m.tx_sent(35, 0x100))
+    tracker.step(tx=m.tx_sent(35, 0x100))
+    assert tracker.completions == [m.completion(35, error=True, window_held=True, target_held=True)]
+    opened(tracker, 35, 1, target=71, window=12, cookie=0x101)
+    tracker.step(tx=m.tx_sent(35, 0x100))
+    tracker.step(tx=m.tx_sent(35, 0x100))
+    assert tracker.stale == 2
+    assert tracker.handles[35].local == 1
+    tracker.step(tx=m.tx_sent(35, 0x101), rx=m.rx_event(35, 0, 0x101))
+    assert tracker.completions[1:] == [m.completion(35, 0x101, 71)]
+    assert tracker.target_count[71] == [0, 0]
 
 
 # flushes
@@ -144,7 +212,7 @@ def test_flush_waits_for_open_taken_at_the_same_edge():
     tracker.step(tx=m.tx_open(40, 1, 7, 2, 1), flreq=m.flush_request(m.KIND_TARGET, 7, 5))
     assert tracker.responses == []
     opened(tracker, 41, 1, target=7, cookie=2)
-    tracker.step(tx=m.tx_sent(40))
+    tracker.step(tx=m.tx_sent(40, 1))
     assert tracker.responses == [m.flush_response(m.KIND_TARGET, 5, m.STATUS_DONE)]
     assert tracker.target_count[7] == [0, 1]
 
@@ -153,7 +221,7 @@ def test_flush_after_open_counts_old_epoch():
     tracker = m.Tracker()
     opened(tracker, 42, 1, target=7, window=3, cookie=4)
     tracker.step(flreq=m.flush_request(m.KIND_WINDOW, 3, 9))
-    tracker.step(tx=m.tx_sent(42))
+    tracker.step(tx=m.tx_sent(42, 4))
     assert tracker.responses == []
     tracker.step(rx=m.rx_event(42, 0, 4))
     assert tracker.responses == [m.flush_response(m.KIND_WINDOW, 9, m.STATUS_DONE)]
@@ -179,10 +247,10 @@ def test_second_flush_of_one_object_waits_in_the_buffer():
     with pytest.raises(ValueError):
         tracker.step(flreq=m.flush_request(m.KIND_WINDOW, 6, 4))
     opened(tracker, 7, 1, target=3, cookie=2)
-    tracker.step(tx=m.tx_sent(6))
+    tracker.step(tx=m.tx_sent(6, 1))
     assert tracker.responses == [m.flush_response(m.KIND_TARGET, 1, m.STATUS_DONE),
                                  m.flush_response(m.KIND_WINDOW, 3, m.STATUS_DONE)]
-    tracker.step(tx=m.tx_sent(7))
+    tracker.step(tx=m.tx_sent(7, 2))
     assert tracker.responses[2:] == [m.flush_response(m.KIND_TARGET, 2, m.STATUS_DONE)]
 
 
@@ -193,9 +261,58 @@ def test_ninth_flush_waits_for_room_in_the_table():
         tracker.step(flreq=m.flush_request(m.KIND_WINDOW, window, window))
     tracker.step(flreq=m.flush_request(m.KIND_TARGET, 480, 8))
     assert tracker.responses == []
-    tracker.step(tx=m.tx_sent(100), rx=m.rx_event(100, 0, 0))
+    tracker.step(tx=m.tx_sent(100, 0), rx=m.rx_event(100, 0, 0))
     assert tracker.responses == [m.flush_response(m.KIND_WINDOW, 0, m.STATUS_DONE),
                                  m.flush_response(m.KIND_TARGET, 8, m.STATUS_DONE)]
+
+
+def test_open_after_a_waiting_flush_counts_after_it():
+    tracker = m.Tracker()
+    for window in range(8):
+        opened(tracker, 100 + window, 1, window=window, cookie=window)
+        tracker.step(flreq=m.flush_request(m.KIND_WINDOW, window, window))
+    opened(tracker, 110, 1, target=90, window=20, cookie=1)
+    tracker.step(flreq=m.flush_request(m.KIND_TARGET, 90, 8))
+    opened(tracker, 111, 1, target=90, window=20, cookie=2)
+    assert tracker.target_count[90] == [1, 1]
+    tracker.step(tx=m.tx_sent(100, 0), rx=m.rx_event(100, 0, 0))
+    tracker.step(tx=m.tx_sent(110, 1))
+    assert tracker.responses[-1] == m.flush_response(m.KIND_TARGET, 8, m.STATUS_DONE)
+    assert tracker.target_count[90] == [0, 1]
+
+
+def test_open_behind_a_second_flush_of_one_object_counts_before_it():
+    tracker = m.Tracker()
+    opened(tracker, 60, 1, window=14, cookie=1)
+    tracker.step(flreq=m.flush_request(m.KIND_WINDOW, 14, 1))
+    tracker.step(flreq=m.flush_request(m.KIND_WINDOW, 14, 2))
+    opened(tracker, 61, 1, window=14, cookie=2)
+    assert tracker.window_count[14] == [1, 1]
+    tracker.step(tx=m.tx_sent(60, 1), rx=m.rx_event(60, 0, 1))
+    assert tracker.responses == [m.flush_response(m.KIND_WINDOW, 1, m.STATUS_DONE)]
+    tracker.step(tx=m.tx_sent(61, 2), rx=m.rx_event(61, 0, 2))
+    assert tracker.responses[1:] == [m.flush_response(m.KIND_WINDOW, 2, m.STATUS_DONE)]
+
+
+def test_release_of_a_flush_in_the_request_buffer_waits_for_its_take():
+    tracker = m.Tracker()
+    opened(tracker, 62, 1, window=15, cookie=1)
+    opened(tracker, 63, 2, window=15, cookie=2)
+    tracker.inject(63, 0b0000011)
+    tracker.step(tx=m.tx_sent(63, 2))
+    tracker.step(tx=m.tx_sent(63, 2))
+    assert tracker.completions == [m.completion(63, error=True, window_held=True, target_held=True)]
+    for window in range(8):
+        opened(tracker, 100 + window, 1, window=window, cookie=window)
+        tracker.step(flreq=m.flush_request(m.KIND_WINDOW, window, window))
+    tracker.step(flreq=m.flush_request(m.KIND_WINDOW, 15, 9))
+    tracker.release(m.KIND_WINDOW, 15)
+    assert tracker.window_count[15] == [2, 0]
+    tracker.step(tx=m.tx_sent(100, 0), rx=m.rx_event(100, 0, 0))
+    assert tracker.window_count[15] == [1, 0]
+    tracker.step(tx=m.tx_sent(62, 1), rx=m.rx_event(62, 0, 1))
+    assert tracker.responses[-1] == m.flush_response(m.KIND_WINDOW, 9, m.STATUS_RELEASED)
+    assert tracker.window_count[15] == [0, 0]
 
 
 def test_malformed_window_flush():
@@ -209,7 +326,7 @@ def test_double_bit_error_then_release():
     tracker = m.Tracker()
     opened(tracker, 50, 2, target=60, window=8, cookie=7)
     tracker.inject(50, 0b0000011)
-    tracker.step(tx=m.tx_sent(50))
+    tracker.step(tx=m.tx_sent(50, 7))
     tracker.step(rx=m.rx_event(50, 0, 7))
     assert tracker.completions == [m.completion(50, error=True, window_held=True, target_held=True)]
     assert tracker.ecc_uncorrected == 1
@@ -225,7 +342,7 @@ def test_double_bit_error_after_local_completion_holds_only_the_window():
     tracker = m.Tracker()
     opened(tracker, 52, 1, target=61, window=9, cookie=8)
     tracker.inject(52, 0b0011000)
-    tracker.step(tx=m.tx_sent(52))
+    tracker.step(tx=m.tx_sent(52, 8))
     tracker.step(rx=m.rx_event(52, 0, 8))
     assert tracker.completions == [m.completion(52, error=True, window_held=True)]
     assert tracker.target_count[61] == [0, 0]
@@ -235,7 +352,7 @@ def test_double_bit_error_after_local_completion_holds_only_the_window():
 def test_double_bit_error_on_a_closed_handle_loses_nothing():
     tracker = m.Tracker()
     opened(tracker, 53, 1, cookie=8)
-    tracker.step(tx=m.tx_sent(53))
+    tracker.step(tx=m.tx_sent(53, 8))
     tracker.inject(53, 0b0000101)
     tracker.step(rx=m.rx_event(53, 0, 8))
     tracker.step(tx=m.tx_open(53, 2, 62, 10, 9))
@@ -245,13 +362,28 @@ def test_double_bit_error_on_a_closed_handle_loses_nothing():
     assert tracker.completions == [m.completion(53, 8, 9)]
 
 
+def test_double_bit_error_after_remote_completion_holds_only_the_target():
+    tracker = m.Tracker()
+    opened(tracker, 54, 2, target=63, window=13, cookie=9)
+    tracker.step(rx=m.rx_event(54, 0, 9))
+    tracker.step(rx=m.rx_event(54, 1, 9))
+    tracker.inject(54, 0b0000110)
+    tracker.step(tx=m.tx_sent(54, 9))
+    tracker.step(tx=m.tx_sent(54, 9))
+    assert tracker.completions == [m.completion(54, error=True, target_held=True)]
+    assert tracker.window_count[13] == [0, 0]
+    assert tracker.target_count[63] == [1, 0]
+    tracker.step(tx=m.tx_sent(54, 9))
+    assert tracker.proto_errors == 1
+
+
 def test_single_bit_error_is_corrected_once():
     tracker = m.Tracker()
     opened(tracker, 51, 3, cookie=7)
     tracker.inject(51, 0b1000000)
-    tracker.step(tx=m.tx_sent(51))
-    tracker.step(tx=m.tx_sent(51))
-    tracker.step(tx=m.tx_sent(51))
+    tracker.step(tx=m.tx_sent(51, 7))
+    tracker.step(tx=m.tx_sent(51, 7))
+    tracker.step(tx=m.tx_sent(51, 7))
     assert tracker.ecc_corrected == 1
     assert tracker.proto_errors == 0
 
