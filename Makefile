@@ -11,14 +11,14 @@ include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-bench: $(register_file_lef)
+bench:
 	signoff run signoff/act_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench -j $(THREADS)
 
 # the test command: function at both levels, then the partition placed and both levels held to their constraints
 ci: ci-function ci-flow
 	@echo "ci: 9 passed, 0 failed"
 
-ci-function: $(register_file_lef)
+ci-function:
 	signoff run signoff/act_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top -j $(THREADS)
 	signoff run signoff/act_tracker.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_tracker -j $(THREADS)
 	python3 -m pytest -q tests

@@ -18,30 +18,20 @@ endef
 .PHONY: FORCE synth-tracker floorplan-tracker place-tracker views-tracker synth-top floorplan-top place-top
 FORCE:
 
-# The register file's pins are 24 nm squares at its edge, reachable only by a via from one M5 track,
-# and detailed routing failed on them (DRT-0255). The run-time copy draws each signal pin 0.1 um into
-# the macro, up to where its M4 obstruction starts. The macro has no drawn layout to contradict.
-register_file_lef = $(BUILD)/lef/fakeregfile_128x64.lef
-
-$(register_file_lef): $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
-	mkdir -p $(@D)
-	sed -E 's/RECT 0\.000 ([0-9.]+) 0\.024 ([0-9.]+) ;/RECT 0.000 \1 0.100 \2 ;/' $< > $@
-	test $$(grep -c 'RECT 0.000 [0-9.]* 0.100 ' $@) = 210
-
 tracker = $(BUILD)/tracker
 tracker_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/act_tracker.json"))["files"]))')
 tracker_orfs = $(orfs) DESIGN_CONFIG=flow/tracker/config.mk LEVEL_DIR=$(tracker) \
 	WORK_HOME=$(abspath $(tracker)) RESULTS_DIR=$(abspath $(tracker)/results) LOG_DIR=$(abspath $(tracker)/logs) \
 	REPORTS_DIR=$(abspath $(tracker)/reports) OBJECTS_DIR=$(abspath $(tracker)/objects) \
-	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(dont_use)" REGISTER_FILE_LEF=$(abspath $(register_file_lef))
+	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(dont_use)"
 
 synth-tracker: $(tracker)/synth/act_tracker.v
 floorplan-tracker: $(tracker)/floorplan/act_tracker.odb
 place-tracker: $(tracker)/place/act_tracker.odb
 views-tracker: $(tracker)/views/act_tracker.lef
 
-$(tracker)/stamps/synth: FORCE $(register_file_lef)
-	$(call stamp,$(register_file_lef) $(tracker_rtl) designs/act_tracker.json flow/tracker/config.mk constraints/act_tracker_flow.sdc constraints/act_tracker_common.tcl,$(dont_use))
+$(tracker)/stamps/synth: FORCE
+	$(call stamp,$(tracker_rtl) designs/act_tracker.json flow/tracker/config.mk constraints/act_tracker_flow.sdc constraints/act_tracker_common.tcl,$(dont_use))
 
 $(tracker)/stamps/floorplan: FORCE
 	$(call stamp,flow/floorplan.py flow/tracker/floorplan.mk flow/tracker/floorplan.tcl flow/tracker/scan_swap.tcl flow/tracker/pdn.tcl flow/scan.tcl)
@@ -144,14 +134,14 @@ top_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("design
 top_orfs = $(orfs) DESIGN_CONFIG=flow/top/config.mk LEVEL_DIR=$(top) PARTITION_VIEWS=$(abspath $(tracker)/views) \
 	WORK_HOME=$(abspath $(top)) RESULTS_DIR=$(abspath $(top)/results) LOG_DIR=$(abspath $(top)/logs) \
 	REPORTS_DIR=$(abspath $(top)/reports) OBJECTS_DIR=$(abspath $(top)/objects) \
-	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(dont_use)" REGISTER_FILE_LEF=$(abspath $(register_file_lef))
+	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(dont_use)"
 
 synth-top: $(top)/synth/act_top.v
 floorplan-top: $(top)/floorplan/act_top.odb
 place-top: $(top)/place/act_top.odb
 
-$(top)/stamps/synth: FORCE $(register_file_lef)
-	$(call stamp,$(register_file_lef) $(top_rtl) designs/act_top.json flow/top/config.mk constraints/act_top_flow.sdc constraints/act_top_common.tcl,$(dont_use))
+$(top)/stamps/synth: FORCE
+	$(call stamp,$(top_rtl) designs/act_top.json flow/top/config.mk constraints/act_top_flow.sdc constraints/act_top_common.tcl,$(dont_use))
 
 $(top)/stamps/floorplan: FORCE | $(tracker)/views/act_tracker.lef
 	$(call stamp,flow/floorplan.py flow/top/floorplan.mk flow/top/floorplan.tcl flow/top/scan_swap.tcl flow/top/pdn.tcl flow/scan.tcl $(tracker)/views/act_tracker.lef $(tracker)/views/act_tracker_SS.lib)

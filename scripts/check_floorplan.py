@@ -210,6 +210,30 @@ def check_scan(block):
     notes.append(f"{len(scan_inputs)} chains, {chained} flops, longest {longest}")
 
 
+def check_pins_on_tracks(block, inst):
+    """Every signal pin of a register file must have an M4 track through its centre."""
+    tech = block.getDataBase().getTech()
+    layer = tech.findLayer("M4")
+    grid = block.findTrackGrid(layer)
+    if not check(grid is not None, "no M4 track grid"):
+        return
+    tracks = set(grid.getGridY())
+    missed = []
+    if inst.getOrient() != "R0":
+        return
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for mpin in iterm.getMTerm().getMPins():
+            for box in mpin.getGeometry():
+                if box.getTechLayer() is None or box.getTechLayer().getName() != "M4":
+                    continue
+                centre = inst.getBBox().yMin() + (box.yMin() + box.yMax()) // 2
+                if centre not in tracks:
+                    missed.append(iterm.getMTerm().getName())
+    check(not missed, f"{inst.getName()}: {len(missed)} pins off the M4 tracks, first {missed[:1]}")
+
+
 def check_tracker(block):
     core = block.getCoreArea()
     die = block.getDieArea()
@@ -230,6 +254,7 @@ def check_tracker(block):
         if not check(found, f"macro {inst.getName()} is not a bank macro"):
             continue
         check(inst.getOrient() == "R0", f"{inst.getName()} in {inst.getOrient()}, pins must face west (R0)")
+        check_pins_on_tracks(block, inst)
         columns.setdefault(int(found.group(1)), {})[found.group(2)] = inst.getBBox()
     if check(sorted(columns) == [0, 1] and all(len(column) == 2 for column in columns.values()),
              "bank macros missing"):
@@ -237,7 +262,7 @@ def check_tracker(block):
             check(column["state"].xMin() == column["acks"].xMin(), f"bank {bank} macros are not in one column")
             check(column["state"].yMin() >= column["acks"].yMax(), f"bank {bank} state macro is not above its acks macro")
         check(columns[1]["state"].xMin() > columns[0]["state"].xMax(), "bank 1's column is not east of bank 0's")
-        # the column may stand a few sites in from the edge, to align its pins with the M5 tracks
+        # the column may stand a few sites in from the edge
         edge_gap = (core.xMax() - columns[1]["state"].xMax()) / block.getDbUnitsPerMicron()
         check(0 <= edge_gap <= OUTER_EDGE_UM, f"bank 1's column is {edge_gap:.3f} um from the outer edge")
 

@@ -8,7 +8,7 @@ gds = "build/top/final/act_top.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "build/lef/fakeregfile_128x64.lef"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["tb/fakeregfile_128x64.sv"]
 

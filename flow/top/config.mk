@@ -6,7 +6,7 @@ export SDC_FILE = constraints/act_top_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 
 # register file macros and the hardened partition, whose liberty view keeps its RTL out of synthesis
-export ADDITIONAL_LEFS = $(REGISTER_FILE_LEF) $(PARTITION_VIEWS)/act_tracker.lef
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(PARTITION_VIEWS)/act_tracker.lef
 export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(PARTITION_VIEWS)/act_tracker_SS.lib
 export GDS_ALLOW_EMPTY = fakeregfile.*
 

@@ -6,7 +6,7 @@ export SDC_FILE = constraints/act_tracker_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 
 # register file macro
-export ADDITIONAL_LEFS = $(REGISTER_FILE_LEF)
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fakeregfile.*
 

@@ -1,3 +1,10 @@
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set units [$block getDbUnitsPerMicron]
@@ -34,14 +41,20 @@ if {$found != 4} {
   utl::error FLW 900 "expected the four bank macros, found $found"
 }
 
+# The register file pins are 24 nm squares at the macro's west edge, 60 nm above a multiple of the
+# M4 pitch from its origin. Each macro stands on a common multiple of the row height and the M4 pitch
+# (2.16 um), so that an M4 track runs through every pin and the router reaches it on M4 from the west.
+# Off that grid no track crosses a pin and detailed routing fails on them (DRT-0255).
+set m4_pitch [[$tech findLayer M4] getPitch]
+set macro_step [expr {$row_height * $m4_pitch / [gcd $row_height $m4_pitch]}]
 set macro_width [[[dict get $macros 0 state] getMaster] getWidth]
 set macro_height [[[dict get $macros 0 state] getMaster] getHeight]
-set column_gap [expr {4 * $row_height}]
+set column_gap [expr {int(ceil(double($macro_height + 4 * $row_height) / $macro_step)) * $macro_step - $macro_height}]
 set logic_width [expr {[$core dx] - 2 * $macro_width}]
 set share [expr {$west_area / ($west_area + $east_area)}]
 set bank0_x [expr {[$core xMin] + round($logic_width * $share / $site_width) * $site_width}]
 set bank1_x [expr {[$core xMax] - $macro_width}]
-set acks_y [expr {[$core yMin] + round(([$core dy] - 2 * $macro_height - $column_gap) / 2.0 / $row_height) * $row_height}]
+set acks_y [expr {round(([$core yMin] + ([$core dy] - 2 * $macro_height - $column_gap) / 2.0) / $macro_step) * $macro_step}]
 set state_y [expr {$acks_y + $macro_height + $column_gap}]
 
 foreach {bank x} [list 0 $bank0_x 1 $bank1_x] {
