@@ -161,10 +161,13 @@ class Tracker:
     def step(self, tx=None, rx=None, rt=None, flreq=None):
         if tx is not None:
             self.transmit(tx)
+            self.write_back(tx & 0x3FF)
         if rx is not None:
             self.acknowledge(rx)
+            self.write_back(rx & 0x3FF)
         if rt is not None:
             self.resend(rt)
+            self.write_back(rt & 0x3FF)
         if flreq is not None:
             self.flush(flreq)
         self.answer_flushes()
@@ -194,10 +197,11 @@ class Tracker:
                 self.ecc_status = handle | 1 << 31
             self.completions.append(completion(handle, error=True, window_held=state.remote > 0,
                                                target_held=state.local > 0))
-            self.handles[handle] = HandleState()
+            self.handles[handle] = HandleState(inject_mask=state.inject_mask)
             return False
         return True
 
+    # every event writes its state word back, whatever the outcome
     def write_back(self, handle):
         state = self.handles[handle]
         if state.inject_mask:
@@ -226,7 +230,6 @@ class Tracker:
                 open=True, local=count, remote=count, target=target, window=window,
                 epoch_target=epoch_target, epoch_window=epoch_window, cookie=cookie,
                 acks=(((1 << MAX_FRAGMENTS) - 1) >> count) << count, inject_mask=mask)
-            self.write_back(handle)
             return
         cookie = (data >> 32) & COOKIE_MASK
         if state.open and state.cookie != cookie:
@@ -240,7 +243,6 @@ class Tracker:
             self.target_count[state.target][state.epoch_target] -= 1
             if state.remote == 0:
                 self.close(handle)
-        self.write_back(handle)
 
     # a handle closes when both counts are zero, at whichever completion comes last
     def close(self, handle):
@@ -271,7 +273,6 @@ class Tracker:
             self.window_count[state.window][state.epoch_window] -= 1
             if state.local == 0:
                 self.close(handle)
-        self.write_back(handle)
 
     def resend(self, data):
         found = self.remote_event(data)
@@ -279,7 +280,6 @@ class Tracker:
             return
         state, handle, _ = found
         state.retransmitted = True
-        self.write_back(handle)
 
     # flushes
 

@@ -12,6 +12,10 @@ const
   RESENDS: 0;
   DOUBLE_BIT_ERRORS: 1;
   HANDLE_FLAGS: 1;
+  CLOSE_ON_BOTH: 1;
+  SENT_COOKIE: 1;
+  WAITING_FLUSH_EPOCH: 1;
+  LATE_SENT: 1;
 
 type
   handle_t: scalarset(HANDLES);
@@ -51,6 +55,7 @@ type
     completion: boolean;
     uncorrectable: boolean;
     target_held: boolean;
+    window_held: boolean;
     cookie: boolean;
     decrement_target: boolean;
     decrement_window: boolean;
@@ -67,7 +72,6 @@ type
     active: boolean;
     epoch: boolean;
     armed: boolean;
-    released: boolean;
   end;
 
   operation_t: record
@@ -89,6 +93,7 @@ type
     cover_target: boolean;
     cover_window: boolean;
     lost: boolean;
+    applied: fragments_t;
   end;
 
 var
@@ -111,10 +116,13 @@ var
   request: object_t;
   pending_target: pending_t;
   pending_window: pending_t;
+  owed_target: 0..HANDLES;
+  owed_window: 0..HANDLES;
 
   -- engines, network and software
   operation: array [handle_t] of operation_t;
   network: array [handle_t] of array [index_t] of array [boolean] of copies_t;
+  sent_wire: array [handle_t] of array [boolean] of fragments_t;
   opens: 0..OPENS;
   flushes: 0..FLUSHES;
   bad_opens: 0..BAD_OPENS;
@@ -167,6 +175,7 @@ begin
   result.completion := false;
   result.uncorrectable := false;
   result.target_held := false;
+  result.window_held := false;
   result.decrement_target := false;
   result.decrement_window := false;
   return result;
@@ -230,11 +239,19 @@ end;
 function settled(): boolean;
 begin
   return request = none & !pending_target.active & !pending_window.active & fold_count = 0
+    & owed_target = 0 & owed_window = 0
     & forall e: boolean do decrements[e] = 0 endforall
     & forall h: handle_t do
         queue_count[h] = 0 & retire_count[h] = 0 & !operation[h].open
+        & forall c: boolean do sent_wire[h][c] = 0 endforall
         & forall i: index_t do forall c: boolean do network[h][i][c] = 0 endforall endforall
       endforall;
+end;
+
+-- the operation that software has open on the handle, not lost, with this cookie
+function live(h: handle_t; cookie: boolean): boolean;
+begin
+  return operation[h].open & operation[h].cookie = cookie & !ghost[h].lost;
 end;
 
 function owed(object: object_t): 0..HANDLES;
@@ -271,11 +288,15 @@ begin
         network[h][i][c] := 0;
       endfor;
     endfor;
+    for c: boolean do
+      sent_wire[h][c] := 0;
+    endfor;
     ghost[h].local_pending := false;
     ghost[h].remote_pending := false;
     ghost[h].cover_target := false;
     ghost[h].cover_window := false;
     ghost[h].lost := false;
+    ghost[h].applied := 0;
   endfor;
   epoch_target := false;
   epoch_window := false;
@@ -291,6 +312,8 @@ begin
   pending_target.active := false;
   undefine pending_window;
   pending_window.active := false;
+  owed_target := 0;
+  owed_window := 0;
   opens := OPENS;
   flushes := FLUSHES;
   bad_opens := BAD_OPENS;
@@ -306,9 +329,16 @@ begin
   lane := event;
   lane.epoch_target := epoch_target;
   lane.epoch_window := epoch_window;
-  push_fold(increment, epoch_target);
-  assert window_count[epoch_window] < WINDOW_LIMIT "window count overflow";
-  window_count[epoch_window] := window_count[epoch_window] + 1;
+  -- an open after a flush that still waits in the request buffer counts after it
+  if WAITING_FLUSH_EPOCH = 1 & request = target & !pending_target.active then
+    lane.epoch_target := !epoch_target;
+  endif;
+  if WAITING_FLUSH_EPOCH = 1 & request = window & !pending_window.active then
+    lane.epoch_window := !epoch_window;
+  endif;
+  push_fold(increment, lane.epoch_target);
+  assert window_count[lane.epoch_window] < WINDOW_LIMIT "window count overflow";
+  window_count[lane.epoch_window] := window_count[lane.epoch_window] + 1;
   push_event(h, lane);
 end;
 
@@ -320,7 +350,7 @@ ruleset h: handle_t do
   rule "open"
     opens > 0 & !operation[h].open & !operation[h].lost_target & !operation[h].lost_window
     & queue_count[h] < QUEUE_DEPTH & fold_count < FOLD_DEPTH
-    & forall i: index_t do network[h][i][cookie] = 0 endforall
+    & forall i: index_t do network[h][i][cookie] = 0 endforall & sent_wire[h][cookie] = 0
   ==>
   var
     event: event_t;
@@ -342,6 +372,7 @@ ruleset h: handle_t do
     ghost[h].local_pending := true;
     ghost[h].remote_pending := true;
     ghost[h].lost := false;
+    ghost[h].applied := 0;
   end;
   endruleset;
 
@@ -368,14 +399,39 @@ ruleset h: handle_t do
   end;
   endruleset;
 
+  -- the fragment goes on the wire, and its fragment sent event may reach the bank after its ack,
+  -- or after the handle has been opened again
   rule "fragment sent"
-    operation[h].open & operation[h].sent < operation[h].count & queue_count[h] < QUEUE_DEPTH
+    operation[h].open & operation[h].sent < operation[h].count
+    & (LATE_SENT = 1 | queue_count[h] < QUEUE_DEPTH)
   ==>
+  var
+    event: event_t;
   begin
     network[h][operation[h].sent][operation[h].cookie] := network[h][operation[h].sent][operation[h].cookie] + 1;
     operation[h].sent := operation[h].sent + 1;
-    push_event(h, blank_event(sent));
+    if LATE_SENT = 1 then
+      sent_wire[h][operation[h].cookie] := sent_wire[h][operation[h].cookie] + 1;
+    else
+      event := blank_event(sent);
+      event.cookie := operation[h].cookie;
+      push_event(h, event);
+    endif;
   end;
+
+  ruleset cookie: boolean do
+  rule "fragment sent event"
+    sent_wire[h][cookie] > 0 & queue_count[h] < QUEUE_DEPTH
+  ==>
+  var
+    event: event_t;
+  begin
+    sent_wire[h][cookie] := sent_wire[h][cookie] - 1;
+    event := blank_event(sent);
+    event.cookie := cookie;
+    push_event(h, event);
+  end;
+  endruleset;
 
   -- a resend puts a second copy on the wire, and a second ack can come back
   ruleset i: index_t do
@@ -460,6 +516,7 @@ ruleset h: handle_t do
         result.completion := true;
         result.uncorrectable := true;
         result.target_held := word[h].local > 0;
+        result.window_held := word[h].remote > 0;
         if event.kind = open | event.kind = open_bad then
           result.decrement_target := true;
           result.decrement_window := true;
@@ -516,17 +573,29 @@ ruleset h: handle_t do
         push_retire(h, result);
 
       case sent:
-        -- the engine goes on sending for an operation lost to a double-bit error
-        assert word[h].open & word[h].local > 0 | ghost[h].lost "fragment sent finds no local count";
-        if word[h].open then
+        -- only an event of the operation that software still has open may change the handle
+        if !word[h].open then
+          assert !live(h, event.cookie) "fragment sent finds its handle closed";
+        elsif word[h].cookie != event.cookie & SENT_COOKIE = 1 then
+          assert !live(h, event.cookie) "fragment sent of the open operation is taken as stale";
+        elsif word[h].local = 0 then
+          assert !live(h, event.cookie) "fragment sent finds no local count";
+        else
+          assert live(h, event.cookie) "fragment sent of another operation is applied";
+          ghost[h].applied := ghost[h].applied + 1;
           word[h].local := word[h].local - 1;
-        endif;
-        if word[h].open & word[h].local = 0 then
-          result.decrement_target := true;
-          result.epoch_target := word[h].epoch_target;
-          push_retire(h, result);
-          ghost[h].local_pending := false;
-          ghost[h].cover_target := false;
+          if word[h].local = 0 then
+            result.decrement_target := true;
+            result.epoch_target := word[h].epoch_target;
+            ghost[h].local_pending := false;
+            ghost[h].cover_target := false;
+            if word[h].remote = 0 then
+              result.completion := true;
+              result.cookie := word[h].cookie;
+              close_word(h);
+            endif;
+            push_retire(h, result);
+          endif;
         endif;
 
       case ack:
@@ -535,20 +604,22 @@ ruleset h: handle_t do
             word[h].acked[event.index] := true;
             word[h].remote := word[h].remote - 1;
             if word[h].remote = 0 then
-              result.completion := true;
-              result.cookie := word[h].cookie;
               result.decrement_window := true;
               result.epoch_window := word[h].epoch_window;
-              if word[h].local > 0 then
-                result.decrement_target := true;
-                result.epoch_target := word[h].epoch_target;
+              ghost[h].remote_pending := false;
+              ghost[h].cover_window := false;
+              if word[h].local = 0 | CLOSE_ON_BOTH = 0 then
+                result.completion := true;
+                result.cookie := word[h].cookie;
+                if word[h].local > 0 then
+                  result.decrement_target := true;
+                  result.epoch_target := word[h].epoch_target;
+                  ghost[h].local_pending := false;
+                  ghost[h].cover_target := false;
+                endif;
+                close_word(h);
               endif;
               push_retire(h, result);
-              close_word(h);
-              ghost[h].local_pending := false;
-              ghost[h].remote_pending := false;
-              ghost[h].cover_target := false;
-              ghost[h].cover_window := false;
             endif;
           endif;
         endif;
@@ -591,82 +662,100 @@ ruleset h: handle_t do
         if operation[h].open then
           operation[h].open := false;
           operation[h].lost_target := HANDLE_FLAGS = 0 | result.target_held;
-          operation[h].lost_window := true;
+          operation[h].lost_window := HANDLE_FLAGS = 0 | result.window_held;
         endif;
       else
         assert operation[h].open & operation[h].cookie = result.cookie "completion for no operation";
         assert forall i: index_t do i >= operation[h].count | operation[h].acked[i] endforall
           "completion before every fragment was acknowledged";
+        assert ghost[h].applied = operation[h].count "completion before every fragment sent was applied";
         operation[h].open := false;
       endif;
     endif;
   end;
 
-  -- software releases a lost operation that it opened before the pending flush
+  -- software releases a lost operation opened before the only outstanding flush of the object,
+  -- which may still wait in the request buffer
   ruleset object: object_t do
   rule "release"
-    object = target & pending_target.active & operation[h].lost_target & operation[h].before_target
-      & fold_count < FOLD_DEPTH
-    | object = window & pending_window.active & operation[h].lost_window & operation[h].before_window
+    object = target & (pending_target.active | request = target) & operation[h].lost_target
+      & operation[h].before_target
+    | object = window & (pending_window.active | request = window) & operation[h].lost_window
+      & operation[h].before_window
   ==>
   begin
     if object = target then
       operation[h].lost_target := false;
       operation[h].before_target := false;
-      push_fold(release, pending_target.epoch);
-      pending_target.released := true;
+      owed_target := owed_target + 1;
     else
       operation[h].lost_window := false;
       operation[h].before_window := false;
-      assert window_count[pending_window.epoch] > 0 "release takes a window count below zero";
-      window_count[pending_window.epoch] := window_count[pending_window.epoch] - 1;
-      pending_window.released := true;
+      owed_window := owed_window + 1;
     endif;
   end;
   endruleset;
 
 endruleset;
 
--- flush requests from software
+-- software flushes an object only when it has no flush of that object outstanding, and
+-- marks the operations opened before the request
 ruleset object: object_t do
 rule "flush request"
-  flushes > 0 & request = none & object != none
+  flushes > 0 & request = none
+  & (object = target & !pending_target.active | object = window & !pending_window.active)
 ==>
 begin
   flushes := flushes - 1;
   request := object;
+  for h: handle_t do
+    if object = target then
+      ghost[h].cover_target := ghost[h].local_pending;
+      operation[h].before_target := operation[h].lost_target | operation[h].open;
+    else
+      ghost[h].cover_window := ghost[h].remote_pending;
+      operation[h].before_window := operation[h].lost_window | operation[h].open;
+    endif;
+  endfor;
 end;
 endruleset;
 
 -- a flush toggles its epoch after any open steered at the same edge
 rule "take flush"
-  request = target & !pending_target.active & fold_count < FOLD_DEPTH
-  | request = window & !pending_window.active
+  request = target & fold_count < FOLD_DEPTH | request = window
 ==>
 begin
   if request = target then
     pending_target.active := true;
     pending_target.epoch := epoch_target;
     pending_target.armed := false;
-    pending_target.released := false;
     push_fold(check, epoch_target);
     epoch_target := !epoch_target;
-    for h: handle_t do
-      ghost[h].cover_target := ghost[h].local_pending;
-      operation[h].before_target := operation[h].lost_target | operation[h].open;
-    endfor;
   else
     pending_window.active := true;
     pending_window.epoch := epoch_window;
     pending_window.armed := false;
-    pending_window.released := false;
     epoch_window := !epoch_window;
-    for h: handle_t do
-      ghost[h].cover_window := ghost[h].remote_pending;
-      operation[h].before_window := operation[h].lost_window | operation[h].open;
-    endfor;
   endif;
   request := none;
+end;
+
+-- releases reach a flush once it is taken, a target one through the fold behind the check
+rule "apply target release"
+  pending_target.active & owed_target > 0 & fold_count < FOLD_DEPTH
+==>
+begin
+  owed_target := owed_target - 1;
+  push_fold(release, pending_target.epoch);
+end;
+
+rule "apply window release"
+  pending_window.active & owed_window > 0
+==>
+begin
+  assert window_count[pending_window.epoch] > 0 "release takes a window count below zero";
+  window_count[pending_window.epoch] := window_count[pending_window.epoch] - 1;
+  owed_window := owed_window - 1;
 end;
 
 -- fold queue head: one read-modify-write of the target word
@@ -711,7 +800,7 @@ endruleset;
 
 -- window counts are registers, checked every cycle
 rule "window flush answer"
-  pending_window.active & window_count[pending_window.epoch] = 0
+  pending_window.active & owed_window = 0 & window_count[pending_window.epoch] = 0
 ==>
 begin
   answer(window);

@@ -13,8 +13,9 @@ bank_pipeline_depth2.model := bank_pipeline
 bank_pipeline_depth2.set := FORWARD_DEPTH=2
 bank_pipeline_depth2.expect := event sees a state that sequential application does not give
 
+# two-handle runs deliver each fragment sent event with its fragment, to stay within five minutes
 flush_two_handles_no_ded.model := flush_protocol
-flush_two_handles_no_ded.set := DOUBLE_BIT_ERRORS=0
+flush_two_handles_no_ded.set := DOUBLE_BIT_ERRORS=0 LATE_SENT=0
 flush_two_handles_no_ded.expect := pass
 
 flush_one_handle_no_ded.model := flush_protocol
@@ -28,19 +29,36 @@ flush_epoch_at_bank.edit := s/word\[h\]\.epoch_target := event\.epoch_target;/wo
 flush_epoch_at_bank.expect := deadlock
 
 flush_two_handles.model := flush_protocol
+flush_two_handles.set := LATE_SENT=0
 flush_two_handles.expect := pass
 
 # without the handle flags a double-bit error can drop a count that nobody releases
 flush_two_handles_no_flags.model := flush_protocol
-flush_two_handles_no_flags.set := HANDLE_FLAGS=0
+flush_two_handles_no_flags.set := HANDLE_FLAGS=0 LATE_SENT=0
 flush_two_handles_no_flags.expect := counts return to zero
 
 flush_one_handle.model := flush_protocol
-flush_one_handle.set := HANDLES=1 FRAGMENTS=2 RESENDS=1
+flush_one_handle.set := HANDLES=1 FRAGMENTS=2 RESENDS=1 OPENS=2
 flush_one_handle.expect := pass
 
+# the handle closes at the last ack, before its last fragment sent event
+flush_close_on_remote.model := flush_protocol
+flush_close_on_remote.set := HANDLES=1 FRAGMENTS=2 RESENDS=1 DOUBLE_BIT_ERRORS=0 CLOSE_ON_BOTH=0
+flush_close_on_remote.expect := completion before every fragment sent was applied
+
+# fragment sent events are applied without a cookie check
+flush_sent_without_cookie.model := flush_protocol
+flush_sent_without_cookie.set := HANDLES=1 FRAGMENTS=2 RESENDS=1 SENT_COOKIE=0
+flush_sent_without_cookie.expect := fragment sent of another operation is applied
+
+# an open steered while a flush of its object waits in the request buffer counts before it
+flush_waiting_old_epoch.model := flush_protocol
+flush_waiting_old_epoch.set := WAITING_FLUSH_EPOCH=0 LATE_SENT=0
+flush_waiting_old_epoch.expect := deadlock
+
 MODEL_RUNS := bank_pipeline bank_pipeline_depth2 flush_two_handles_no_ded flush_one_handle_no_ded \
-  flush_epoch_at_bank flush_two_handles flush_one_handle flush_two_handles_no_flags
+  flush_epoch_at_bank flush_two_handles flush_one_handle flush_two_handles_no_flags \
+  flush_close_on_remote flush_sent_without_cookie flush_waiting_old_epoch
 
 
 .PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%
