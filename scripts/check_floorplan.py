@@ -219,7 +219,8 @@ def check_pins_on_tracks(block, inst):
         return
     tracks = set(grid.getGridY())
     missed = []
-    if inst.getOrient() != "R0":
+    # a mirror in x leaves the pins' heights as they are
+    if inst.getOrient() not in ("R0", "MY"):
         return
     for iterm in inst.getITerms():
         if iterm.getSigType() in ("POWER", "GROUND"):
@@ -292,6 +293,7 @@ def check_top(block, tech):
             bbox = inst.getBBox()
             expected = "MY" if (bbox.xMin() + bbox.xMax()) / 2 < centre else "R0"
             check(inst.getOrient() == expected, f"{inst.getName()} in {inst.getOrient()}, its pins must face the spine")
+            check_pins_on_tracks(block, inst)
 
     # keep-out: placement blockage, routing blockages on M1 to M7, and nothing placed or drawn in it
     x0 = centre + KEEPOUT_OFFSET_UM * UNITS

@@ -1,3 +1,10 @@
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set units [$block getDbUnitsPerMicron]
@@ -76,13 +83,17 @@ foreach inst [$block getInsts] {
 if {[dict size $targets] != 2 || [dict size $fold_area] != 2} {
   utl::error FLW 922 "expected two target macros and two folds, found [dict keys $targets] and [dict keys $fold_area]"
 }
+# As in the partition, each macro stands on a common multiple of the row height and the M4 pitch, so
+# that an M4 track runs through every pin.
+set m4_pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
+set macro_step [expr {$row_height * $m4_pitch / [gcd $row_height $m4_pitch]}]
 set pin_edge $spine_west
 foreach half {lo hi} {
   set inst [dict get $targets $half]
   set master [$inst getMaster]
   set channel [expr {max(8 * $units, [dict get $fold_area $half] / ($strip_height * 0.55))}]
   set x [expr {[$core xMin] + int(($pin_edge - $channel - [$master getWidth] - [$core xMin]) / $site_width) * $site_width}]
-  set y [expr {$strip_south + int(($strip_height - [$master getHeight]) / 2 / $row_height) * $row_height}]
+  set y [expr {round(($strip_south + ($strip_height - [$master getHeight]) / 2.0) / $macro_step) * $macro_step}]
   $inst setOrient MY
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
