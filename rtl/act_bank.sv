@@ -227,15 +227,17 @@ module act_bank
                      || (read_from_macro && decoded_double);
 
   // handle flags beside the state macro, written with every update
-  logic [ROWS-1:0] flag_open;
-  logic [ROWS-1:0] flag_held;
-  logic            row_open;
-  logic            row_held;
+  // A handle is open exactly while one of its counts is above zero, so the two count flags also
+  // give the open state.
+  logic [ROWS-1:0] flag_target;
+  logic [ROWS-1:0] flag_window;
+  logic            row_target;
+  logic            row_window;
   logic            lost;
 
-  assign row_open = flag_open[read_event.row];
-  assign row_held = flag_held[read_event.row];
-  assign lost = double_error && row_open;
+  assign row_target = flag_target[read_event.row];
+  assign row_window = flag_window[read_event.row];
+  assign lost = double_error && (row_target || row_window);
 
   // a word with a double-bit error is taken as a closed handle unless the flags say it was open
   logic [ST_DATA_W-1:0] state_used;
@@ -280,13 +282,16 @@ module act_bank
   logic ack_seen;
   logic local_zero;
   logic local_last;
+  logic remote_zero;
   logic remote_last;
   logic open_taken;
   logic open_rejected;
+  logic sent_stale;
   logic sent_taken;
   logic fragment_taken;
   logic local_done;
   logic remote_done;
+  logic closing;
 
   // compare the cookie of every source before the mux, to keep it out of the decode path
   assign cookie_match = (read_from_update && update_state[ST_COOKIE_LSB +: COOKIE_W] == read_event.cookie)
@@ -296,14 +301,19 @@ module act_bank
   assign ack_seen = |(acks_used & index_bit);
   assign local_zero = base_local == '0;
   assign local_last = base_local == 7'd1;
+  assign remote_zero = base_remote == '0;
   assign remote_last = base_remote == 7'd1;
 
   assign open_taken = is_open && !base_open && count_legal && !lost;
   assign open_rejected = is_open && !open_taken;
-  assign sent_taken = is_sent && base_open && !local_zero;
+  assign sent_stale = is_sent && base_open && !cookie_match;
+  assign sent_taken = is_sent && base_open && cookie_match && !local_zero;
   assign fragment_taken = (is_ack || is_resend) && base_open && cookie_match && !ack_seen;
   assign local_done = sent_taken && local_last;
   assign remote_done = is_ack && fragment_taken && remote_last;
+
+  // the handle closes at whichever of its two completions comes last
+  assign closing = (local_done && remote_zero) || (remote_done && local_zero);
 
   // merge
   logic [ST_DATA_W-1:0] next_state;
@@ -327,9 +337,10 @@ module act_bank
       next_state[ST_COOKIE_LSB +: COOKIE_W] = read_event.cookie;
       next_acks = open_acks;
     end else if (sent_taken) begin
+      next_state[ST_OPEN] = !(local_last && remote_zero);
       next_state[ST_LOCAL_LSB +: 7] = base_local - 7'd1;
     end else if (fragment_taken && is_ack) begin
-      next_state[ST_OPEN] = !remote_last;
+      next_state[ST_OPEN] = !(remote_last && local_zero);
       next_state[ST_REMOTE_LSB +: 7] = base_remote - 7'd1;
       next_acks = acks_used | index_bit;
     end else if (fragment_taken) begin
@@ -363,8 +374,8 @@ module act_bank
     end else begin
       update_valid <= read_valid;
       update_record_valid <= read_valid && (lost || open_rejected || local_done || remote_done);
-      proto_err <= read_valid && (open_rejected || (!lost && is_sent && !sent_taken));
-      stale <= read_valid && !lost && (is_ack || is_resend) && !fragment_taken;
+      proto_err <= read_valid && (open_rejected || (!lost && is_sent && !sent_taken && !sent_stale));
+      stale <= read_valid && !lost && (((is_ack || is_resend) && !fragment_taken) || sent_stale);
       ecc_corr <= read_valid && single_error;
       ecc_uncorr <= read_valid && double_error;
     end
@@ -376,11 +387,11 @@ module act_bank
     update_state <= next_state;
     update_acks <= next_acks;
     update_inject <= inject_taken ? inject_mask : '0;
-    update_cpl <= lost || remote_done;
+    update_cpl <= lost || closing;
     update_error <= lost;
-    update_window_held <= lost;
-    update_target_held <= lost && row_held;
-    update_dec_target <= open_rejected || local_done || (remote_done && !local_zero);
+    update_window_held <= lost && row_window;
+    update_target_held <= lost && row_target;
+    update_dec_target <= open_rejected || local_done;
     update_dec_window <= open_rejected || remote_done;
     update_from_event <= open_rejected;
     update_object <= {read_event.epoch_w, read_event.epoch_t, read_event.window, read_event.target};
@@ -388,11 +399,11 @@ module act_bank
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flag_open <= '0;
-      flag_held <= '0;
+      flag_target <= '0;
+      flag_window <= '0;
     end else if (read_valid) begin
-      flag_open[read_event.row] <= next_state[ST_OPEN];
-      flag_held[read_event.row] <= next_state[ST_OPEN] && next_state[ST_LOCAL_LSB +: 7] != '0;
+      flag_target[read_event.row] <= next_state[ST_LOCAL_LSB +: 7] != '0;
+      flag_window[read_event.row] <= next_state[ST_REMOTE_LSB +: 7] != '0;
     end
   end
 

@@ -83,11 +83,39 @@ module act_flush (
   logic [WINDOWS-1:0] window_epoch;
   logic               head_target_epoch;
   logic               head_window_epoch;
+  logic               late_target;
+  logic               late_window;
 
-  assign epoch_t = target_epoch[open_target];
-  assign epoch_w = window_epoch[open_window];
+  assign epoch_t = target_epoch[open_target] ^ late_target;
+  assign epoch_w = window_epoch[open_window] ^ late_window;
   assign head_target_epoch = target_epoch[head_object];
   assign head_window_epoch = window_epoch[head_object[4:0]];
+
+  // an open accepted after a waiting request of its object reads the epoch that the request will
+  // leave, so it counts after the request however long the request waits; not while the object
+  // still has an unanswered flush in the table, whose epoch the open would otherwise join
+  always_comb begin
+    late_target = 1'b0;
+    late_window = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      if (slot_valid[k] && slot_opens[k] == '0) begin
+        if (!slot_request[k][FL_KIND_BIT] && slot_request[k][8:0] == open_target) begin
+          late_target = 1'b1;
+        end
+        if (slot_request[k][FL_KIND_BIT] && slot_request[k][8:0] == {4'b0, open_window}) begin
+          late_window = 1'b1;
+        end
+      end
+    end
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (entry_valid[i] && !entry_answered[i] && !entry_kind[i] && entry_object[i] == open_target) begin
+        late_target = 1'b0;
+      end
+      if (entry_valid[i] && !entry_answered[i] && entry_kind[i] && entry_object[i] == {4'b0, open_window}) begin
+        late_window = 1'b0;
+      end
+    end
+  end
 
   // release command, to the pending flush of its object, else to a queued request
   logic [ENTRIES-1:0] release_entry;
