@@ -35,8 +35,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=ordering",
+      "+test=latency,ordering",
       "+test=mbist",
       "+test=stale",
       "+test=ecc",
@@ -45,7 +44,8 @@
       "+test=backpressure",
       "+test=reset",
       "+test=vectors",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=close_order,flush_overtake,stale_sent,release"
     ]
   },
   "spec": "doc/spec.rst",

@@ -173,11 +173,12 @@ module act_tb;
     return data;
   endfunction
 
-  function automatic logic [63:0] ev_sent(input int handle);
+  function automatic logic [63:0] ev_sent(input int handle, input int cookie);
     logic [63:0] data;
     data = noise;
     data[9:0] = handle[9:0];
     data[10] = 1'b0;
+    data[56:32] = cookie[24:0];
     return data;
   endfunction
 
@@ -238,11 +239,12 @@ module act_tb;
     longint accepted;
   } flush_t;
 
-  // an operation lost to a double-bit error keeps its window, and its target when held
+  // an operation lost to a double-bit error keeps each count that its error completion marks held
   typedef struct {
     int target;
     int window;
     bit target_held;
+    bit window_held;
     bit target_released;
     bit window_released;
     longint opened;
@@ -331,9 +333,12 @@ module act_tb;
   endfunction
 
   // a single-bit error is counted on the read and cleared by the write-back, and the flags
-  // beside the macro decide what a double-bit error does
+  // beside the macro (target held and window held, from the counts) decide what a double-bit
+  // error does
   function automatic bit read_state(input int handle);
     logic [47:0] word;
+    bit target_held;
+    bit window_held;
     if (model_damage[handle] == 1) begin
       count_event(COUNT_CORR);
       model_damage[handle] = 0;
@@ -344,22 +349,31 @@ module act_tb;
       count_event(COUNT_UNCORR);
       model_damage[handle] = 0;
       model_inject[handle] = '0;
-      if (!model_open[handle]) begin
+      target_held = model_local[handle] != 0;
+      window_held = model_remote[handle] != 0;
+      if (!target_held && !window_held) begin
+        close_handle(handle);
         return 1'b1;
       end
       if (!ecc_status[31]) begin
         ecc_status = {1'b1, 21'b0, handle[9:0]};
       end
       word = cpl_word(handle, 0, 0, 1'b0, 1'b1);
-      word[46] = 1'b1;
-      word[47] = model_local[handle] != 0;
+      word[46] = window_held;
+      word[47] = target_held;
       expect_cpl(handle, word);
-      lost_ops.push_back('{model_target[handle], model_window[handle], model_local[handle] != 0, 1'b0, 1'b0,
+      lost_ops.push_back('{model_target[handle], model_window[handle], target_held, window_held, 1'b0, 1'b0,
                            model_open_cycle[handle]});
-      model_open[handle] = 1'b0;
+      close_handle(handle);
       return 1'b0;
     end
     return 1'b1;
+  endfunction
+
+  function automatic void close_handle(input int handle);
+    model_open[handle] = 1'b0;
+    model_local[handle] = 0;
+    model_remote[handle] = 0;
   endfunction
 
   function automatic void write_back(input int handle);
@@ -410,13 +424,27 @@ module act_tb;
       write_back(handle);
       return;
     end
+    if (model_open[handle] && model_cookie[handle] != int'(data[56:32])) begin
+      count_event(COUNT_STALE);
+      ambiguous_write(handle);
+      return;
+    end
     if (!model_open[handle] || model_local[handle] == 0) begin
       count_event(COUNT_PROTO);
       ambiguous_write(handle);
       return;
     end
     model_local[handle]--;
+    if (model_local[handle] == 0 && model_remote[handle] == 0) begin
+      complete(handle);
+    end
     write_back(handle);
+  endfunction
+
+  // the handle closes and completes at whichever of its last fragment sent and last ack comes later
+  function automatic void complete(input int handle);
+    expect_cpl(handle, cpl_word(handle, model_cookie[handle], model_target[handle], model_retx[handle], 1'b0));
+    close_handle(handle);
   endfunction
 
   function automatic bit remote_applies(input logic [63:0] data);
@@ -443,9 +471,8 @@ module act_tb;
     end
     model_acks[handle][data[15:10]] = 1'b1;
     model_remote[handle]--;
-    if (model_remote[handle] == 0) begin
-      expect_cpl(handle, cpl_word(handle, model_cookie[handle], model_target[handle], model_retx[handle], 1'b0));
-      model_open[handle] = 1'b0;
+    if (model_remote[handle] == 0 && model_local[handle] == 0) begin
+      complete(handle);
     end
     write_back(handle);
   endfunction
@@ -460,21 +487,22 @@ module act_tb;
     write_back(handle);
   endfunction
 
-  // operations on an object opened at or before a cycle and not yet complete for it, where a
-  // word opened by a miscorrection has no remote count and holds nothing
+  // operations on an object opened at or before a cycle and not yet complete for it (locally
+  // for a target, remotely for a window), where a word opened by a miscorrection has no counts
+  // and holds nothing
   function automatic int waiting_ops(input int kind, input int object, input longint bound);
     int count;
     count = 0;
     for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
-      if (model_open[h] && model_remote[h] != 0 && model_open_cycle[h] <= bound) begin
-        if (kind == 1 ? model_window[h] == object : model_target[h] == object && model_local[h] != 0) begin
+      if (model_open[h] && model_open_cycle[h] <= bound) begin
+        if (kind == 1 ? model_window[h] == object && model_remote[h] != 0 : model_target[h] == object && model_local[h] != 0) begin
           count++;
         end
       end
     end
     foreach (lost_ops[i]) begin
       if (lost_ops[i].opened <= bound) begin
-        if (kind == 1 ? lost_ops[i].window == object && !lost_ops[i].window_released
+        if (kind == 1 ? lost_ops[i].window == object && lost_ops[i].window_held && !lost_ops[i].window_released
                       : lost_ops[i].target == object && lost_ops[i].target_held && !lost_ops[i].target_released) begin
           count++;
         end
@@ -522,13 +550,15 @@ module act_tb;
     pending_flush.push_back(flush);
   endfunction
 
+  // a release goes to the oldest flush of its object accepted and not yet answered, in the
+  // request buffer or pending
   function automatic void model_release(input int kind, input int object);
     foreach (pending_flush[i]) begin
       if (!pending_flush[i].malformed && pending_flush[i].kind == kind && pending_flush[i].object == object) begin
         pending_flush[i].released = 1'b1;
         foreach (lost_ops[j]) begin
           if (lost_ops[j].opened <= pending_flush[i].accepted) begin
-            if (kind == 1 && lost_ops[j].window == object && !lost_ops[j].window_released) begin
+            if (kind == 1 && lost_ops[j].window == object && lost_ops[j].window_held && !lost_ops[j].window_released) begin
               lost_ops[j].window_released = 1'b1;
               return;
             end
@@ -548,7 +578,7 @@ module act_tb;
     // loops are kept rolled because Verilator would unroll them with every call inlined,
     // and the bench would then take minutes to compile
     for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
-      model_open[h] = 1'b0;
+      close_handle(h);
       model_inject[h] = '0;
       model_damage[h] = 0;
       while (expected_cpl[h].size() != 0) begin
@@ -729,6 +759,7 @@ module act_tb;
   longint events_this_cycle = 0;
   longint events_total = 0;
   longint grace_until = 0;
+  longint response_cycle [64];
 
   always @(posedge clk) begin
     cycle++;
@@ -958,6 +989,7 @@ module act_tb;
                          tag, pending_flush[i].kind, pending_flush[i].object, pending_flush[i].accepted,
                          waiting_ops(pending_flush[i].kind, pending_flush[i].object, pending_flush[i].accepted)));
         end
+        response_cycle[tag] = cycle;
         pending_flush.delete(i);
         return;
       end
@@ -1423,7 +1455,7 @@ module act_tb;
         if (model_open[h]) begin
           bool_open = 1'b1;
           for (int f = 0; f < model_local[h]; f++) begin /* verilator unroll_disable */
-            send_tx(ev_sent(h));
+            send_tx(ev_sent(h, model_cookie[h]));
           end
           for (int f = 0; f < 64; f++) begin /* verilator unroll_disable */
             if (!model_acks[h][f]) begin
@@ -1550,7 +1582,7 @@ module act_tb;
     op_cookie[handle] = cookie();
     send_tx(ev_open(handle, count, target, window, op_cookie[handle]));
     for (int f = 0; f < sent; f++) begin /* verilator unroll_disable */
-      send_tx(ev_sent(handle));
+      send_tx(ev_sent(handle, op_cookie[handle]));
     end
   endtask
 
@@ -1591,7 +1623,7 @@ module act_tb;
       end
       for (int f = 0; f < fragments; f++) begin /* verilator unroll_disable */
         for (int j = 0; j < 8; j++) begin /* verilator unroll_disable */
-          send_tx(ev_sent((b * 8 + j) % 512));
+          send_tx(ev_sent((b * 8 + j) % 512, op_cookie[(b * 8 + j) % 512]));
         end
       end
     end
@@ -1687,23 +1719,23 @@ module act_tb;
     h = 100;
     open_and_send(h, 2, 7, 1, 0);
     wait_streams();
-    one_edge(1, ev_sent(h), 1, ev_remote(h, 0, op_cookie[h]), 1, ev_remote(h, 0, op_cookie[h]));
-    one_edge(1, ev_sent(h), 1, ev_remote(h, 1, op_cookie[h]), 1, ev_remote(h, 1, op_cookie[h]));
+    one_edge(1, ev_sent(h, op_cookie[h]), 1, ev_remote(h, 0, op_cookie[h]), 1, ev_remote(h, 0, op_cookie[h]));
+    one_edge(1, ev_sent(h, op_cookie[h]), 1, ev_remote(h, 1, op_cookie[h]), 1, ev_remote(h, 1, op_cookie[h]));
 
     // one edge: open, its ack and a resend
     h = 101;
     value = cookie();
     op_cookie[h] = value;
     one_edge(1, ev_open(h, 1, 8, 2, value), 1, ev_remote(h, 0, value), 1, ev_remote(h, 0, value));
-    one_edge(1, ev_sent(h), 0, '0, 0, '0);
+    one_edge(1, ev_sent(h, op_cookie[h]), 0, '0, 0, '0);
 
     // one edge: resend of a fragment not yet acknowledged
     h = 102;
     open_and_send(h, 3, 9, 3, 0);
     wait_streams();
-    one_edge(1, ev_sent(h), 1, ev_remote(h, 2, op_cookie[h]), 1, ev_remote(h, 1, op_cookie[h]));
-    one_edge(1, ev_sent(h), 1, ev_remote(h, 0, op_cookie[h]), 1, ev_remote(h, 0, op_cookie[h]));
-    one_edge(1, ev_sent(h), 1, ev_remote(h, 1, op_cookie[h]), 0, '0);
+    one_edge(1, ev_sent(h, op_cookie[h]), 1, ev_remote(h, 2, op_cookie[h]), 1, ev_remote(h, 1, op_cookie[h]));
+    one_edge(1, ev_sent(h, op_cookie[h]), 1, ev_remote(h, 0, op_cookie[h]), 1, ev_remote(h, 0, op_cookie[h]));
+    one_edge(1, ev_sent(h, op_cookie[h]), 1, ev_remote(h, 1, op_cookie[h]), 0, '0);
 
     // one edge: reopen behind the closing ack
     h = 103;
@@ -1713,8 +1745,8 @@ module act_tb;
     one_edge(1, ev_open(h, 2, 11, 5, value), 1, ev_remote(h, 0, op_cookie[h]), 1, ev_remote(h, 1, value));
     op_cookie[h] = value;
     one_edge(1, ev_open(h, 2, 11, 5, value), 1, ev_remote(h, 1, value), 0, '0);
-    send_tx(ev_sent(h));
-    send_tx(ev_sent(h));
+    send_tx(ev_sent(h, op_cookie[h]));
+    send_tx(ev_sent(h, op_cookie[h]));
     send_acks(h, 0, 0);
     wait_streams();
 
@@ -1723,11 +1755,11 @@ module act_tb;
       open_and_send(200 + 8 * k, 2, 20 + k, 6, 0);
     end
     wait_streams();
-    one_edge(1, ev_sent(200), 1, ev_remote(208, 0, op_cookie[208]), 1, ev_remote(216, 1, op_cookie[216]));
-    one_edge(1, ev_sent(208), 1, ev_remote(216, 0, op_cookie[216]), 1, ev_remote(200, 1, op_cookie[200]));
+    one_edge(1, ev_sent(200, op_cookie[200]), 1, ev_remote(208, 0, op_cookie[208]), 1, ev_remote(216, 1, op_cookie[216]));
+    one_edge(1, ev_sent(208, op_cookie[208]), 1, ev_remote(216, 0, op_cookie[216]), 1, ev_remote(200, 1, op_cookie[200]));
     for (int k = 0; k < 3; k++) begin /* verilator unroll_disable */
-      send_tx(ev_sent(200 + 8 * k));
-      send_tx(ev_sent(200 + 8 * k));
+      send_tx(ev_sent(200 + 8 * k, op_cookie[200 + 8 * k]));
+      send_tx(ev_sent(200 + 8 * k, op_cookie[200 + 8 * k]));
       send_acks(200 + 8 * k, 0, 1);
     end
     drain("one edge");
@@ -1737,7 +1769,7 @@ module act_tb;
     open_and_send(h, 64, 30, 7, 0);
     wait_streams();
     for (int f = 0; f < 64; f++) begin /* verilator unroll_disable */
-      send_tx(ev_sent(h));
+      send_tx(ev_sent(h, op_cookie[h]));
       send_rx(ev_remote(h, f, op_cookie[h]));
       send_rt(ev_remote(h, 63 - f, op_cookie[h]));
     end
@@ -1754,7 +1786,7 @@ module act_tb;
       end
       for (int f = 0; f < 16; f++) begin /* verilator unroll_disable */
         for (int k = 0; k < rows; k++) begin /* verilator unroll_disable */
-          send_tx(ev_sent(handles[k]));
+          send_tx(ev_sent(handles[k], op_cookie[handles[k]]));
         end
       end
       wait_streams();
@@ -1776,17 +1808,17 @@ module act_tb;
         if (round < 2 || round == 4) begin
           send_rt(ev_remote(8 * k + 512, 0, 0));
         end else begin
-          send_tx(ev_sent(8 * k + 512));
+          send_tx(ev_sent(8 * k + 512, 0));
         end
       end
       case (round)
         0: begin
-          send_tx(ev_sent(h), cycle + 6);
+          send_tx(ev_sent(h, op_cookie[h]), cycle + 6);
           send_rx(ev_remote(h, 0, op_cookie[h]), cycle + 7);
         end
         1: begin
           send_rx(ev_remote(h, 0, op_cookie[h]), cycle + 6);
-          send_tx(ev_sent(h), cycle + 7);
+          send_tx(ev_sent(h, op_cookie[h]), cycle + 7);
         end
         2: begin
           send_rx(ev_remote(h, 0, op_cookie[h]), cycle + 6);
@@ -1797,7 +1829,7 @@ module act_tb;
           send_rx(ev_remote(h, 0, op_cookie[h]), cycle + 7);
         end
         4: begin
-          send_tx(ev_sent(h), cycle + 6);
+          send_tx(ev_sent(h, op_cookie[h]), cycle + 6);
           send_rx(ev_remote(h, 0, op_cookie[h]), cycle + 6);
         end
         default: begin
@@ -1816,7 +1848,7 @@ module act_tb;
       open_and_send(h, 4, 50, 9, 0);
       wait_streams();
       for (int f = 0; f < 4; f++) begin /* verilator unroll_disable */
-        send_tx(ev_sent(h), cycle + longint'(f * gap));
+        send_tx(ev_sent(h, op_cookie[h]), cycle + longint'(f * gap));
         send_rx(ev_remote(h, f, op_cookie[h]), cycle + longint'(f * gap + 1));
       end
       drain("same handle with gaps");
@@ -1839,7 +1871,7 @@ module act_tb;
     wait_streams();
     send_rt(ev_remote(h, 0, op_cookie[h]));
     wait_streams();
-    send_tx(ev_sent(h));
+    send_tx(ev_sent(h, op_cookie[h]));
     send_acks(h, 0, 0);
     wait_streams();
     old_cookie = op_cookie[h];
@@ -1848,8 +1880,8 @@ module act_tb;
     send_rx(ev_remote(h, 0, old_cookie));
     send_rt(ev_remote(h, 0, old_cookie));
     wait_streams();
-    send_tx(ev_sent(h));
-    send_tx(ev_sent(h));
+    send_tx(ev_sent(h, op_cookie[h]));
+    send_tx(ev_sent(h, op_cookie[h]));
     send_acks(h, 0, 1);
     drain("reuse");
     check_counters("reuse");
@@ -1877,7 +1909,7 @@ module act_tb;
     open_and_send(31, 65, 15, 15, 0);
     open_and_send(32, 127, 15, 15, 0);
     wait_streams();
-    send_tx(ev_sent(30));
+    send_tx(ev_sent(30, 0));
     send_rx(ev_remote(31, 0, op_cookie[31]));
     h = 33;
     open_and_send(h, 1, 16, 16, 1);
@@ -1908,14 +1940,14 @@ module act_tb;
     check_counters("counts");
 
     // protocol errors
-    send_tx(ev_sent(40));
+    send_tx(ev_sent(40, 0));
     open_and_send(41, 2, 19, 19, 2);
-    send_tx(ev_sent(41));
+    send_tx(ev_sent(41, op_cookie[41]));
     send_tx(ev_open(41, 2, 19, 19, cookie()));
     wait_streams();
     send_acks(41, 0, 1);
     wait_streams();
-    send_tx(ev_sent(41));
+    send_tx(ev_sent(41, op_cookie[41]));
     drain("protocol errors");
     check_counters("protocol errors");
 
@@ -1923,19 +1955,19 @@ module act_tb;
     clear_counters();
     check_counters("cleared");
     write_reg(REG_PROTO_ERR_COUNT, 32'h0);
-    send_tx(ev_sent(60));
+    send_tx(ev_sent(60, 0));
     write_reg(REG_STALE_COUNT, 32'h1);
     send_rx(ev_remote(61, 0, 0));
     send_rt(ev_remote(62, 0, 0));
     drain("count after a clear");
     check_counters("count after a clear");
-    send_tx(ev_sent(63));
+    send_tx(ev_sent(63, 0));
     send_rx(ev_remote(64, 0, 0));
     drain("two clears");
     write_reg(REG_STALE_COUNT, 32'h0);
     write_reg(REG_PROTO_ERR_COUNT, 32'h0);
     check_counters("two clears");
-    send_tx(ev_sent(65));
+    send_tx(ev_sent(65, 0));
     drain("two clears");
     check_counters("two clears");
 
@@ -1951,7 +1983,7 @@ module act_tb;
     end
     bready_delay = 3;
     rready_delay = 2;
-    send_tx(ev_sent(50));
+    send_tx(ev_sent(50, 0));
     drain("register map");
     for (int order = 0; order < 3; order++) begin /* verilator unroll_disable */
       axi_write(REG_PROTO_ERR_COUNT, 32'h5, 4'hF, resp, order);
@@ -1962,8 +1994,8 @@ module act_tb;
     expect_reg(REG_ID, ID_VALUE, "ID");
 
     // a read and a write of one register at one axi edge
-    send_tx(ev_sent(51));
-    send_tx(ev_sent(52));
+    send_tx(ev_sent(51, 0));
+    send_tx(ev_sent(52, 0));
     drain("read beside a write");
     count_before = proto_count;
     fork
@@ -1985,7 +2017,7 @@ module act_tb;
 
   task automatic corrupt(input int handle, input logic [6:0] mask);
     inject(handle, mask);
-    send_tx(ev_sent(handle));
+    send_tx(ev_sent(handle, op_cookie[handle]));
     wait_streams();
     cycles(12);
   endtask
@@ -2098,7 +2130,7 @@ module act_tb;
         if (b < ST_REMOTE_LSB) begin
           send_rx(ev_remote(h, 0, op_cookie[h]));
         end else begin
-          send_tx(ev_sent(h));
+          send_tx(ev_sent(h, op_cookie[h]));
         end
         wait_streams();
         cycles(12);
@@ -2107,7 +2139,7 @@ module act_tb;
         end else if (b < ST_COOKIE_LSB) begin
           send_rx(ev_remote(h, 1, op_cookie[h]));
         end else begin
-          send_tx(ev_sent(h));
+          send_tx(ev_sent(h, op_cookie[h]));
         end
         wait_streams();
         cycles(12);
@@ -2148,9 +2180,9 @@ module act_tb;
           mask = kind == 0 ? 7'(1 << ((d + bank) % 7)) : double_mask(h);
           inject(h, mask);
           start = cycle;
-          send_tx(ev_sent(h), start);
-          send_tx(ev_sent(h), start + d);
-          send_tx(ev_sent(h), start + d + 1);
+          send_tx(ev_sent(h, op_cookie[h]), start);
+          send_tx(ev_sent(h, op_cookie[h]), start + d);
+          send_tx(ev_sent(h, op_cookie[h]), start + d + 1);
           wait_streams();
           if (tx_last_cycle != start + d + 2) begin
             fail($sformatf("bench: events of handle %0d taken %0d cycles apart, not %0d", h, tx_last_cycle - start - 2, d));
@@ -2165,7 +2197,7 @@ module act_tb;
       for (int kind = 0; kind < 2; kind++) begin /* verilator unroll_disable */
         h = 8 * (72 + kind) + 4 * bank;
         inject(h, kind == 0 ? 7'(1 << (4 + bank)) : double_mask(h));
-        one_edge(1'b1, ev_sent(h), 1'b1, ev_remote(h, 0, op_cookie[h]), 1'b1, ev_remote(h, 1, op_cookie[h]));
+        one_edge(1'b1, ev_sent(h, op_cookie[h]), 1'b1, ev_remote(h, 0, op_cookie[h]), 1'b1, ev_remote(h, 1, op_cookie[h]));
         cycles(12);
       end
     end
@@ -2191,14 +2223,14 @@ module act_tb;
       for (int p = 0; p < 4; p++) begin /* verilator unroll_disable */
         h = 160 + 32 * k + 8 * p + p + 4 * ((k + p) % 2);
         corrupt(h, 7'(1 << k));
-        send_tx(ev_sent(h));
+        send_tx(ev_sent(h, op_cookie[h]));
         wait_streams();
       end
     end
     for (int k = 0; k < 7; k++) begin /* verilator unroll_disable */
       for (int p = 0; p < 4; p++) begin /* verilator unroll_disable */
         h = 160 + 32 * k + 8 * p + p + 4 * ((k + p) % 2);
-        send_tx(ev_sent(h));
+        send_tx(ev_sent(h, op_cookie[h]));
         send_acks(h, 0, 2);
       end
     end
@@ -2216,11 +2248,11 @@ module act_tb;
     command_pause();
     open_and_send(141, 2, 71, 21, 2);
     open_and_send(142, 2, 72, 21, 2);
-    send_tx(ev_sent(h));
+    send_tx(ev_sent(h, op_cookie[h]));
     wait_streams();
     cycles(12);
-    send_tx(ev_sent(h));
-    send_tx(ev_sent(h));
+    send_tx(ev_sent(h, op_cookie[h]));
+    send_tx(ev_sent(h, op_cookie[h]));
     send_acks(h, 0, 2);
     send_acks(141, 0, 1);
     send_acks(142, 0, 1);
@@ -2243,7 +2275,7 @@ module act_tb;
       drain("double");
     end
     send_acks(lost[0], 1, 1);
-    send_tx(ev_sent(lost[0]));
+    send_tx(ev_sent(lost[0], op_cookie[lost[0]]));
     drain("double");
     check_counters("double-bit errors");
 
@@ -2382,11 +2414,11 @@ module act_tb;
     send_flush(0, 261, tag());
     wait_streams();
     cycles(40);
-    send_tx(ev_sent(1));
-    send_tx(ev_sent(1));
-    send_tx(ev_sent(3));
-    send_tx(ev_sent(3));
-    send_tx(ev_sent(3));
+    send_tx(ev_sent(1, op_cookie[1]));
+    send_tx(ev_sent(1, op_cookie[1]));
+    send_tx(ev_sent(3, op_cookie[3]));
+    send_tx(ev_sent(3, op_cookie[3]));
+    send_tx(ev_sent(3, op_cookie[3]));
     cycles(40);
     send_acks(1, 0, 3);
     send_acks(2, 0, 1);
@@ -2412,7 +2444,7 @@ module act_tb;
         end else begin
           expect_flush_waits(ft, 60);
         end
-        send_tx(ev_sent(10));
+        send_tx(ev_sent(10, op_cookie[10]));
         if (kind == 1 && offset >= 0) begin
           expect_flush_waits(ft, 30);
         end
@@ -2440,10 +2472,10 @@ module act_tb;
     if (fl_items.size() != 1) begin
       fail($sformatf("%0d flushes held at the pins behind a full request buffer, expected one", fl_items.size()));
     end
-    send_tx(ev_sent(20));
+    send_tx(ev_sent(20, op_cookie[20]));
     expect_flush_answered(20, 60);
     expect_flush_waits(21, 60);
-    send_tx(ev_sent(21));
+    send_tx(ev_sent(21, op_cookie[21]));
     expect_flush_answered(21, 60);
     expect_flush_waits(22, 60);
     send_acks(20, 0, 0);
@@ -2466,8 +2498,8 @@ module act_tb;
     send_flush(1, 4, 33);
     expect_flush_answered(32, 80);
     expect_flush_answered(33, 80);
-    send_tx(ev_sent(5));
-    send_tx(ev_sent(5));
+    send_tx(ev_sent(5, op_cookie[5]));
+    send_tx(ev_sent(5, op_cookie[5]));
     send_acks(5, 0, 1);
     drain("rejected opens");
 
@@ -2528,7 +2560,7 @@ module act_tb;
         t = round == 3 ? 256 + (i * 5) % 256 : (i % 3 == 0) ? 10 : (i * 13 + round) % 256;
         op_cookie[h] = cookie();
         send_tx(ev_open(h, 1, t, i % WINDOWS, op_cookie[h]));
-        send_tx(ev_sent(h));
+        send_tx(ev_sent(h, op_cookie[h]));
         if (i % 6 == 5) begin
           send_flush(0, i % 4 == 1 ? 10 : t ^ 1, tag());
         end
@@ -2546,7 +2578,7 @@ module act_tb;
       h = 600 + i;
       op_cookie[h] = cookie();
       send_tx(ev_open(h, 1, 30 + (i % 2), 1, op_cookie[h]));
-      send_tx(ev_sent(h));
+      send_tx(ev_sent(h, op_cookie[h]));
       send_flush(0, 30 + (i % 2), tag());
     end
     wait_streams(8000);
@@ -2562,7 +2594,7 @@ module act_tb;
     drain("backlog");
     for (int i = 0; i < 64; i++) begin /* verilator unroll_disable */
       if (i % 2 == 1) begin
-        send_tx(ev_sent(700 + i));
+        send_tx(ev_sent(700 + i, op_cookie[700 + i]));
       end else begin
         send_acks(700 + i, 0, 1);
       end
@@ -2576,7 +2608,7 @@ module act_tb;
     wait_streams(8000);
     cycles(20);
     for (int i = 0; i < 8; i++) begin /* verilator unroll_disable */
-      send_tx(ev_sent(780 + i));
+      send_tx(ev_sent(780 + i, op_cookie[780 + i]));
     end
     for (int i = 0; i < 64; i++) begin /* verilator unroll_disable */
       if (i % 2 == 1) begin
@@ -2604,7 +2636,7 @@ module act_tb;
     wait_streams(8000);
     cycles(20);
     for (int j = 0; j < 48; j++) begin /* verilator unroll_disable */
-      send_tx(ev_sent(900 + j));
+      send_tx(ev_sent(900 + j, op_cookie[900 + j]));
     end
     close_all("runs of opens");
   endtask
@@ -2622,7 +2654,7 @@ module act_tb;
     cycles(20);
     send_acks(8, 0, 0);
     wait_streams();
-    one_edge(1, ev_sent(8), 1, ev_remote(0, 0, op_cookie[0]), 0, '0);
+    one_edge(1, ev_sent(8, op_cookie[8]), 1, ev_remote(0, 0, op_cookie[0]), 0, '0);
     send_acks(4, 0, 0);
     send_acks(8, 1, 1);
     drain("two banks");
@@ -2668,8 +2700,8 @@ module act_tb;
         h = 8 * k + b;
         op_cookie[h] = cookie();
         send_tx(ev_open(h, 2, 200 + k, k, op_cookie[h]));
-        send_tx(ev_sent(h));
-        send_tx(ev_sent(h));
+        send_tx(ev_sent(h, op_cookie[h]));
+        send_tx(ev_sent(h, op_cookie[h]));
       end
       for (int k = 0; k < 20; k++) begin /* verilator unroll_disable */
         h = 8 * k + b;
@@ -2688,9 +2720,9 @@ module act_tb;
         op_cookie[h] = cookie();
         send_tx(ev_open(h, 2, 220 + k, k, op_cookie[h]));
         send_rx(ev_remote(h, 0, op_cookie[h]));
-        send_tx(ev_sent(h));
+        send_tx(ev_sent(h, op_cookie[h]));
         send_rt(ev_remote(h, 1, op_cookie[h]));
-        send_tx(ev_sent(h));
+        send_tx(ev_sent(h, op_cookie[h]));
         send_rx(ev_remote(h, 1, op_cookie[h]));
         send_rt(ev_remote(h, 0, op_cookie[h]));
       end
@@ -2753,7 +2785,7 @@ module act_tb;
     logic [31:0] data;
 
     // core reset alone in mid-traffic
-    send_tx(ev_sent(900));
+    send_tx(ev_sent(900, 0));
     send_rx(ev_remote(901, 0, 0));
     traffic_burst(0, 40);
     send_flush(1, 3, tag());
@@ -2789,15 +2821,15 @@ module act_tb;
     axi_write(REG_ECC_INJECT, {1'b1, 8'b0, 7'b0000011, 6'b0, 10'd7}, 4'hF, resp);
     wait_ready();
     cycles(12);
-    send_tx(ev_sent(7));
-    send_tx(ev_sent(7));
+    send_tx(ev_sent(7, op_cookie[7]));
+    send_tx(ev_sent(7, op_cookie[7]));
     send_acks(7, 0, 1);
     drain("after core reset");
     check_counters("after core reset");
 
     // axi reset alone in mid-traffic, with a read held through it
-    send_tx(ev_sent(910));
-    send_tx(ev_sent(911));
+    send_tx(ev_sent(910, 0));
+    send_tx(ev_sent(911, 0));
     drain("errors before axi reset");
     traffic_burst(100, 60);
     cycles(20);
@@ -2837,7 +2869,7 @@ module act_tb;
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
     streams_enabled = 1'b1;
-    send_tx(ev_sent(200));
+    send_tx(ev_sent(200, 0));
     send_rx(ev_remote(201, 0, op_cookie[201]));
     take_held_read(ID_VALUE, "ID after both resets", 1'b1);
     wait_ready();
@@ -2984,7 +3016,7 @@ module act_tb;
         h = pool[i];
         if (model_open[h]) begin
           for (int f = 0; f < model_local[h]; f++) begin /* verilator unroll_disable */
-            send_tx(ev_sent(h));
+            send_tx(ev_sent(h, model_cookie[h]));
           end
           for (int f = 0; f < 64; f++) begin /* verilator unroll_disable */
             if (!model_acks[h][f]) begin
@@ -2995,6 +3027,287 @@ module act_tb;
       end
       drain("random close");
     end
+  endtask
+
+  // review cases: the transmit stream held behind a stalled bank, stale fragment sent events,
+  // a flush accepted after an open that waits at the pins, and releases after double-bit errors
+
+  // completions of single-fragment operations in partition 0, bank 0 fill its output path while
+  // cpl_ready is held low, so that the bank stops issuing and returns no credits
+  task automatic stall_first_bank(input int count);
+    for (int k = 1; k <= count; k++) begin /* verilator unroll_disable */
+      open_and_send(8 * k, 1, 300 + k, 20, 1);
+    end
+    wait_streams();
+    cycles(20);
+    @(negedge clk);
+    cpl_hold = 1'b1;
+    for (int k = 1; k <= count; k++) begin /* verilator unroll_disable */
+      send_acks(8 * k, 0, 0);
+    end
+    wait_events(200);
+    cycles(30);
+  endtask
+
+  // waits for the items of one stream (tx, rx or fl) only, while other streams may be held
+  task automatic wait_accepted(input string stream, input string what, input int limit);
+    longint start;
+    int left;
+    start = cycle;
+    do begin
+      left = stream == "tx" ? tx_items.size() : stream == "rx" ? rx_items.size() : fl_items.size();
+      if (left != 0) begin
+        @(negedge clk);
+      end
+    end while (left != 0 && cycle - start < limit);
+    if (left != 0) begin
+      fail($sformatf("bench: %s not accepted within %0d cycles", what, limit));
+    end
+  endtask
+
+  // a double-bit error written back by a resend and found by the next ack
+  task automatic lose(input int handle);
+    inject(handle, double_mask(handle));
+    send_rt(ev_remote(handle, 0, op_cookie[handle]));
+    wait_streams();
+    cycles(12);
+    send_rx(ev_remote(handle, 0, op_cookie[handle]));
+    drain("lost operation");
+    if (model_open[handle]) begin
+      fail($sformatf("bench: handle %0d not closed by its double-bit error", handle));
+    end
+  endtask
+
+  task automatic test_close_order();
+    int flush_tag;
+    open_and_send(0, 40, 50, 2, 0);
+    open_and_send(1, 1, 40, 3, 0);
+    wait_streams();
+    flush_tag = tag();
+    send_flush(0, 40, flush_tag);
+    wait_streams();
+    stall_first_bank(24);
+
+    // handle 1's fragment sent waits at the pins behind events for the stalled bank
+    for (int f = 0; f < 40; f++) begin /* verilator unroll_disable */
+      send_tx(ev_sent(0, op_cookie[0]));
+    end
+    send_tx(ev_sent(1, op_cookie[1]));
+    cycles(60);
+    if (tx_items.size() == 0) begin
+      fail("bench: transmit stream not held by the stalled bank");
+    end
+
+    // its ack comes first, and neither the completion nor the flush answer may follow it
+    send_acks(1, 0, 0);
+    wait_accepted("rx", "ack of handle 1 beside the held transmit stream", 100);
+    expect_flush_waits(flush_tag, 60);
+    if (tx_items.size() == 0) begin
+      fail("bench: fragment sent of handle 1 taken before the transmit stream was released");
+    end
+    @(negedge clk);
+    cpl_hold = 1'b0;
+    drain("close order");
+    if (flush_pending(flush_tag) || expected_cpl[1].size() != 0 || model_open[1]) begin
+      fail("handle 1 not completed, or its flush not answered, once its fragment sent was taken");
+    end
+    send_acks(0, 0, 39);
+    drain("close order");
+    check_counters("close order");
+  endtask
+
+  task automatic test_flush_overtake();
+    int flush_tag;
+    longint opened;
+    stall_first_bank(24);
+
+    // stale resends for the stalled bank use its last credits and hold the retransmit stream
+    for (int k = 0; k < 30; k++) begin /* verilator unroll_disable */
+      send_rt(ev_remote(8 * (90 + k), 0, 0));
+    end
+    cycles(60);
+    if (rt_items.size() == 0) begin
+      fail("bench: retransmit stream not held by the stalled bank");
+    end
+
+    op_cookie[0] = cookie();
+    send_tx(ev_open(0, 2, 7, 4, op_cookie[0]));
+    wait_accepted("tx", "open of handle 0", 20);
+    opened = tx_last_cycle;
+    flush_tag = tag();
+    send_flush(0, 7, flush_tag, opened + 19);
+    wait_accepted("fl", "flush of target 7", 40);
+    if (fl_last_cycle != opened + 20) begin
+      fail($sformatf("bench: flush taken %0d cycles after the open, meant 20", fl_last_cycle - opened));
+    end
+    expect_flush_waits(flush_tag, 60);
+    @(negedge clk);
+    cpl_hold = 1'b0;
+    wait_events();
+    expect_flush_waits(flush_tag, 60);
+    send_tx(ev_sent(0, op_cookie[0]));
+    send_tx(ev_sent(0, op_cookie[0]));
+    expect_flush_answered(flush_tag, 80);
+    send_acks(0, 0, 1);
+    drain("flush overtake");
+    check_counters("flush overtake");
+  endtask
+
+  task automatic test_stale_sent();
+    int h;
+    int old_cookie;
+    int flush_tag;
+    int target_tag;
+    int window_tag;
+    h = 5;
+    open_and_send(h, 64, 60, 6, 3);
+    wait_streams();
+    cycles(12);
+    old_cookie = op_cookie[h];
+    corrupt(h, double_mask(h));
+    send_tx(ev_sent(h, old_cookie));
+    drain("stale sent");
+    if (model_open[h]) begin
+      fail("bench: handle 5 not closed by its double-bit error");
+    end
+
+    // the new operation is counted by its own fragments only
+    open_and_send(h, 4, 61, 7, 0);
+    wait_streams();
+    flush_tag = tag();
+    send_flush(0, 61, flush_tag);
+    wait_streams();
+    for (int f = 0; f < 6; f++) begin /* verilator unroll_disable */
+      send_tx(ev_sent(h, old_cookie));
+    end
+    wait_streams();
+    expect_flush_waits(flush_tag, 40);
+    check_counters("stale sent, old cookie");
+    send_tx(ev_sent(h, op_cookie[h]));
+    send_tx(ev_sent(h, op_cookie[h]));
+    for (int f = 0; f < 3; f++) begin /* verilator unroll_disable */
+      send_tx(ev_sent(h, old_cookie));
+    end
+    wait_streams();
+    expect_flush_waits(flush_tag, 40);
+    send_tx(ev_sent(h, op_cookie[h]));
+    send_tx(ev_sent(h, op_cookie[h]));
+    expect_flush_answered(flush_tag, 80);
+    send_tx(ev_sent(h, old_cookie));
+    send_acks(h, 0, 3);
+    drain("stale sent");
+    send_tx(ev_sent(h, old_cookie));
+    drain("stale sent");
+    check_counters("stale sent");
+
+    // the lost operation still holds its target and window
+    target_tag = tag();
+    send_flush(0, 60, target_tag);
+    window_tag = tag();
+    send_flush(1, 6, window_tag);
+    expect_flush_waits(target_tag, 60);
+    expect_flush_waits(window_tag, 1);
+    release_flush(0, 60);
+    release_flush(1, 6);
+    expect_flush_answered(target_tag, 60);
+    expect_flush_answered(window_tag, 60);
+  endtask
+
+  task automatic test_release();
+    int tags [8];
+
+    // A and B in one epoch of target 7, A lost with target and window held; released early
+    open_and_send(20, 3, 7, 8, 1);
+    open_and_send(21, 2, 7, 9, 0);
+    wait_streams();
+    cycles(12);
+    lose(20);
+    tags[0] = tag();
+    send_flush(0, 7, tags[0]);
+    expect_flush_waits(tags[0], 40);
+    release_flush(0, 7);
+    expect_flush_waits(tags[0], 60);
+    send_tx(ev_sent(21, op_cookie[21]));
+    send_tx(ev_sent(21, op_cookie[21]));
+    expect_flush_answered(tags[0], 80);
+    send_acks(21, 0, 1);
+    tags[1] = tag();
+    send_flush(1, 8, tags[1]);
+    expect_flush_waits(tags[1], 40);
+    release_flush(1, 8);
+    expect_flush_answered(tags[1], 60);
+    drain("release before completion");
+
+    // a release with no flush outstanding does nothing, and one after the rest has completed
+    // answers at once
+    open_and_send(22, 2, 7, 10, 1);
+    open_and_send(23, 1, 7, 11, 0);
+    wait_streams();
+    cycles(12);
+    lose(22);
+    release_flush(0, 7);
+    tags[2] = tag();
+    send_flush(0, 7, tags[2]);
+    wait_streams();
+    send_tx(ev_sent(23, op_cookie[23]));
+    expect_flush_waits(tags[2], 60);
+    release_flush(0, 7);
+    expect_flush_answered(tags[2], 60);
+    send_acks(23, 0, 0);
+    drain("release after completion");
+
+    // a release while the flush waits in the request buffer behind a second flush of target 8
+    open_and_send(24, 1, 7, 10, 0);
+    open_and_send(25, 1, 8, 12, 0);
+    wait_streams();
+    cycles(12);
+    lose(24);
+    tags[3] = tag();
+    send_flush(0, 8, tags[3]);
+    tags[4] = tag();
+    send_flush(0, 8, tags[4]);
+    tags[5] = tag();
+    send_flush(0, 7, tags[5]);
+    wait_accepted("fl", "three flushes", 40);
+    release_flush(0, 7);
+    expect_flush_waits(tags[5], 60);
+    send_tx(ev_sent(25, op_cookie[25]));
+    expect_flush_answered(tags[3], 80);
+    expect_flush_answered(tags[4], 80);
+    expect_flush_answered(tags[5], 80);
+    if (response_cycle[tags[5]] < response_cycle[tags[3]]) begin
+      fail("flush of target 7 answered before the flush of target 8 ahead of it in the request buffer");
+    end
+    send_acks(25, 0, 0);
+    drain("release in the request buffer");
+
+    // two lost operations of window 10, one flush and two releases
+    tags[6] = tag();
+    send_flush(1, 10, tags[6]);
+    expect_flush_waits(tags[6], 40);
+    release_flush(1, 10);
+    expect_flush_waits(tags[6], 40);
+    release_flush(1, 10);
+    expect_flush_answered(tags[6], 60);
+
+    // every ack before the last fragments: only the target is held
+    open_and_send(26, 3, 7, 13, 1);
+    wait_streams();
+    send_acks(26, 0, 2);
+    wait_streams();
+    cycles(12);
+    corrupt(26, double_mask(26));
+    send_tx(ev_sent(26, op_cookie[26]));
+    drain("target held alone");
+    tags[7] = tag();
+    send_flush(1, 13, tags[7]);
+    expect_flush_answered(tags[7], 60);
+    tags[7] = tag();
+    send_flush(0, 7, tags[7]);
+    expect_flush_waits(tags[7], 40);
+    release_flush(0, 7);
+    expect_flush_answered(tags[7], 60);
+    check_counters("release");
   endtask
 
   // memory bist over all 18 macros
@@ -3076,16 +3389,8 @@ module act_tb;
     drain("after bist");
   endtask
 
-  initial begin
-    int seed;
-    void'($value$plusargs("test=%s", test_name));
-    trace = $test$plusargs("trace");
-    if ($value$plusargs("seed=%d", seed)) begin
-      random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1;
-    end
-    model_reset();
-    power_on();
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "ordering": test_ordering();
@@ -3098,9 +3403,56 @@ module act_tb;
       "reset": test_reset();
       "vectors": test_vectors();
       "random": test_random();
-      default: fail($sformatf("no test named %s", test_name));
+      "close_order": test_close_order();
+      "flush_overtake": test_flush_overtake();
+      "stale_sent": test_stale_sent();
+      "release": test_release();
+      default: fail($sformatf("no test named %s", name));
     endcase
-    finish_run();
+  endtask
+
+  // a run may name several tests, separated by commas, each after a core reset of its own
+  task automatic restart();
+    assert_core_reset();
+    cpl_hold = 1'b0;
+    cpl_ready_percent = 100;
+    flrsp_ready_percent = 100;
+    cycles(6);
+    release_core_reset();
+    wait_ready();
+    cycles(4);
+  endtask
+
+  initial begin
+    int seed;
+    int first;
+    int errors_before;
+    string names [$];
+    void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1;
+    end
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin /* verilator unroll_disable */
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    model_reset();
+    power_on();
+    foreach (names[i]) begin
+      if (i > 0) begin
+        restart();
+      end
+      errors_before = errors;
+      run_test(names[i]);
+      finish_run();
+      if (names.size() > 1) begin
+        $display("test %s: %0d errors", names[i], errors - errors_before);
+      end
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
