@@ -4,7 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work started.
 Each finding below has a failing case, and the plan was changed to remove it.
 The last column names the bench run, model or flow run that covers the case.
-Bench runs are named by their plusargs in the top's design file.
+Bench runs are named by their plusargs in the top's design file. Findings
+DR-11 to DR-14 come from a later review of the operation life cycle and the
+flush release, and DR-11, DR-13 and DR-14 changed the specification and the
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -65,3 +68,23 @@ Bench runs are named by their plusargs in the top's design file.
      - low
      - North strip and east column offset of 40 um, 1 um core margin, die near 216 x 224 um.
      - floorplan check; legal macro placement in CI's partition placement and the placed top
+   * - DR-11
+     - Handles 0 and 1 sit in different banks, and handle 1 has one fragment. With ``cpl_ready`` low and handle 0's bank out of credit, handle 1's fragment sent waits on ``tx_`` behind an event for that bank while its ack passes on ``rx_``. The handle closes at a remote count of zero with its local count still 1, and the late fragment sent counts as a protocol error, or lowers the next operation's count if the handle has been reopened.
+     - high
+     - A handle closes, and its completion is emitted, only when both counts are zero, by whichever event comes last. The window decrement still leaves at remote completion and the target decrement at local completion, and the closing record carries the completion with its decrement.
+     - bench ``+test=close_order``; flush protocol model (``flush_close_on_remote`` shows the failure)
+   * - DR-12
+     - A flush accepted after an open that still waits in the transmit input register (no queue credit or fold room) is taken first and toggles the epoch, so the open counts after the flush and the flush is answered early.
+     - high
+     - None needed. A request is taken only after every open accepted at or before its edge has been steered, which the ingress reports as its count of waiting opens.
+     - bench ``+test=flush_overtake``
+   * - DR-13
+     - After an error completion the transmit engine's remaining fragment sent events of the lost operation reach the handle after software has opened it again, and lower the new operation's local count, because fragment sent carried no cookie.
+     - medium
+     - Fragment sent carries the operation's cookie in ``tx_data[56:32]``, as an open does. One whose cookie differs from that of its open handle is stale. A fragment sent on a closed handle, or on a local count of zero with a matching cookie, stays a protocol error.
+     - bench ``+test=stale_sent``; flush protocol model (``flush_sent_without_cookie`` shows the failure)
+   * - DR-14
+     - Software releases a lost operation for a flush accepted after its open, but whether an open counts before a flush was not fixed at the pins. While a flush waits in the request buffer (full pending table, no fold room for its check), an open accepted after it can be steered first and count in the old epoch. If that operation is lost, software owes no release for the flush, which then never answers. After DR-11 the window count can also be lowered before a double-bit error, so window held is not always set.
+     - high
+     - Steering gives an open accepted after a waiting request of its object the epoch that the request will leave, unless an unanswered flush of the object is pending. Window held comes from a per-row flag of the remote count. The specification states when a release may be issued: held flag set, the only outstanding flush of the object, the open accepted at or before that flush, once.
+     - bench ``+test=release``; flush protocol model (``flush_waiting_old_epoch`` shows the failure)
