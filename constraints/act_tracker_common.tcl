@@ -20,7 +20,7 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
 # spine inputs: lanes, credits, commands and test pins, 700 ps of the cycle spent at the top
-set spine_inputs [get_ports {rst_n lane_tx_valid lane_tx_data[*] lane_rx_valid lane_rx_data[*] lane_rt_valid lane_rt_data[*] ret_credit inject_valid inject_handle[*] inject_mask[*] bist_mode bist_start scan_en scan_mode}]
+set spine_inputs [get_ports {rst_n lane_tx_valid lane_tx_data[*] lane_rx_valid lane_rx_data[*] lane_rt_valid lane_rt_data[*] ret_credit inject_valid inject_handle[*] inject_mask[*] bist_mode bist_start scan_en}]
 set_input_delay {*}$core_outside -max 700 $spine_inputs
 set_input_delay {*}$core_outside -min 0 $spine_inputs
 

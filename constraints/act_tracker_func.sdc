@@ -2,7 +2,7 @@
 create_clock -name core_clk -period 1176 [get_ports clk]
 
 # functional mode: scan and bist pins are held low
-set_case_analysis 0 [get_ports {scan_en scan_mode bist_mode}]
+set_case_analysis 0 [get_ports {scan_en bist_mode}]
 
 source constraints/act_tracker_common.tcl
 

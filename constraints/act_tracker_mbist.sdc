@@ -2,7 +2,7 @@
 create_clock -name core_clk -period 1176 [get_ports clk]
 
 # memory bist mode: scan pins are held low
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set_case_analysis 0 [get_ports scan_en]
 # memory bist mode: the collars select the bist controller
 set_case_analysis 1 [get_ports bist_mode]
 

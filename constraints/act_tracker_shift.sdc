@@ -2,7 +2,7 @@
 create_clock -name core_clk -period 10000 [get_ports clk]
 
 # scan shift mode: scan enable and scan mode are held high
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+set_case_analysis 1 [get_ports scan_en]
 
 source constraints/act_tracker_common.tcl
 

@@ -304,7 +304,7 @@ must be revisited once both levels have clock trees.
    * - Partition ports
      - Budget outside the partition
      - Clock
-   * - inputs: ``rst_n``, ``lane_*``, ``ret_credit``, ``inject_*``, ``bist_*``, ``scan_en``, ``scan_mode``
+   * - inputs: ``rst_n``, ``lane_*``, ``ret_credit``, ``inject_*``, ``bist_*``, ``scan_en``
      - 700 ps input delay
      - ``core_clk``
    * - outputs: ``credit_return``, ``ret_*``, ``init_done``, ``proto_err``, ``stale``, ``ecc_corr``, ``ecc_uncorr``, ``bist_done``, ``bist_fail``

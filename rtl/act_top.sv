@@ -213,7 +213,6 @@ module act_top
     .bist_done(tracker_bist_done[0]),
     .bist_fail(tracker_bist_fail[0]),
     .scan_en(scan_en),
-    .scan_mode(scan_mode),
     .scan_in(scan_in[0*TRACKER_SCAN_CHAINS +: TRACKER_SCAN_CHAINS]),
     .scan_out(scan_out[0*TRACKER_SCAN_CHAINS +: TRACKER_SCAN_CHAINS])
   );
@@ -244,7 +243,6 @@ module act_top
     .bist_done(tracker_bist_done[1]),
     .bist_fail(tracker_bist_fail[1]),
     .scan_en(scan_en),
-    .scan_mode(scan_mode),
     .scan_in(scan_in[1*TRACKER_SCAN_CHAINS +: TRACKER_SCAN_CHAINS]),
     .scan_out(scan_out[1*TRACKER_SCAN_CHAINS +: TRACKER_SCAN_CHAINS])
   );
@@ -275,7 +273,6 @@ module act_top
     .bist_done(tracker_bist_done[2]),
     .bist_fail(tracker_bist_fail[2]),
     .scan_en(scan_en),
-    .scan_mode(scan_mode),
     .scan_in(scan_in[2*TRACKER_SCAN_CHAINS +: TRACKER_SCAN_CHAINS]),
     .scan_out(scan_out[2*TRACKER_SCAN_CHAINS +: TRACKER_SCAN_CHAINS])
   );
@@ -306,7 +303,6 @@ module act_top
     .bist_done(tracker_bist_done[3]),
     .bist_fail(tracker_bist_fail[3]),
     .scan_en(scan_en),
-    .scan_mode(scan_mode),
     .scan_in(scan_in[3*TRACKER_SCAN_CHAINS +: TRACKER_SCAN_CHAINS]),
     .scan_out(scan_out[3*TRACKER_SCAN_CHAINS +: TRACKER_SCAN_CHAINS])
   );

@@ -26,7 +26,6 @@ module act_tracker
   output logic                           bist_done,
   output logic [3:0]                     bist_fail,
   input  logic                           scan_en,
-  input  logic                           scan_mode,
   input  logic [TRACKER_SCAN_CHAINS-1:0] scan_in,
   output logic [TRACKER_SCAN_CHAINS-1:0] scan_out
 );

@@ -43,7 +43,7 @@ name = "mbist"
 sdc = ["constraints/act_tracker_mbist.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched on the placed database, and the RTL ties scan_out low"

@@ -112,7 +112,7 @@ proc place_west_pins {block names low high} {
 set edge [$block getDieArea]
 set height [$edge dy]
 set lanes [edge_ports $block {lane_tx_valid lane_tx_data* lane_rx_valid lane_rx_data* lane_rt_valid lane_rt_data* credit_return*}]
-set controls [edge_ports $block {clk rst_n inject_* bist_* scan_en scan_mode scan_in* scan_out*}]
+set controls [edge_ports $block {clk rst_n inject_* bist_* scan_en scan_in* scan_out*}]
 set retire [edge_ports $block {ret_credit ret_valid ret_data* init_done proto_err* stale* ecc_corr* ecc_uncorr*}]
 place_west_pins $block $lanes [expr {0.04 * $height}] [expr {0.45 * $height}]
 place_west_pins $block $controls [expr {0.45 * $height}] [expr {0.55 * $height}]
