@@ -77,29 +77,91 @@ none of the three positions served both. The column change of the second and
 third runs was not kept, and the floorplan is as the first run had it.
 
 A fourth run tested the first candidate fix: a run-time copy of the register
-file LEF under ``build/`` in which each signal pin is drawn 0.1 um long into
-the macro, where the M4 obstruction starts, given to the flow as
-``ADDITIONAL_LEFS`` on make's command line, in a build folder of its own, with
-the columns where the first run had them. Pin access then found five via
-access points for each macro pin in place of one::
+file LEF in which each signal pin is drawn 0.1 um long into the macro. Pin
+access then found five via access points for each macro pin in place of one,
+and the first pass finished. A fifth run, with the copy made by the flow
+(``ac37a28``), showed that the passes do not converge. After eight passes 2,365
+markers were left, 1,086 of them end-of-line keep-outs on M5 over the pins::
 
-    #macroValidViaAp       = 4200
+    Viol/Layer          V3     M4     V4     M5     V5     M6
+    EOL                  0     47      0    169      0      0
+    Metal Spacing        0    339      0     91      0      3
+    eolKeepOut           0    169      0   1086      0     18
 
-The first pass of detailed routing finished, and the passes converged::
+The run was stopped. The copy was also wrong: the macro's own M4 supply rails
+start 0.048 um in from its west edge, so a pin drawn 0.1 um long overlaps a
+rail wherever the two share a height (``rdata_out[0]`` at 0.048 to 0.072 um
+against VSS at 0 to 0.096 um). It was withdrawn.
 
-    [INFO DRT-0195] Start 0th optimization iteration.
-        Completing 100% with 8740 violations.
-    [INFO DRT-0195] Start 1st optimization iteration.
-        Completing 100% with 3566 violations.
+Register file pins on the M4 tracks
+-----------------------------------
 
-Its clock tree inserted 1,769 hold buffers, global routing had no overflow
-(M2 at 48.3%), and repair took setup from -67.2 ps to +2.3 ps. The run was
-still in its third pass when this record was written, so whether it routes
-clean is not known. The fix is not in the flow yet. It needs the copy made
-by the flow, the partition's configuration to name it, and the sign-off
-configurations' ``[[macro]]`` entries to name the same file, since sign-off
-holds the layout to the LEF it was made with. The register files have no
-drawn layout, so the longer pins contradict no GDS.
+The M4 tracks lie at 0.012 um plus multiples of 0.048 um, and the pin centres
+at 0.060 um plus multiples of 0.144 um above the macro's origin. A macro whose
+origin is a multiple of 0.048 um therefore has an M4 track through every pin,
+which the router can follow straight in from the west. The columns stood at
+13.5 and 48.18 um, on the row grid only, and a pin access run on that
+placement warned on every pin::
+
+    [WARNING DRT-0419] No routing tracks pass through the center of Term u_bank0_acks.u_sram/u_macro/rdata_out[0]
+    (840 such warnings, one for each pin of the four macros)
+
+With the same placement and the macros moved to 12.96 and 49.68 um, multiples
+of 2.16 um (the least common multiple of the row height and the M4 pitch),
+the warnings were gone and every pin had planar access::
+
+    #macroValidPlanarAp    = 420
+    #macroValidViaAp       = 0
+    #macroNoAp             = 0
+
+The floorplan now places each register file on that grid, at both levels, and
+``scripts/check_floorplan.py`` fails on a macro pin off the M4 tracks. The
+sixth run (``75d2bbf``) took the partition through detailed routing, fill and
+the GDS. Detailed routing converged in six passes::
+
+    Completing 100% with 6403 violations.   (pass 0)
+    Completing 100% with 1035 violations.
+    Completing 100% with 701 violations.
+    Completing 100% with 16 violations.
+    Completing 100% with 1 violations.
+    Completing 100% with 0 violations.
+
+Timing of the final database with its extracted parasitics, by
+``flow/final_timing.tcl`` for each mode and corner alone (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+     - Into the register files at SS
+     - Out of the register files at SS
+   * - func
+     - +16.4
+     - +21.2
+     - +5.5
+     - +291.3
+     - +810.0
+   * - mbist
+     - +16.4
+     - +21.2
+     - +6.4
+     - +645.7
+     - +810.0
+   * - shift
+     - +5,723.1
+     - +21.2
+     - +5.5
+     - n/a
+     - n/a
+
+The macro figures rest on the typical-only register file model and are
+estimates. The clock tree and global route logs of this run were lost when a
+later build started a new synthesis in the same folder, so its hold buffer
+count and congestion are not recorded here. The partition was then built again
+from the RTL with the review fixes, and that run is recorded under Sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -132,13 +194,20 @@ drawn layout, so the longer pins contradict no GDS.
      - 0 (M2 at 47.2%)
      - -114.0 ps, +1.9 ps
      - DRT-0255 in the first pass, both banks
-   * - 4, pins 0.1 um long
+   * - 4 and 5, pins 0.1 um long
      - 51.192, 105.256
      - 10 ps
      - 1,769
      - 0 (M2 at 48.3%)
      - -67.2 ps, +2.3 ps
-     - 8,740 markers after the first pass, 3,566 after the second, still running
+     - 2,365 markers after eight passes, stopped
+   * - 6, macros on the 2.16 um grid
+     - 51.192, 105.256 (rows at 12.96 and 49.68)
+     - 10 ps
+     - not recorded
+     - not recorded
+     - not recorded
+     - clean after six passes
 
 Sign-off
 --------
