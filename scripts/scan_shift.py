@@ -12,6 +12,7 @@ import json
 import os
 import random
 import re
+import shutil
 import subprocess
 import sys
 
@@ -403,6 +404,11 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     options = parser.parse_args()
 
+    for tool in ("openroad", "iverilog", "vvp"):
+        if shutil.which(tool) is None:
+            fail(f"{tool} is not on the path")
+    if "FLOW_HOME" not in os.environ:
+        fail("FLOW_HOME is not set")
     for path in [options.database] + ([options.partition] if options.partition else []):
         if not os.path.exists(path):
             fail(f"no database {path}")
@@ -414,7 +420,10 @@ def main():
     level_chains = os.path.join(work, "level.json")
     export_database(options.database, level_netlist, level_chains)
     level = json.load(open(level_chains))
+    if level["partitions"] and not options.partition:
+        fail(f"{level['design']} holds {len(level['partitions'])} partitions, and no partition database was given")
     netlists = [level_netlist]
+    partition = None
     partition_chains = None
     if options.partition:
         partition_netlist = os.path.join(work, "partition.v")
@@ -453,8 +462,16 @@ def main():
     left_out = own_flops - own_chained
     if left_out:
         problems.append(f"{len(left_out)} scan flops of {level['design']} are in no chain, such as {sorted(left_out)[:3]}")
+    if level["partitions"]:
+        partition_flops = set(partition["scan_flops"])
+        for instance in level["partitions"]:
+            reached = {flop.split("/", 1)[1] for flop in chained if flop.startswith(f"{instance}/")}
+            if reached != partition_flops:
+                problems.append(f"chains reach {len(reached)} of the {len(partition_flops)} scan flops in {instance}")
     lengths = [chain["length"] for chain in chains.values() if not chain["error"]]
-    print(f"{len(chains)} chains, {len(chained)} flops, longest {max(lengths, default=0)}, shortest {min(lengths, default=0)}")
+    through = sum(1 for chain in chains.values() if any("/" in flop and flop not in own_flops for flop in chain["flops"]))
+    print(f"{len(chains)} chains ({len(chains) - through} of {level['design']}, {through} through partitions), "
+          f"{len(chained)} flops, longest {max(lengths, default=0)}, shortest {min(lengths, default=0)}")
 
     # simulation
     good = {name: chain for name, chain in chains.items() if not chain["error"] and chain["length"] > 0}
