@@ -10,6 +10,7 @@ import glob
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -126,7 +127,7 @@ foreach macro $macros {
 """
 
 
-def macro_slack(level, database, partition_view, spef, work):
+def macro_slack(level, database, partition_view, spef, work, constraints, threads):
     libraries = sorted(glob.glob(os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*")))
     libraries = [library for library in libraries if re.search(r"_(LVT|RVT|SLVT)_SS_", library)]
     libraries.append(os.path.join(os.environ["FLOW_HOME"], f"platforms/asap7/lib/NLDM/{MACRO}.lib"))
@@ -141,14 +142,14 @@ def macro_slack(level, database, partition_view, spef, work):
         parasitics = "estimate_parasitics -placement"
         source = "placement parasitics, so the figures are estimates"
     for mode in MODES:
-        sdc = f"constraints/act_{'tracker' if level == 'partition' else 'top'}_{mode}.sdc"
+        sdc = os.path.join(constraints, f"act_{'tracker' if level == 'partition' else 'top'}_{mode}.sdc")
         if not os.path.exists(sdc):
             fail(f"no constraints {sdc}")
         script = os.path.join(work, f"{level}_{mode}_macros.tcl")
         with open(script, "w") as handle:
             handle.write(TIMING_SCRIPT % {"libs": " ".join(libraries), "database": os.path.abspath(database),
                                           "sdc": sdc, "parasitics": parasitics, "macro": MACRO})
-        output = run(["openroad", "-no_splash", "-exit", "-threads", "4", script], f"macro timing of {level} in {mode}")
+        output = run(["openroad", "-no_splash", "-exit", "-threads", str(threads), script], f"macro timing of {level} in {mode}")
         with open(os.path.join(work, f"{level}_{mode}_macros.log"), "w") as handle:
             handle.write(output)
         count = re.search(r"^MACROS ([0-9]+)$", output, re.M)
@@ -176,10 +177,16 @@ def main():
     parser.add_argument("--partition-view", default="build/tracker/views/act_tracker_SS.lib")
     parser.add_argument("--partition-spef", help="extracted parasitics of the partition, in place of estimates")
     parser.add_argument("--top-spef", help="extracted parasitics of the top, in place of estimates")
+    parser.add_argument("--constraints", default="constraints", help="folder of the mode constraints")
     parser.add_argument("--utilization-tolerance", type=float, default=UTILIZATION_TOLERANCE)
+    parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--work", default="build/checks/targets")
     options = parser.parse_args()
 
+    if shutil.which("openroad") is None:
+        fail("openroad is not on the path")
+    if "FLOW_HOME" not in os.environ:
+        fail("FLOW_HOME is not set")
     os.makedirs(options.work, exist_ok=True)
     for path in [options.partition] + ([options.top] if options.top else []):
         if not os.path.exists(path):
@@ -218,9 +225,9 @@ def main():
               f"whole design SLVT share {share:.1f}% of {total_cells} cells, partitions counted {top['partitions']} times (at most {SLVT_SHARE_MAX:.0f}%)")
 
     # macro paths
-    macro_slack("partition", options.partition, None, options.partition_spef, options.work)
+    macro_slack("partition", options.partition, None, options.partition_spef, options.work, options.constraints, options.threads)
     if options.top:
-        macro_slack("top", options.top, options.partition_view, options.top_spef, options.work)
+        macro_slack("top", options.top, options.partition_view, options.top_spef, options.work, options.constraints, options.threads)
 
     if problems:
         fail(f"{len(problems)} targets missed")
