@@ -1,12 +1,13 @@
 # Usage, from the project's root (paths in the environment):
-#   FLAT_TOP_NETLIST=... FLAT_PARTITION_NETLIST=... [FLAT_TOP_SPEF=... FLAT_PARTITION_SPEF=...] sta -no_splash -exit scripts/flat_timing.tcl
+#   FLAT_TOP_NETLIST=... FLAT_PARTITION_NETLIST=... [FLAT_TOP_SPEF=... FLAT_PARTITION_SPEF=...] [FLAT_CLOCKS=propagated] sta -no_splash -exit scripts/flat_timing.tcl
 # Before extraction, each level's netlist and placement parasitics come from its database:
 #   FLAT_EXPORT_DB=x.odb FLAT_EXPORT_NETLIST=x.v FLAT_EXPORT_SPEF=x.spef openroad -no_splash -exit scripts/flat_timing.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set slow_libs [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_2*]
-set fast_libs [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_FF_nldm_2*]
+set libraries(SS) [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_2*]
+set libraries(FF) [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_FF_nldm_2*]
 set macro_lib $platform/lib/NLDM/fakeregfile_128x64.lib
+set partition_names {u_tracker_se u_tracker_ne u_tracker_sw u_tracker_nw}
 
 proc need {name} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
@@ -18,7 +19,7 @@ proc need {name} {
 
 # export of one level, run by openroad
 if {[info exists ::env(FLAT_EXPORT_DB)]} {
-  foreach lib [concat $slow_libs [list $macro_lib]] {
+  foreach lib [concat $libraries(SS) [list $macro_lib]] {
     read_liberty $lib
   }
   read_db [need FLAT_EXPORT_DB]
@@ -32,25 +33,40 @@ set modes {func shift mbist}
 if {[info exists ::env(FLAT_MODES)]} {
   set modes $::env(FLAT_MODES)
 }
+set clocks [expr {[info exists ::env(FLAT_CLOCKS)] ? $::env(FLAT_CLOCKS) : "ideal"}]
+if {$clocks ni {ideal propagated}} {
+  puts "flat_timing: FAIL: FLAT_CLOCKS is ideal or propagated, not $clocks"
+  exit 1
+}
 
-# each mode in a session of its own, since constraints cannot be unloaded
+# each mode and corner in a session of its own, since constraints cannot be unloaded
+# and a divided clock's latency mixes corners when several are loaded
 if {![info exists ::env(FLAT_MODE)]} {
   need FLAT_TOP_NETLIST
   need FLAT_PARTITION_NETLIST
-  set threads [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 4}]
+  set threads [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 3}]
   set failed 0
   foreach mode $modes {
-    set ::env(FLAT_MODE) $mode
-    set status [catch {exec [info nameofexecutable] -no_splash -exit -threads $threads [info script] 2>@1} output]
-    foreach line [split $output \n] {
-      if {[regexp {^(mode|flat_timing|note)} $line]} { puts $line }
-    }
-    if {$status || ![regexp -line {^mode \S+ done$} $output]} {
-      if {![regexp -line {^mode \S+ \S+ \S+: worst} $output]} {
-        puts "flat_timing: mode $mode did not run:"
-        puts [join [lrange [split $output \n] end-20 end] \n]
+    foreach corner {SS FF} {
+      set ::env(FLAT_MODE) $mode
+      set ::env(FLAT_CORNER) $corner
+      set status [catch {exec [info nameofexecutable] -no_splash -exit -threads $threads [info script] 2>@1} output]
+      if {[info exists ::env(FLAT_LOGS)]} {
+        file mkdir $::env(FLAT_LOGS)
+        set log [open $::env(FLAT_LOGS)/$mode.$corner.log w]
+        puts $log $output
+        close $log
       }
-      set failed 1
+      foreach line [split $output \n] {
+        if {[regexp {^(mode|flat_timing|note)} $line]} { puts $line }
+      }
+      if {$status || ![regexp -line "^mode $mode $corner done\$" $output]} {
+        if {![regexp -line {^mode \S+ \S+ \S+: worst} $output]} {
+          puts "flat_timing: mode $mode at $corner did not run:"
+          puts [join [lrange [split $output \n] end-20 end] \n]
+        }
+        set failed 1
+      }
     }
   }
   if {$failed} {
@@ -62,19 +78,19 @@ if {![info exists ::env(FLAT_MODE)]} {
 }
 
 set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
 set sdc constraints/act_top_$mode.sdc
 if {![file exists $sdc]} {
   puts "flat_timing: FAIL: no constraints $sdc"
   exit 1
 }
-
-# libraries by corner
-define_corners slow fast
-foreach lib [concat $slow_libs [list $macro_lib]] {
-  read_liberty -corner slow $lib
+if {![info exists libraries($corner)] || [llength $libraries($corner)] == 0} {
+  puts "flat_timing: FAIL: no Liberty files for corner $corner"
+  exit 1
 }
-foreach lib [concat $fast_libs [list $macro_lib]] {
-  read_liberty -corner fast $lib
+
+foreach lib [concat $libraries($corner) [list $macro_lib]] {
+  read_liberty $lib
 }
 
 # both levels linked into one
@@ -82,24 +98,30 @@ read_verilog [need FLAT_PARTITION_NETLIST]
 read_verilog [need FLAT_TOP_NETLIST]
 link_design act_top
 set partitions [get_cells -filter "ref_name == act_tracker" *]
-if {[llength $partitions] != 4} {
-  puts "flat_timing: FAIL: [llength $partitions] partition instances linked, not 4"
+set linked [lsort [lmap partition $partitions { get_full_name $partition }]]
+if {$linked ne [lsort $partition_names]} {
+  puts "flat_timing: FAIL: partition instances $linked, not $partition_names"
   exit 1
 }
 
 # parasitics
 if {[info exists ::env(FLAT_TOP_SPEF)]} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner [need FLAT_TOP_SPEF]
-    foreach partition $partitions {
-      read_spef -corner $corner -path [get_full_name $partition] [need FLAT_PARTITION_SPEF]
-    }
+  read_spef [need FLAT_TOP_SPEF]
+  foreach partition $partitions {
+    read_spef -path [get_full_name $partition] [need FLAT_PARTITION_SPEF]
   }
 } else {
-  puts "note: mode $mode without parasitics, wires count as zero"
+  puts "note: mode $mode $corner without parasitics, wires count as zero"
 }
 
+# the port budgets follow the mean clock arrival once the tree is built
+if {$clocks eq "propagated"} {
+  set clock_tree_built 1
+}
 read_sdc $sdc
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
 
 # the locked uncertainty and derates, whatever the mode's file says
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -109,28 +131,134 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# slack, over every path group
 proc figures {mode corner kind} {
   set delay [expr {$kind eq "setup" ? "max" : "min"}]
-  set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
   set tns 0.0
-  foreach path $paths {
-    set tns [expr {$tns + [get_property $path slack]}]
+  set failing 0
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set slack [get_property $path slack]
+    if {$slack < 0} {
+      set tns [expr {$tns + $slack}]
+      incr failing
+    }
   }
-  set worst [find_timing_paths -path_delay $delay -corner $corner]
+  set worst {}
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
+    lappend worst [get_property $path slack]
+  }
   if {[llength $worst] == 0} {
-    puts "flat_timing: FAIL: mode $mode has no $kind path at the $corner corner"
+    puts "flat_timing: FAIL: mode $mode has no $kind path at $corner"
     exit 1
   }
-  set slack [get_property [lindex $worst 0] slack]
-  puts [format "mode %s %s %s: worst slack %.1f ps, TNS %.1f ps, %d failing endpoints" $mode $corner $kind $slack $tns [llength $paths]]
-  return [expr {$slack < 0}]
+  set slack [tcl::mathfunc::min {*}$worst]
+  puts [format "mode %s %s %s: worst slack %.1f ps, TNS %.1f ps, %d failing endpoints" $mode $corner $kind $slack $tns $failing]
+  return [expr {$slack < 0 || $failing > 0}]
 }
 
-set violated [figures $mode slow setup]
-incr violated [figures $mode fast hold]
+set violated [figures $mode $corner setup]
+incr violated [figures $mode $corner hold]
+
+# clock arrival at every flop, midway between the early and late arrival, which takes out the derates
+proc arrival {pin} {
+  set times {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
+        dict lappend times $clock [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  return [dict map {clock values} $times {
+    expr {1e12 * ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}
+  }]
+}
+
+proc level_of {name} {
+  foreach partition $::partition_names {
+    if {[string match $partition/* $name]} { return $partition }
+  }
+  return top
+}
+
+if {$clocks eq "ideal"} {
+  puts "note: mode $mode $corner with ideal clocks, so clock latency and skew are not measured"
+} else {
+  set flops [get_cells -filter "ref_name =~ SDFH*" [all_registers -edge_triggered -cells]]
+  set latency {}
+  set unclocked {}
+  foreach flop $flops {
+    set name [get_full_name $flop]
+    set level [level_of $name]
+    set times [arrival [get_pins -of_objects $flop -filter "name == CLK"]]
+    if {[dict size $times] == 0} {
+      dict incr unclocked $level
+      continue
+    }
+    dict for {clock time} $times {
+      dict set latency $name $clock $time
+      lappend spread($level,$clock) $time
+    }
+  }
+  foreach level [concat top $partition_names] {
+    set found [lsort [array names spread $level,*]]
+    if {[llength $found] == 0} {
+      puts "flat_timing: FAIL: mode $mode $corner: no clocked flop in $level"
+      exit 1
+    }
+    set line "mode $mode $corner latency $level:"
+    foreach key $found {
+      set clock [lindex [split $key ,] 1]
+      set times $spread($key)
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      append line [format " %s %d flops %.1f to %.1f ps (spread %.1f ps);" $clock [llength $times] $low $high [expr {$high - $low}]]
+    }
+    if {[dict exists $unclocked $level]} {
+      append line " [dict get $unclocked $level] flops without a clock in this mode"
+    }
+    puts [string trimright $line ";"]
+  }
+
+  # skew on every flop-to-flop path between the levels, from the worst setup and hold path of each endpoint
+  set top_flops {}
+  set partition_flops {}
+  foreach flop $flops {
+    if {[level_of [get_full_name $flop]] eq "top"} { lappend top_flops $flop } else { lappend partition_flops $flop }
+  }
+  foreach {direction from to} [list "top to partition" $top_flops $partition_flops "partition to top" $partition_flops $top_flops] {
+    set worst {}
+    set pairs 0
+    foreach path [find_timing_paths -path_delay min_max -from $from -to $to -group_path_count 1000000 -endpoint_path_count 1] {
+      set launch [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+      set capture [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+      set clock_from [get_full_name [get_property $path startpoint_clock]]
+      set clock_to [get_full_name [get_property $path endpoint_clock]]
+      if {![dict exists $latency $launch $clock_from] || ![dict exists $latency $capture $clock_to]} {
+        puts "flat_timing: FAIL: mode $mode $corner: no clock arrival for the path from $launch to $capture"
+        exit 1
+      }
+      set skew [expr {[dict get $latency $capture $clock_to] - [dict get $latency $launch $clock_from]}]
+      incr pairs
+      if {$worst eq "" || abs($skew) > abs([lindex $worst 0])} {
+        set worst [list $skew $launch $capture]
+      }
+    }
+    if {$pairs == 0} {
+      puts "flat_timing: FAIL: mode $mode $corner: no timed path from $direction"
+      exit 1
+    }
+    lassign $worst skew launch capture
+    puts [format "mode %s %s skew %s: worst %+.1f ps over %d paths, %s to %s" $mode $corner $direction $skew $pairs $launch $capture]
+  }
+}
+
 if {$violated} {
-  report_checks -path_delay max -corner slow -digits 1
-  report_checks -path_delay min -corner fast -digits 1
+  report_checks -path_delay max -digits 1
+  report_checks -path_delay min -digits 1
   exit 1
 }
-puts "mode $mode done"
+puts "mode $mode $corner done"
