@@ -3119,6 +3119,7 @@ module act_tb;
   task automatic test_flush_overtake();
     int flush_tag;
     longint opened;
+    longint held_from;
     stall_first_bank(24);
 
     // stale resends for the stalled bank use its last credits and hold the retransmit stream
@@ -3129,6 +3130,7 @@ module act_tb;
     if (rt_items.size() == 0) begin
       fail("bench: retransmit stream not held by the stalled bank");
     end
+    held_from = rt_last_cycle;
 
     op_cookie[0] = cookie();
     send_tx(ev_open(0, 2, 7, 4, op_cookie[0]));
@@ -3139,6 +3141,9 @@ module act_tb;
     wait_accepted("fl", "flush of target 7", 40);
     if (fl_last_cycle != opened + 20) begin
       fail($sformatf("bench: flush taken %0d cycles after the open, meant 20", fl_last_cycle - opened));
+    end
+    if (rt_last_cycle != held_from || rt_items.size() == 0) begin
+      fail("bench: retransmit stream moved before the flush was taken, so the open may not have waited");
     end
     expect_flush_waits(flush_tag, 60);
     @(negedge clk);
