@@ -12,5 +12,5 @@ set_drive 0 [get_ports clk]
 # scan ports
 set_input_delay {*}$core_outside -max 700 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 700 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 800 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]

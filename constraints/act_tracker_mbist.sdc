@@ -11,5 +11,5 @@ source constraints/act_tracker_common.tcl
 # scan ports, idle during bist
 set_input_delay {*}$core_outside -max 700 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 700 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 800 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]

@@ -313,8 +313,11 @@ must be revisited once both levels have clock trees.
    * - ``scan_in``, ``scan_out`` in shift mode
      - 4,000 ps each way
      - ``core_clk``
-   * - ``scan_in``, ``scan_out`` otherwise
-     - 700 ps each way
+   * - ``scan_in`` otherwise
+     - 700 ps input delay
+     - ``core_clk``
+   * - ``scan_out`` otherwise
+     - 800 ps output delay, because the path goes on to the top's ``scan_out`` port and its 590 ps of output delay
      - ``core_clk``
 
 Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs carry 5 fF, as a spine

@@ -19,6 +19,13 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# A chain's last flop drives its scan_out pin, and outside shift mode that path reaches the top's
+# scan_out port, which has 590 ps of output delay, so the partition keeps 341 ps of it.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.8]
+
 [[timing.port]]
 name = ["credit_return*", "ret_valid", "ret_data*", "init_done", "proto_err*", "stale*", "ecc_corr*", "ecc_uncorr*", "bist_done", "bist_fail*"]
 output_ns = [0.0, 0.8]

@@ -7,6 +7,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FLOW_HOME)/platforms/asap7/lib/NL
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(PARTITION_VIEWS)/act_tracker_FF.lib
 export HOLD_SLACK_MARGIN = 10
 
+# Repair aims 20% inside the slew and capacitance limits, because the scan enable tree's slew at
+# sign-off came out 9% over after repair on global route parasitics.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # clock tree
 # The tree is built without the stock repair, because the port budgets follow the tree. The post hook
 # applies them and repairs.
