@@ -9,6 +9,7 @@ import argparse
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -66,11 +67,15 @@ def main():
     os.makedirs(options.work, exist_ok=True)
     work = os.path.abspath(options.work)
     design = json.load(open("designs/act_top.json"))
-    passed = True
+    for tool in ("iverilog", "vvp") + (("openroad",) if options.netlist else ()):
+        if shutil.which(tool) is None:
+            fail(f"{tool} is not on the path")
+    failed = []
 
     if not options.no_rtl:
         sources = design["files"] + [MEMORY_MODEL, CLOCK_GATE_MODEL, BENCH]
-        passed &= simulate("rtl", sources, work)
+        if not simulate("rtl", sources, work):
+            failed.append("rtl")
 
     if options.netlist:
         if not options.partition:
@@ -86,10 +91,12 @@ def main():
             netlists.append(path)
         models = os.path.join(work, "cells.v")
         macro_files = scan_shift.write_cell_models(netlists, models)
-        passed &= simulate("netlist", netlists + [models] + macro_files + [BENCH], work)
+        if not simulate("netlist", netlists + [models] + macro_files + [BENCH], work):
+            failed.append("netlist")
 
-    if not passed:
-        fail("a control output was unknown after reset, or the run did not finish")
+    # the bench also fails when its traffic gave no completion, flush response or read, as its counts show
+    if failed:
+        fail(f"no FOUR-STATE PASS from the {' and '.join(failed)} run")
     print("four_state: PASS")
 
 
