@@ -1,8 +1,95 @@
-Own checks seen to fail
-=======================
+Own checks
+==========
 
-Every check that the project writes was run once on a bad input, in a
-scratch copy that was not committed, to show that it fails.
+The project's own checks cover what the sign-off command does not measure.
+``make checks`` runs every one of them on the databases named by the
+``CHECK_*`` variables (the placed ones by default, the final ones under
+``make signoff``) and fails when any of them fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - What it holds
+   * - ``four-state``
+     - ``scripts/four_state.py``
+     - no control output unknown after each reset, RTL and netlists
+   * - ``scan-shift``
+     - ``scripts/scan_shift.py``
+     - every chain of each level shifts a random pattern, at most 400 flops a chain
+   * - ``check-targets``
+     - ``scripts/check_targets.py``
+     - partition utilization 54%, SLVT share at most 28%, 50 ps setup slack into and out of every register file at SS
+   * - ``check-floorplan``
+     - ``scripts/check_floorplan.py``
+     - channels between partitions at most 12 um, pin sides, keep-out, macro orientation, chains, routing layers
+   * - ``flat-timing``
+     - ``scripts/flat_timing.tcl``
+     - setup and hold of both levels linked into one, every mode at SS and FF, with clock latency per level and skew between levels printed
+   * - ``ir-levels``
+     - ``scripts/ir_levels.py``
+     - static drop of the partition plus the top's drop at the partition, at most 3% per supply net
+
+The idle latency of at most 10 cycles has no script of its own, because the
+top's sign-off configuration judges ``bench_idle_latency_cycles`` as a goal.
+The spine between the east and west partitions holds the lane registers and is
+not a plain channel, so the channel limit is not applied to it.
+
+Results on the placed databases
+-------------------------------
+
+The checks were run at commit ``6ee6850`` with three threads, on copies of the
+placed partition (before the register files moved to the 2.16 um grid) and of
+the placed top, which was placed on an older partition abstract. Timing uses
+placement parasitics and ideal clocks, so clock latency and skew were not
+measured and the figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - scan shift, partition
+     - pass
+     - 12 chains, 4,508 flops, longest 376
+   * - scan shift, top with the four partitions
+     - pass
+     - 64 chains (16 of the top, 48 through the partitions), 23,956 flops, longest 388, shortest 106
+   * - utilization and SLVT
+     - pass
+     - partition 53.6%, SLVT 0% at both levels (LVT only)
+   * - register file paths, SS
+     - pass
+     - partition at least +347.3 ps in and +870.8 ps out, top at least +717.7 ps in and +870.5 ps out
+   * - floorplan, top
+     - fail
+     - channels 8.64 um on both sides, spine 24.19 um; both top register files have pins off the M4 tracks
+   * - floorplan, partition
+     - fail
+     - every register file has pins off the M4 tracks, a database older than the 2.16 um grid
+   * - flat timing
+     - fail
+     - func SS setup +9.8 ps, hold +23.8 ps; func FF hold -0.6 ps at 12 endpoints, the ``axi_phase`` output among them, on databases without hold repair; mbist SS setup -11.6 ps at 6 endpoints
+   * - four-state
+     - fail
+     - netlist run passes; the RTL run sees no completion, because the bench's fragment sent carries no cookie and is now stale
+   * - drop over both levels
+     - fail
+     - no sign-off report of the top yet
+
+The final partition was also run: its scan shift passes with the same 12 chains,
+and its own drop (``signoff run --only power,ir`` on a copy of the final
+database, 36.2 mW) is 0.293% on VDD and 0.288% on VSS at
+``u_bank0_state``, against the partition's 1.0%. The register file power
+rests on the configured 1.8 mW, so the drop is an estimate.
+
+Seen to fail
+------------
+
+Every check was run once on a bad input, in a scratch copy that was not
+committed, to show that it fails.
 
 .. list-table::
    :header-rows: 1
@@ -13,18 +100,33 @@ scratch copy that was not committed, to show that it fails.
    * - ``scripts/check_floorplan.py``
      - ``u_bank1_state`` turned to MY and moved 5 um in a copy of the placed partition
      - "in MY, pins must face west (R0)", "bank 1 macros are not in one column", "bank 1's column is not at the outer edge", exit 1
+   * - ``scripts/check_floorplan.py``, channels
+     - ``u_tracker_nw`` moved 5 um north in a copy of the placed top
+     - "channel between u_tracker_sw and u_tracker_nw is 13.64 um", exit 1
    * - ``scripts/scan_shift.py``
      - one flop's scan enable tied low; one scan input opened; a floorplan database
      - "31 of 64 bits differ"; a broken chain with "376 scan flops ... in no chain"; "no chain is stitched"; exit 1 each
+   * - ``scripts/scan_shift.py``, top
+     - one top flop's scan enable left floating; the top without its partition database; a partition copy with one flop taken out of its chain
+     - "scan_in[56] -> scan_out[56]: 64 of 64 bits differ"; "act_top holds 4 partitions, and no partition database was given"; "chains reach 4507 of the 4508 scan flops" for each instance; exit 1 each
    * - ``scripts/four_state.py``
      - an RTL copy with the reset of ``axi_bvalid`` removed
      - unknown ``axi_bvalid`` at cycles 9 to 13, exit 1
-   * - ``scripts/check_targets.py``
+   * - ``scripts/check_targets.py``, utilization
      - a utilization tolerance of 0.3 points
      - "MISS partition utilization 53.4%", exit 1
+   * - ``scripts/check_targets.py``, SLVT
+     - a copy of the placed partition with 10,389 cells swapped to their SLVT masters
+     - "MISS partition SLVT share 30.0% of 34632 cells", exit 1
+   * - ``scripts/check_targets.py``, register file paths
+     - a copy of the partition constraints with ``core_clk`` at 700 ps
+     - "MISS partition func: -128.7 ps setup slack into u_bank0_state.u_sram/u_macro", exit 1
    * - ``scripts/flat_timing.tcl``
-     - a missing partition netlist; the placed databases before hold repair
-     - an error naming the missing input; hold misses at the fast corner (-10.4 ps), exit 1
+     - a missing partition netlist; the placed databases before hold repair; an unknown ``FLAT_CLOCKS``
+     - an error naming the missing input; hold misses at FF (-0.6 ps) and setup misses in mbist (-11.6 ps), exit 1; "FLAT_CLOCKS is ideal or propagated", exit 1
+   * - ``scripts/ir_levels.py``
+     - no top report; a partition report from a run on the placed database; a report without its ir check; an item text that does not parse; a partition report with VDD raised to 2.8%
+     - "no sign-off report"; "the ir check of act_tracker did not judge (error)"; "has no ir check"; "unparsed ir item text"; "VDD drops 3.093 % over both levels"; exit 1 each
    * - ``scripts/bist_map.py``
      - a floorplan database; a top database with 60 scan inputs against 64 in the RTL
      - "not stitched"; the port count mismatch, exit 1
@@ -32,5 +134,19 @@ scratch copy that was not committed, to show that it fails.
      - the flush model without handle flags, the bank model with two forwarding stages, epochs read at the bank
      - each run fails as its expectation in the make fragment says, and ``make model`` checks that it does
 
-The SLVT share in ``scripts/check_targets.py`` has only been seen to pass,
-because the flow maps to LVT alone and no database with SLVT cells exists yet.
+The flat timing script printed "PASS" on the placed databases before it took
+the worst slack over every path group. It read only the first group's worst
+path, so 12 hold misses at FF and 6 setup misses in mbist went unreported. The
+seen-to-fail run above is that same input.
+
+Not yet checked
+---------------
+
+The clock latency and skew figures of the flat timing script have only been
+seen on the placed databases with clocks propagated through the unbuilt tree,
+which shows that they are computed but gives no usable figure. They have no
+limit in the specification and are printed only. The drop over both levels
+has been run only on reports made by copying the partition's report into the
+place of the top's, because no top has been routed. Its reading of the top's
+node voltages at the partition instances' pins is therefore unproven on a real
+top report.
