@@ -185,6 +185,7 @@ module act_four_state_tb;
     open[31:27] = window[4:0];
     open[56:32] = 25'(handle * 977);
     sent[9:0] = handle[9:0];
+    sent[56:32] = 25'(handle * 977);
     ack[9:0] = handle[9:0];
     ack[56:32] = 25'(handle * 977);
     send_tx(open);
