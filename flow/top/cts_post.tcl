@@ -20,7 +20,139 @@ foreach entry $::register_file_clocks {
   $iterm connect [lindex $best 1]
   utl::info FLW 942 "$name/$pin on [[lindex $best 1] getName]"
 }
+
+# The tree builder's latency balancing put 17 delay buffers ahead of the divider's clock gate, about
+# 460 ps at the slow corner, where the gate's branch lacked about 150 ps. They are taken out, and the
+# branches are balanced below with the timer's own figures.
+set balance_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    lappend balance_buffers $inst
+  }
+}
+foreach inst $balance_buffers {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Moves the sinks onto the end of a chain of delay buffers that starts on their net.
+proc delay_chain {name sinks steps location} {
+  set block [ord::get_db_block]
+  if {$steps == 0 || [llength $sinks] == 0} return
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set driver [[lindex $sinks 0] getNet]
+  for {set step 0} {$step < $steps} {incr step} {
+    set net [odb::dbNet_create $block ${name}_$step]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master ${name}_$step]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $driver
+    [$buffer findITerm Y] connect $net
+    set driver $net
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $driver
+  }
+}
+
+# partitions
+# One buffer amid the partitions' clock pins drives them from the clock root. A chain of delay buffers
+# then goes ahead of the partitions or of the rest of the tree, whichever is early, to balance the
+# partitions' flops (pin arrival plus the view's mean clock tree path at the slow corner) against the
+# top's mean flop arrival.
+set root [[$block findBTerm clk] getNet]
+set partition_net [odb::dbNet_create $block clk_partitions]
+$partition_net setSigType CLOCK
+set partition_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clkbuf_partitions]
+set sum_x 0
+set sum_y 0
+foreach name $::partition_clocks {
+  set iterm [[$block findInst $name] findITerm clk]
+  $iterm connect $partition_net
+  lassign [$iterm getAvgXY] found x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set count [llength $::partition_clocks]
+$partition_buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+$partition_buffer setPlacementStatus PLACED
+[$partition_buffer findITerm A] connect $root
+[$partition_buffer findITerm Y] connect $partition_net
+
+set view [open $::env(PARTITION_VIEWS)/act_tracker_SS.lib]
+set text [read $view]
+close $view
+if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> min_tree]
+    || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> max_tree]} {
+  utl::error FLW 944 "no clock tree path in the partition's slow view"
+}
+set insertion [expr {($min_tree + $max_tree) / 2.0}]
+
+global_connect
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set gated_clocks {}
+foreach pin [all_registers -clock axi_clk -clock_pins] {
+  dict set gated_clocks [get_full_name $pin] 1
+}
+set core_clocks {}
+set axi_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set pin [get_pins [$inst getName]/CLK]
+  if {[dict exists $gated_clocks [get_full_name $pin]]} {
+    lappend axi_clocks $pin
+  } else {
+    lappend core_clocks $pin
+  }
+}
+set partition_pins [get_pins -of_objects [get_nets clk_partitions] -filter "direction == input"]
+set partition_arrival [expr {[mean_arrival $partition_pins] + $insertion}]
+set flop_arrival [mean_arrival $core_clocks]
+set delay_step 23.0
+set steps [expr {round(abs($partition_arrival - $flop_arrival) / $delay_step)}]
+set late_sinks {}
+foreach iterm [$root getITerms] {
+  if {([$iterm getInst] eq $partition_buffer) == ($partition_arrival < $flop_arrival)} {
+    lappend late_sinks $iterm
+  }
+}
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+delay_chain clkbuf_delay $late_sinks $steps [list [$port_box xMin] [expr {[$port_box yMax] + 2000}]]
+utl::info FLW 945 [format "partitions: %d delay buffers for partition flops at %.1f ps (pins plus %.1f ps inside) and top flops at %.1f ps" \
+  $steps $partition_arrival $insertion $flop_arrival]
+
+# divider's clock gate
+set gate [lindex [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name =~ *u_clock_div*" *] 0]
+set gate_clock [[$block findInst [get_full_name $gate]] findITerm CLK]
+estimate_parasitics -placement
+set flop_arrival [mean_arrival $core_clocks]
+set axi_arrival [mean_arrival $axi_clocks]
+set steps [expr {max(0, round(($flop_arrival - $axi_arrival) / $delay_step))}]
+lassign [$gate_clock getAvgXY] found x y
+delay_chain clkbuf_gate_delay [list $gate_clock] $steps [list $x $y]
+global_connect
+estimate_parasitics -placement
+utl::info FLW 946 [format "divider gate: %d delay buffers for axi_clk flops at %.1f ps and core_clk flops at %.1f ps, now %.1f and %.1f ps" \
+  $steps $axi_arrival $flop_arrival [mean_arrival $axi_clocks] [mean_arrival $core_clocks]]
+utl::info FLW 947 [format "partition flops now at %.1f ps" [expr {[mean_arrival $partition_pins] + $insertion}]]
 
 # port budgets against the built tree, then setup and hold repair at both corners
 set ::clock_tree_built 1
