@@ -66,8 +66,8 @@ ack, to stay within five minutes.
 The checker keeps, for each handle, whether its operation is still
 outstanding locally and remotely and how many of its fragment sent events the
 bank has applied. It marks the operations that are open, or lost and not yet
-released, when a flush request is accepted. The model checks the following, and a step that breaks one stops
-the run with its trace.
+released, when a flush request is accepted. The model checks the following,
+and a step that breaks one stops the run with its trace.
 
 * A flush-local is never answered while an operation opened before its
   request is not locally complete, and a flush never while one is not
