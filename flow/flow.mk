@@ -31,7 +31,7 @@ place-tracker: $(tracker)/place/act_tracker.odb
 views-tracker: $(tracker)/views/act_tracker.lef
 
 $(tracker)/stamps/synth: FORCE
-	$(call stamp,$(tracker_rtl) designs/act_tracker.json flow/tracker/config.mk constraints/act_tracker_flow.sdc constraints/act_tracker_common.tcl,$(dont_use))
+	$(call stamp,$(tracker_rtl) flow/tracker/config.mk constraints/act_tracker_flow.sdc constraints/act_tracker_common.tcl,$(dont_use))
 
 $(tracker)/stamps/floorplan: FORCE
 	$(call stamp,flow/floorplan.py flow/tracker/floorplan.mk flow/tracker/floorplan.tcl flow/tracker/scan_swap.tcl flow/tracker/pdn.tcl flow/scan.tcl)
@@ -141,7 +141,7 @@ floorplan-top: $(top)/floorplan/act_top.odb
 place-top: $(top)/place/act_top.odb
 
 $(top)/stamps/synth: FORCE
-	$(call stamp,$(top_rtl) designs/act_top.json flow/top/config.mk constraints/act_top_flow.sdc constraints/act_top_common.tcl,$(dont_use))
+	$(call stamp,$(top_rtl) flow/top/config.mk constraints/act_top_flow.sdc constraints/act_top_common.tcl,$(dont_use))
 
 $(top)/stamps/floorplan: FORCE | $(tracker)/views/act_tracker.lef
 	$(call stamp,flow/floorplan.py flow/top/floorplan.mk flow/top/floorplan.tcl flow/top/scan_swap.tcl flow/top/pdn.tcl flow/scan.tcl $(tracker)/views/act_tracker.lef $(tracker)/views/act_tracker_SS.lib)
