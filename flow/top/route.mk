@@ -25,7 +25,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # The first global route of the top ended with 123 overflows in 2.5 million (M6 73, M4 27, M2 21), all in
 # the north strip around the low target macro, where the flush and fold logic crowd beside it. Detailed
 # routing is left to clear them rather than stopping at the global route.
-export ALLOW_CONGESTION = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # final report and layout
 export PRE_FINAL_REPORT_TCL = flow/top/final_pre.tcl
