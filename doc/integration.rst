@@ -271,6 +271,12 @@ uncertainty, the top takes 700 ps for the spine and the partition 441 ps.
 Every partition output leaves a register at the boundary, and the top's retire
 queue bypass and completion merge follow the pin within the same period, so
 outputs leave 800 ps to the top and take 341 ps inside the partition.
+Every partition input is driven by a top register or by the top's input
+buffer through the spine, which takes at least 20 ps at FF, so the partition's
+inputs carry a minimum delay of 20 ps and its outputs one of 0 ps. The top's
+flat timing checks the whole path. In the partition's sixth routed run, the
+shift-mode path from ``bist_mode`` to a register file's read enable missed
+hold at FF by 1.0 ps against a minimum delay of 0 ps.
 
 The figures were checked on the placed databases, with placement parasitics
 and ideal clocks at both levels, and with the partition's views carrying its

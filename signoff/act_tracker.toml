@@ -32,7 +32,7 @@ output_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.7]
+input_ns = [0.02, 0.7]
 output_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
