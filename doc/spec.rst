@@ -561,9 +561,10 @@ The partition outline is 114.048 x 95.040 um, set by 54% utilization of
 standard cells, taps and the four macros over the core. The macros stand in
 two columns with their pins facing the partition's west pin edge, and the
 outline is a multiple of the site and track pitches so that the mirrored copies
-stay on the top's grid. The top die is 254.016 x 244.350 um: two partitions on
+stay on the top's grid. The partition's area is 10,839.1 um2. The top die is
+254.016 x 261.090 um (66,321.2 um2): two partitions on
 each side of a 24.192 um spine, 8.64 um channels between the partitions of a
-column, the east column 44.352 um above the south edge, a 43 um north strip for
+column, the east column 44.352 um above the south edge, a 60 um north strip for
 the target macros and their fold logic, and the 20 x 30 um keep-out 15 um east
 of the spine's centreline. The derivation of each figure, the port budgets of
 the partition and the power grid are in the integration notes (Pambiche-ACT
@@ -632,3 +633,11 @@ Structure
    * - ``act_fifo``
      - both
      - small synchronous FIFO
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``c0e0e25``, after the changes that the first
+routed runs and the review of the close order, stale fragment sent events and
+the release condition called for. A later change to ``rtl/`` must name, in its
+commit message, the report, review item or failing test that requires it.
