@@ -86,7 +86,7 @@ The top's die follows from the partition outline and these rules: a 24.192 um
 spine between the columns, a core margin of 0.864 um at the sides and 1.08 um
 at top and bottom, partitions on the 0.192 um grid of the M4 and M6 tracks and
 8.64 um apart in height, the east column at least 40 um above the south edge,
-and a strip of at least 40 um north of the west column.
+and a strip of at least 60 um north of the west column.
 
 .. list-table::
    :header-rows: 1
@@ -110,16 +110,18 @@ and a strip of at least 40 um north of the west column.
      - 142.008, 0
      - none
    * - Die
-     - 254.016 x 244.350
+     - 254.016 x 261.090
      -
 
 The channels between the north and south partitions of a column are 8.64 um
 wide. The spine runs from x = 114.912 to 139.104 um, so its centreline is at
 127.008 um and the keep-out's west edge is 15 um east of it. The south pins sit
 on the 27.1 um of south edge between the south-west partition and the
-keep-out. The north strip above the west column is 43.4 um tall and holds the
+keep-out. The north strip above the west column is 60.1 um tall and holds the
 target-count macros in MY, pins facing the spine, each with its fold pipeline
 on its pin side in a channel sized from the fold's cell area at 55% density.
+The strip was 43.4 um tall until the first global route of the top with the
+reviewed RTL overflowed there 1,186 times (record: Top from placement to GDS).
 
 .. list-table::
    :header-rows: 1
