@@ -19,8 +19,8 @@ ci: ci-function ci-flow
 	@echo "ci: 9 passed, 0 failed"
 
 ci-function:
-	signoff run signoff/act_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top -j $(THREADS)
-	signoff run signoff/act_tracker.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_tracker -j $(THREADS)
+	signoff run signoff/act_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top -j $(THREADS)
+	signoff run signoff/act_tracker.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tracker -j $(THREADS)
 	python3 -m pytest -q tests
 	python3 scripts/four_state.py --work $(BUILD)/checks/ci_four_state
 
