@@ -160,8 +160,99 @@ Timing of the final database with its extracted parasitics, by
 The macro figures rest on the typical-only register file model and are
 estimates. The clock tree and global route logs of this run were lost when a
 later build started a new synthesis in the same folder, so its hold buffer
-count and congestion are not recorded here. The partition was then built again
-from the RTL with the review fixes, and that run is recorded under Sign-off.
+count and congestion are not recorded here.
+
+Sign-off of the sixth run, on the layout, deck and timing groups, passed
+placement, grid, routing, LVS, DRC (258 rules, no marker outside the rules
+that stock blocks break), slack, clocks and SDC, and failed on two causes:
+
+* structure: ``scan_mode`` was an unread input of the partition. It was taken
+  out of the partition's ports (``c0e0e25``).
+* electrical: 48 scan enable pins at up to 0.349 ns of slew against 0.32 ns.
+  Repair now aims 20% inside the slew and capacitance limits.
+
+The sign-off check of the partition's ``scan_out`` ports in functional mode
+also showed that the last flop of a chain drives the top's ``scan_out`` port
+in the same cycle, with 445 ps from ``clk`` to the pin in the view, so the
+partition's ``scan_out`` budget became 800 ps of output delay (``8e19738``).
+
+Seventh run, with the reviewed RTL
+----------------------------------
+
+The seventh run (``8e19738``, build of the frozen RTL) took the partition from
+synthesis to its timing views in 43 minutes on 8 threads. The clock tree has
+4,901 sinks and 423 leaf buffers, and repair inserted 1,687 hold buffers.
+Global routing had no overflow (M2 at 49.1%), and setup after its repair was
++0.1 ps. Detailed routing converged in six passes (5,778, 931, 535, 14, 2 and
+0 markers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+     - Into the register files at SS
+     - Out of the register files at SS
+   * - func
+     - +15.7
+     - +13.3
+     - +1.1
+     - +231.0
+     - +808.4
+   * - mbist
+     - +15.7
+     - +13.3
+     - +1.1
+     - +625.2
+     - +808.4
+   * - shift
+     - +5,745.1
+     - +13.3
+     - -1.0
+     - n/a
+     - n/a
+
+The shift-mode hold miss is the path from ``bist_mode`` to a register file's
+read enable, with the input's minimum delay at 0 ps. Every partition input is
+driven from a top register or the top's input buffer over the spine, so the
+partition's inputs now carry a minimum delay of 20 ps (``ce0b776``), and the
+sign-off slack check then passed in every mode and corner.
+
+Sign-off of the seventh run (``signoff run signoff/act_tracker.toml``) passed
+every group but three, each listed in ``signoff/pending``:
+
+* clocks: two clock pins on one BUFx12 leaf (fanout 15) reach 65.9 ps of slew
+  at TT against 60 ps. The flow repairs at SS and FF only.
+* rtl: 722 of 4,520 registers' next states are reported to differ from the
+  RTL and 778 are undecided, all downstream of the event queues' head entries
+  (``u_bank*.u_queue.entries[0][*]``), which the check lists as unmatched under
+  the same names on both sides. The final netlist is proved equal to the
+  synthesized one, and the bench passes on both netlists from random and
+  all-ones starts. The cause is not diagnosed.
+* record: the first run with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst mode and corner
+     - +15.7 ps (func and mbist at SS)
+   * - Hold slack, worst mode and corner
+     - +1.1 ps (func at FF), after the input budget change
+   * - Static drop, VDD and VSS
+     - 0.296% and 0.291%, against 1.0% (estimate, 1.8 mW per register file)
+   * - Power on the workload run
+     - 36.25 mW at SS (26.04 mW of it the register files' configured figure)
+   * - Line and branch coverage
+     - 98.7% and 98.2%
+   * - Mutants caught, all and control
+     - 29 of 30 and 19 of 20
+   * - Placed cells and utilization
+     - 37,428, 56.7% of the core with the macros
+
 
 .. list-table::
    :header-rows: 1
@@ -208,9 +299,16 @@ from the RTL with the review fixes, and that run is recorded under Sign-off.
      - not recorded
      - not recorded
      - clean after six passes
+   * - 7, reviewed RTL
+     - as run 6
+     - 10 ps
+     - 1,687
+     - 0 (M2 at 49.1%)
+     - not recorded, +0.1 ps
+     - clean after six passes
 
-Sign-off
---------
+Sign-off before routing
+-----------------------
 
 ``signoff run signoff/act_tracker.toml --out build/signoff/act_tracker -j 8``
 was run after the third run, with the partition synthesized and placed but not
@@ -231,12 +329,11 @@ from all ones::
 
     ERROR cycle 1: bist_fail high
 
-The RTL bench passes, so a BIST fail bit that starts at one in the netlist is
-not cleared by reset before the bench first looks at it. The record check
+The bench judged the outputs before the synchronous reset had acted. It now
+waits until each reset has been sampled at two edges of its clock, as the
+interface states, and gate-level simulation passes from every start. The record check
 fails because ``runs/signoff.csv`` has no row for the partition yet. Every
 failing item stands in ``signoff/pending``.
 
-Not run: detailed routing to completion, fill, the final report, the GDS, the
-partition's timing views, the routed timing per mode at SS and FF, the top
-from its clock tree on, the top's sign-off, and the project's own checks on
-final databases.
+The routed runs above replace every item of that run that waited on a final
+database.
