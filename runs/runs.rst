@@ -99,7 +99,7 @@ ideal clocks.
      - Partition from placement to GDS
    * - route-tracker, run 4 (trial, pins 0.1 um long)
      - partition
-     - detailed route, second pass done (still running)
+     - detailed route, stopped after its second pass
      - +2.3 (global route, slow and fast)
      - 0
      - +10 (margin)
@@ -108,3 +108,69 @@ ideal clocks.
      - 5,984 um2, 56%
      - ``30bf6c9`` with a run-time LEF on make's command line
      - Partition from placement to GDS
+   * - route-tracker, run 5 (pins 0.1 um long, in the flow)
+     - partition
+     - detailed route, stopped after eight passes
+     - not recorded
+     - 0
+     - +10 (margin)
+     - 0
+     - 2,365 router markers
+     - not recorded
+     - ``ac37a28``
+     - Partition from placement to GDS
+   * - final-tracker, run 6 (macros on the 2.16 um grid)
+     - partition
+     - GDS and views
+     - +16.4 (SS, extracted)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 router markers; sign-off DRC clean
+     - 4,826 um2 of cells
+     - ``75d2bbf``
+     - Partition from placement to GDS
+   * - final-tracker, run 7 (frozen RTL)
+     - partition
+     - GDS and views, sign-off
+     - +15.7 (SS, extracted)
+     - 0
+     - +1.1 (FF); -1.0 in shift before the input budget
+     - 0
+     - 0 router markers; sign-off DRC clean
+     - 4,855 um2 of cells, 37,428 placed cells
+     - ``8e19738``, signed with ``ce0b776``
+     - Partition from placement to GDS
+   * - cts-top, run 1
+     - top
+     - clock tree (stopped)
+     - -429 (flow, both corners)
+     - not recorded
+     - -531 (flow); 7,983 hold buffers
+     - not routed
+     - not run
+     - not recorded
+     - ``a5d0f6c`` on the partition of run 6
+     - Top from placement to GDS
+   * - grt-top, run 2
+     - top
+     - global route (stopped, GRT-0116)
+     - -89.6 (flow, both corners)
+     - not recorded
+     - -162.8 (flow); 2,000 hold buffers
+     - 123
+     - not run
+     - not recorded
+     - ``3721d14`` on the partition of run 6
+     - Top from placement to GDS
+   * - grt-top, run 3 (frozen RTL, 40 um north strip)
+     - top
+     - global route (stopped for run 4)
+     - not recorded
+     - not recorded
+     - 2,473 hold buffers
+     - 1,186
+     - not run
+     - not recorded
+     - ``e491a0a``
+     - Top from placement to GDS

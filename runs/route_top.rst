@@ -1,0 +1,108 @@
+Top from placement to GDS
+=========================
+
+The top ``act_top`` was placed on the final views of the routed partition
+(run 6 of the partition record) and taken through its clock tree on 8 threads.
+Slack figures marked "one corner" come from an OpenSTA session with only that
+corner's libraries loaded, with placement parasitics and the functional
+constraints, as sign-off times them. The flow's own figures read both corners
+in one session.
+
+Clock tree of the partitions
+----------------------------
+
+The tree builder put the four partitions and the divider's clock gate on one
+macro tree and balanced it against the register tree. It took the partitions'
+insertion delay into account in the wrong direction, and placed 16 delay
+buffers ahead of the macro tree::
+
+    [INFO CTS-0033] Balancing latency for clock core_clk
+       23.2  376.7 ^ delaybuf_15_core_clk/Y (BUFx12_ASAP7_75t_L)
+       31.7  464.6 ^ wire6610/Y (BUFx24_ASAP7_75t_L)
+        0.0  464.6 ^ u_tracker_ne/clk (act_tracker)
+      445.2  909.9 ^ u_tracker_ne/scan_out[9] (act_tracker)
+
+The partitions' clock pins were reached at 465 ps and their flops some 480 ps
+after the top's. Repair after the tree found 4,800 setup misses (worst
+-429 ps) and inserted 7,983 hold buffers, and the run was stopped.
+
+The top now holds the partitions' clock pins off the tree, as it already did
+for the register files. After the tree is built, one BUFx24 amid the four
+pins drives them from the clock root. The timer then compares the partitions'
+flops (the pins' arrival plus the view's mean clock tree path, 212 ps at SS)
+with the top's mean flop arrival, and a chain of BUFx12 delay buffers goes
+ahead of whichever side is early.
+
+With the partitions off the tree, the builder's balancing still put 17 delay
+buffers ahead of the clock gate, about 460 ps at SS where about 150 ps were
+missing, so the axi_clk flops came at 730 ps against about 300 ps for the
+core_clk flops. Those buffers are taken out, and a chain sized by the timer
+goes ahead of the gate. The hook reports::
+
+    [INFO FLW-0945] partitions: 3 delay buffers for partition flops at 364.3 ps (pins plus 212.2 ps inside) and top flops at 431.9 ps
+    [INFO FLW-0946] divider gate: 3 delay buffers for axi_clk flops at 340.3 ps and core_clk flops at 413.5 ps, now 410.7 and 413.5 ps
+    [INFO FLW-0947] partition flops now at 443.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Before repair, func, one corner
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+   * - builder's own balancing
+     - -235.3 ps
+     - -373.0 ps
+     - not run
+   * - partitions and gate balanced by the hook
+     - -80.9 ps
+     - -58.1 ps
+     - -39.3 ps
+
+The remaining setup misses are in the flush logic (``u_flush/target_epoch``)
+and on ``axi_phase``, and the hold misses on the flush request slots and the
+first flop of a scan chain, which repair is there to fix.
+
+With both corners in one session, the flow still reads the generated
+``axi_clk`` late, as the closing notes of the sign-off command warn for a
+divided clock, and its repair saw hold at -162 ps where one corner at a time
+gave -58 ps. It inserted 2,000 hold buffers.
+
+Global route
+------------
+
+The first global route of the top (on the placed top of the unreviewed RTL)
+ended with 123 overflows and stopped the flow::
+
+    M2              468626        136497           29.13%             1 /  0 / 21
+    M4              458202         90579           19.77%             1 /  0 / 27
+    M6              294285         50126           17.03%             1 /  0 / 73
+    Total          2528599        565094           22.35%             3 /  1 / 123
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Every overflow lies in the north strip between x = 80 and 95 um and y = 190
+and 240 um, beside the low target macro, where the flush window logic and
+both fold pipelines are placed around it. Horizontal routes there have only
+M6 over the macro. The flow was set to let global routing finish with its
+overflow (``-allow_congestion``) for detailed routing to clear.
+
+The frozen RTL, whose flush steering compares each waiting request against
+every open, made it worse. The third run, placed on the final views of the
+partition's seventh run, ended global routing with 1,186 overflows, again all
+in the north strip (x = 40 to 95 um, y = 180 to 240 um)::
+
+    M2              469897        143279           30.49%             3 /  0 / 199
+    M4              459212        100798           21.95%             3 /  0 / 229
+    M6              295081         50979           17.28%             4 /  0 / 623
+    Total          2538302        612318           24.12%            12 /  2 / 1186
+
+That is too much to leave to detailed routing, and the run was stopped. The
+north strip was raised from 40 to 60 um (``698bc39``), which takes the die from
+254.016 x 244.350 um to 254.016 x 261.090 um. The fourth run's global route
+then had no overflow on any layer (M3 the fullest at 24.6%), and it is the
+run that goes on to detailed routing. Its placed setup slack was +2.4 ps in
+func and mbist mode, and the clock tree hook reported::
+
+    [INFO FLW-0945] partitions: 1 delay buffers for partition flops at 363.3 ps (pins plus 210.1 ps inside) and top flops at 395.7 ps
+    [INFO FLW-0946] divider gate: 2 delay buffers for axi_clk flops at 323.3 ps and core_clk flops at 373.0 ps, now 370.3 and 373.0 ps
+    [INFO FLW-0947] partition flops now at 390.0 ps
