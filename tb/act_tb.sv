@@ -650,7 +650,8 @@ module act_tb;
     noise = {random32(), random32()};
     tx_valid = streams_enabled && tx_items.size() != 0 && tx_items[0].not_before <= cycle;
     tx_data = tx_valid ? tx_items[0].data : noise;
-    rx_valid = streams_enabled && rx_items.size() != 0 && rx_items[0].not_before <= cycle;
+    rx_valid = streams_enabled && rx_items.size() != 0 && rx_items[0].not_before <= cycle
+               && rx_items[0].after_tx <= tx_accepted;
     rx_data = rx_valid ? rx_items[0].data : ~noise;
     rt_valid = streams_enabled && rt_items.size() != 0 && rt_items[0].not_before <= cycle;
     rt_data = rt_valid ? rt_items[0].data : {noise[31:0], noise[63:32]};
@@ -1281,8 +1282,8 @@ module act_tb;
     tx_items.push_back('{data, not_before, 0});
   endtask
 
-  task automatic send_rx(input logic [63:0] data, input longint not_before = 0);
-    rx_items.push_back('{data, not_before, 0});
+  task automatic send_rx(input logic [63:0] data, input longint not_before = 0, input longint after_tx = 0);
+    rx_items.push_back('{data, not_before, after_tx});
   endtask
 
   task automatic send_rt(input logic [63:0] data, input longint not_before = 0);
@@ -1714,6 +1715,7 @@ module act_tb;
     int value;
     int handles [3];
     int rows;
+    longint start;
 
     // one edge: sent, ack and resend of one fragment
     h = 100;
@@ -1841,6 +1843,49 @@ module act_tb;
       check_counters("behind a full queue");
     end
     close_all("behind a full queue");
+
+    // one handle on every stream at each edge, over eight handles in eight banks, and no stream waits
+    for (int k = 0; k < 8; k++) begin /* verilator unroll_disable */
+      open_and_send(320 + k, 2, 32, 10, 0);
+    end
+    drain("one handle per edge");
+    start = cycle + 2;
+    for (int k = 0; k < 8; k++) begin /* verilator unroll_disable */
+      send_tx(ev_sent(320 + k, op_cookie[320 + k]), start);
+      send_rx(ev_remote(320 + k, 0, op_cookie[320 + k]), start);
+      send_rt(ev_remote(320 + k, 1, op_cookie[320 + k]), start);
+    end
+    wait_streams();
+    if (tx_last_cycle != start + 8 || rx_last_cycle != start + 8 || rt_last_cycle != start + 8) begin
+      fail($sformatf("eight events a stream, one handle on every stream at each edge, took %0d %0d %0d cycles, not 8",
+                     tx_last_cycle - start, rx_last_cycle - start, rt_last_cycle - start));
+    end
+    for (int k = 0; k < 8; k++) begin /* verilator unroll_disable */
+      send_tx(ev_sent(320 + k, op_cookie[320 + k]));
+      send_acks(320 + k, 1, 1);
+    end
+    drain("one handle per edge");
+
+    // two banks of one partition at one event a cycle each, one of them with a decrement for
+    // every event and the other with stale events, which retire nothing
+    for (int r = 0; r < 96; r++) begin /* verilator unroll_disable */
+      open_and_send(8 * r, 1, 2 * r, r % WINDOWS, 0);
+    end
+    drain("two banks of one partition");
+    start = cycle + 2;
+    for (int r = 0; r < 96; r++) begin /* verilator unroll_disable */
+      send_tx(ev_sent(8 * r, op_cookie[8 * r]), start);
+      send_rx(ev_remote(8 * r + 4, 0, 0), start);
+    end
+    wait_streams();
+    if (tx_last_cycle > start + 96 || rx_last_cycle > start + 96) begin
+      fail($sformatf("two banks of one partition took %0d and %0d cycles for 96 events each",
+                     tx_last_cycle - start, rx_last_cycle - start));
+    end
+    for (int r = 0; r < 96; r++) begin /* verilator unroll_disable */
+      send_acks(8 * r, 0, 0);
+    end
+    drain("two banks of one partition");
 
     // same-handle events a few cycles apart
     for (int gap = 1; gap <= 4; gap++) begin /* verilator unroll_disable */
@@ -2008,6 +2053,23 @@ module act_tb;
       $display("note: read and write taken at cycles %0d and %0d", read_taken_cycle, write_taken_cycle);
     end
     check_counters("read beside a write");
+
+    // a read taken at the axi edge after a clear returns the cleared count
+    send_tx(ev_sent(53, 0));
+    drain("read after a clear");
+    fork
+      axi_write(REG_PROTO_ERR_COUNT, 32'h0, 4'hF, write_resp);
+      begin
+        axi_slot();
+        axi_read(REG_PROTO_ERR_COUNT, data, resp);
+      end
+    join
+    if (read_taken_cycle != write_taken_cycle + 2) begin
+      fail($sformatf("bench: read taken at cycle %0d, not one axi edge after the write at %0d", read_taken_cycle, write_taken_cycle));
+    end else if (data != 32'h0) begin
+      fail($sformatf("read one axi edge after a clear returned %h", data));
+    end
+    check_counters("read after a clear");
   endtask
 
   logic [11:0] unlisted_addresses [10] = '{12'h014, 12'h018, 12'h01C, 12'h030, 12'h048, 12'h080, 12'h100,
@@ -2071,6 +2133,26 @@ module act_tb;
     end
     drain("flag sweep open");
     check_counters("flag sweep open");
+
+    // every row with its local count above zero and its remote count at zero, so that target
+    // held alone keeps the handle open
+    for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
+      open_and_send(h, 2, 500 + h % 12, 28 + h % 4, 1);
+      send_acks(h, 0, 0);
+    end
+    drain("flag sweep target held");
+    for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
+      arm_injection(h, double_mask(h + 5));
+      send_acks(h, 1, 1);
+      wait_streams();
+      cycles(6);
+    end
+    drain("flag sweep target held");
+    for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
+      send_tx(ev_sent(h, op_cookie[h]));
+    end
+    drain("flag sweep target held");
+    check_counters("flag sweep target held");
 
     for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
       open_and_send(h, 1, 500 + h % 12, 28 + h % 4, 1);
@@ -2639,6 +2721,54 @@ module act_tb;
       send_tx(ev_sent(900 + j, op_cookie[900 + j]));
     end
     close_all("runs of opens");
+
+    // fresh opens behind a full increment queue. Duplicate opens of open handles in every
+    // partition each raise a count at steering and lower it again from their bank, which keeps
+    // every decrement queue of the target word macro busy. Flush-locals come in pairs right
+    // behind the opens of their targets, so that the second check waits behind the first, and
+    // the pairs are spaced unevenly to meet the queue in several phases.
+    for (int k = 0; k < 32; k++) begin /* verilator unroll_disable */
+      open_and_send(960 + k, 1, 300 + k, 5, 0);
+    end
+    drain("flush behind duplicate opens");
+    for (int j = 0; j < 144; j++) begin /* verilator unroll_disable */
+      if (j < 128) begin
+        send_tx(ev_open(960 + j % 32, 1, 2 * (j % 64), 6, cookie()));
+      end
+      for (int pair = 0; pair < 2; pair++) begin /* verilator unroll_disable */
+        if (j % 8 == 7 && j >= 16) begin
+          h = 992 + 2 * ((j - 16) / 8) + pair;
+          send_tx(ev_sent(h, op_cookie[h]));
+        end
+      end
+      for (int pair = 0; pair < 2; pair++) begin /* verilator unroll_disable */
+        if (j % 8 == 3 + (j / 8) % 4 && j < 128) begin
+          h = 992 + 2 * (j / 8) + pair;
+          t = 129 + 2 * (2 * (j / 8) + pair);
+          op_cookie[h] = cookie();
+          send_tx(ev_open(h, 1, t, 7, op_cookie[h]));
+          send_flush(0, t, tag(), 0, tx_accepted + longint'(tx_items.size()));
+        end
+      end
+    end
+    wait_streams(8000);
+    close_all("flush behind duplicate opens");
+
+    // the same with an ack one edge behind each fresh open, once the queue has filled
+    for (int j = 0; j < 96; j++) begin /* verilator unroll_disable */
+      send_tx(ev_open(960 + j % 32, 1, 2 * (j % 64), 6, cookie()));
+      if (j >= 32 && j % 4 == (j / 4) % 4) begin
+        h = 32 + (j - 32) / 4;
+        op_cookie[h] = cookie();
+        send_tx(ev_open(h, 1, 192 + 2 * ((j - 32) / 4), 7, op_cookie[h]));
+        send_rx(ev_remote(h, 0, op_cookie[h]), 0, tx_accepted + longint'(tx_items.size()));
+      end
+    end
+    wait_streams(8000);
+    for (int i = 0; i < 16; i++) begin /* verilator unroll_disable */
+      send_tx(ev_sent(32 + i, op_cookie[32 + i]));
+    end
+    close_all("ack behind duplicate opens");
   endtask
 
   // back-pressure at the completion port and same-bank bursts
@@ -3220,6 +3350,7 @@ module act_tb;
 
   task automatic test_release();
     int tags [8];
+    int buffered [4];
 
     // A and B in one epoch of target 7, A lost with target and window held; released early
     open_and_send(20, 3, 7, 8, 1);
@@ -3285,6 +3416,33 @@ module act_tb;
     end
     send_acks(25, 0, 0);
     drain("release in the request buffer");
+
+    // the same with a window flush in the request buffer
+    open_and_send(27, 1, 9, 14, 0);
+    open_and_send(28, 1, 8, 15, 0);
+    wait_streams();
+    cycles(12);
+    lose(27);
+    buffered[0] = tag();
+    send_flush(0, 8, buffered[0]);
+    buffered[1] = tag();
+    send_flush(0, 8, buffered[1]);
+    buffered[2] = tag();
+    send_flush(1, 14, buffered[2]);
+    wait_accepted("fl", "three flushes", 40);
+    release_flush(1, 14);
+    expect_flush_waits(buffered[2], 60);
+    send_tx(ev_sent(28, op_cookie[28]));
+    expect_flush_answered(buffered[0], 80);
+    expect_flush_answered(buffered[1], 80);
+    expect_flush_answered(buffered[2], 80);
+    send_acks(28, 0, 0);
+    buffered[3] = tag();
+    send_flush(0, 9, buffered[3]);
+    expect_flush_waits(buffered[3], 40);
+    release_flush(0, 9);
+    expect_flush_answered(buffered[3], 60);
+    drain("window release in the request buffer");
 
     // two lost operations of window 10, one flush and two releases
     tags[6] = tag();
