@@ -12,35 +12,42 @@ OpenROAD-flow-scripts.
 
 ![act_top after placement](runs/act_top_place.png)
 
-The design is **not signed off**. Both levels are placed from committed
-scripts and the RTL passes its bench with mutants at both levels. The
-partition's clock tree and global route are clean, but its detailed route
-stops at the register file pins (`runs/route_tracker.rst`), so no GDS exists
-yet, and every open sign-off item is listed in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at `c0e0e25` (specification, RTL freeze). The
+partition is routed to GDS and its views, and its whole sign-off run passes every group except two that
+stand open in `signoff/pending`: the RTL comparison downstream of the event queues' head entries, and
+clock slew at TT on one leaf. The top is placed on the partition's final views with its own clock
+balancing, and its global route has no overflow; its detailed route, GDS and sign-off are the current
+work (`runs/route_top.rst`).
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run and commit |
 | --- | --- | --- | --- |
-| Sustained events | 3.0 a cycle | 3.0 | bench `+test=workload` in `make ci`, a1ab50b |
-| Idle latency, event pin to completion pin | 10 cycles | 9 | bench `+test=latency` in `make ci`, a1ab50b |
-| Full BIST pass over 18 macros | 50,000 cycles | 5,127 | bench `+test=mbist` in `make ci`, a1ab50b |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 27 / 18, partition 29 / 19 | `signoff --only mutants` in `make ci`, a1ab50b |
-| Placed setup slack, partition, func / mbist (SS, OCV) | no worse than -59 ps at placement | +1.8 / +1.8 ps, TNS 0 | `make place-tracker`, 5d87067 |
-| Placed setup slack, top, func / mbist (SS, OCV) | no worse than -59 ps at placement | +9.8 / +10.0 ps, TNS 0 (estimate, partition views) | `make place-top`, 5d87067 |
-| Macro path setup slack (SS) | at least 50 ps | into +331 ps, out of +871 ps (estimate, typical-only macro model) | `make place`, 5d87067 |
-| Flat timing over both levels, func (placed, ideal clocks) | setup and hold not negative | setup +82.7 ps; hold -10.4 ps at FF before any hold repair | `make flat-timing`, c79c2f8 |
-| Sign-off, partition | SIGNOFF PASS | FAIL: function, size and coverage pass; detailed routing stops at the register file pins, so every layout and timing check has no database; gate simulation fails (listed in `signoff/pending`) | `signoff run signoff/act_tracker.toml`, 714911c |
-| Partition utilization | 54% | 53.6% | `make place-tracker`, 5d87067 |
-| SLVT share | at most 28% | 0% (LVT only) | `make check-targets`, ed8fcae |
-| Scan chain length | at most 400 | partition 376, top 388 | `make place`, 5d87067 |
-| Partition outline | from 54% | 114.048 x 95.040 um (10,839 um2) | `make floorplan-tracker`, 5d87067 |
-| Die outline | from the floorplan | 254.016 x 244.350 um (62,069 um2) | `make floorplan-top`, 5d87067 |
-| Cells after synthesis, partition / top | about 24,000 / 15,000 | 35,732 / 42,081 (above the estimate) | `make synth-tracker synth-top`, 5d87067 |
+| Sustained events | 3.0 a cycle | 3.0 | partition sign-off run, bench `+test=workload`, 0d41d5c |
+| Idle latency, event pin to completion pin | 10 cycles | 9 | partition sign-off run, bench `+test=latency,ordering`, 0d41d5c |
+| Full BIST pass over 18 macros | 50,000 cycles | 5,127 | partition sign-off run, bench `+test=mbist`, 0d41d5c |
+| Line and branch coverage | 90% | partition 98.7% / 98.2%; top passes | partition sign-off run, 0d41d5c; `signoff --only coverage` on the top, 0d41d5c |
+| Mutants caught, all / control | 85% / 70% | top 29 / 19 of 30 / 20, partition 29 / 20 | `signoff --only mutants`, ffda6ed |
+| Sign-off, partition | SIGNOFF PASS | FAIL on the record row only, which that run wrote; open: rtl, clocks (`signoff/pending`) | `signoff run signoff/act_tracker.toml --record`, routed run 7 (8e19738), signed at 0d41d5c |
+| Routed setup slack, partition, worst mode (SS, OCV, extracted) | not negative | +15.7 ps (func and mbist) | partition sign-off run, 0d41d5c |
+| Routed hold slack, partition, worst mode and corner | not negative | +1.1 ps (func at FF) | partition sign-off run, 0d41d5c |
+| Clock slew, partition | 60 ps | 65.9 ps at TT on 2 of 4,518 clock pins (open) | partition sign-off run, 0d41d5c |
+| Macro path setup slack, partition (SS) | at least 50 ps | into +231.0 ps, out of +808.4 ps (estimate, typical-only macro model) | `make final-tracker`, 8e19738 |
+| Static IR drop, partition | 1.0% of the 3% | VDD 0.296%, VSS 0.291% (estimate, 1.8 mW per macro) | partition sign-off run, 0d41d5c |
+| Partition power on the workload | none | 36.25 mW at SS | partition sign-off run, 0d41d5c |
+| Detailed route markers, partition | 0 | 0; sign-off DRC clean | `make final-tracker`, 8e19738 |
+| Placed setup slack, top, func / mbist (SS, OCV) | not negative | +2.4 / +2.4 ps (estimate, partition views) | `make place-top`, 698bc39 |
+| Global route overflow, top | 0 | 0 | `make grt-top`, 698bc39 |
+| Partition utilization | 54% | 56.7% of the core with macros, placed cells 37,428 | partition sign-off run, 0d41d5c |
+| SLVT share | at most 28% | 0% (LVT only) | `make check-targets`, placed databases |
+| Scan chain length | at most 400 | partition 377 (final), top 388 (placed) | `scripts/scan_shift.py` on the final partition, 0d41d5c |
+| Partition outline (locked goal) | from 54% | 114.048 x 95.040 um (10,839.1 um2) | `make floorplan-tracker`, 8e19738 |
+| Die outline (locked goal) | from the floorplan | 254.016 x 261.090 um (66,321.2 um2) | `make floorplan-top`, 698bc39 |
+| Cells after synthesis, partition | about 24,000 (limit 48,000) | 35,914 | partition sign-off run, 0d41d5c |
 
-Placed figures use placement parasitics and ideal clocks, and figures that
-rest on the register files' typical-only model or on the partition's
-abstract are estimates. Each run is recorded in `runs/`.
+Placed figures use placement parasitics and ideal clocks, and figures that rest on the register files'
+typical-only model or on the partition's abstract are estimates. Each run is recorded in `runs/`;
+`runs/signoff.csv` is written by `signoff run --record`.
 
 ## Contents
 
@@ -70,9 +77,11 @@ KLayout, Python 3 with pytest, and rumur from Debian's packages for
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: bench with mutants at both levels, reference model tests, four-state simulation, partition flow through global placement with `signoff --early` on both levels and the floorplan check |
+| `make ci` | the test command: bench, coverage and mutants at both levels, reference model tests, four-state simulation, partition flow through global placement with `signoff --early` on both levels and the floorplan check |
 | `make place` | both levels through placement |
+| `make final-tracker views-tracker`, `make final-top views-top` | each level through routing to its final database, GDS, netlist, SPEF and constraints, and its timing views per corner |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and the project's own checks |
 | `make model` | the Murphi models (outside CI) |
-| `make four-state`, `make scan-shift`, `make check-targets`, `make flat-timing`, `make bist-map` | the project's own checks |
+| `make checks` (`four-state`, `scan-shift`, `check-targets`, `check-floorplan`, `flat-timing`, `ir-levels`), `make bist-map` | the project's own checks |
 
 `build/` holds every result and is never committed.
