@@ -62,7 +62,7 @@ RTL.
      - With the input logic east of the keep-out, about 200 wires pass through a 6 um gap between the keep-out and the east column.
      - medium
      - Event, clock and reset pins sit on the 27 um of south edge west of the keep-out, and the east column starts 40 um up.
-     - floorplan check (``scripts/check_floorplan.py``, pin sides and keep-out); the global route of the top has not run yet
+     - floorplan check (``scripts/check_floorplan.py``, pin sides and keep-out); the top's fourth global route has no overflow on any layer, none beside the keep-out (record: Top from placement to GDS)
    * - DR-10
      - A die of exactly 214 x 218 um leaves no core margin, and the target macros do not fit their strip with a halo.
      - low
