@@ -57,7 +57,7 @@ proc delay_chain {name sinks steps location} {
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set driver [[lindex $sinks 0] getNet]
   for {set step 0} {$step < $steps} {incr step} {
-    set net [odb::dbNet_create $block ${name}_$step]
+    set net [odb::dbNet_create $block ${name}_net_$step]
     $net setSigType CLOCK
     set buffer [odb::dbInst_create $block $master ${name}_$step]
     $buffer setLocation {*}$location
