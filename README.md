@@ -10,7 +10,7 @@ flush-local requests for 32 windows and 512 targets. It is built in ASAP7 at
 hardened partition `act_tracker` and 18 register-file macros, with
 OpenROAD-flow-scripts.
 
-![act_top after placement](runs/act_top_place.png)
+![act_top after detailed routing](runs/act_top_route.png)
 
 The design is **not signed off**. The RTL is frozen at `c0e0e25` (specification, RTL freeze). The
 partition is routed to GDS and its views, and its whole sign-off run passes every group except two that
