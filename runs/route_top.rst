@@ -106,3 +106,52 @@ func and mbist mode, and the clock tree hook reported::
     [INFO FLW-0945] partitions: 1 delay buffers for partition flops at 363.3 ps (pins plus 210.1 ps inside) and top flops at 395.7 ps
     [INFO FLW-0946] divider gate: 2 delay buffers for axi_clk flops at 323.3 ps and core_clk flops at 373.0 ps, now 370.3 and 373.0 ps
     [INFO FLW-0947] partition flops now at 390.0 ps
+
+Fourth run to GDS and sign-off
+------------------------------
+
+The fourth run (``698bc39``, 6 threads) went on from its clean global route.
+After the tree, repair inserted 1,977 hold buffers, and 179 more after global
+routing, many of them for hold misses that only the two-corner session sees
+(above). Detailed routing converged in five passes (7,604, 963, 574, 8 and 0
+markers) in 31 minutes. The clock tree hook of this run named three delay
+chain nets like their buffers, which Yosys cannot read in one netlist, so
+``flow/top/rename_nets.tcl`` renamed them on the final database and extracted
+it again. The hook now gives them names of their own.
+
+Timing of the final database, one mode and corner at a time
+(``flow/final_timing.tcl``, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - func
+     - -33.9 (TNS -763)
+     - +6.2
+     - +103.2
+     - +3.1
+   * - mbist
+     - -0.1
+     - +6.2
+     - +103.2
+     - +3.1
+   * - shift
+     - +5,270
+     - -218.1
+     - +5,577
+     - -146.1
+
+The setup misses run from the fold queue's room flag through the ingress's
+open steering into the flush unit's epoch bits, whose steering now compares
+every open with the waiting flush requests. The path crosses the die twice
+(fold in the north strip, ingress at the south end of the spine, flush back
+north), and 300 ps of it is buffered wire. The shift-mode hold misses are the
+timer's reading of the divider's clock gate with its test enable held at 1,
+through which OpenSTA passes no clock edge, so the axi_clk flops appear at
+68 ps against about 320 ps for core_clk. The sign-off command times that gate
+and finds no shift-mode hold miss.
