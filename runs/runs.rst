@@ -174,3 +174,14 @@ ideal clocks.
      - not recorded
      - ``e491a0a``
      - Top from placement to GDS
+   * - final-top, run 4 (60 um north strip)
+     - top
+     - GDS and views, sign-off
+     - -33.9 (SS, extracted)
+     - -1,742 (sign-off, func SS)
+     - +2.9 (FF)
+     - 0
+     - 0 router markers; sign-off DRC clean
+     - 6,016 um2 of cells, 45,426 placed cells, die 254.016 x 261.090 um
+     - ``698bc39``, signed at ``00aeb72``
+     - Top from placement to GDS

@@ -12,12 +12,14 @@ OpenROAD-flow-scripts.
 
 ![act_top after detailed routing](runs/act_top_route.png)
 
-The design is **not signed off**. The RTL is frozen at `c0e0e25` (specification, RTL freeze). The
-partition is routed to GDS and its views, and its whole sign-off run passes every group except two that
-stand open in `signoff/pending`: the RTL comparison downstream of the event queues' head entries, and
-clock slew at TT on one leaf. The top is placed on the partition's final views with its own clock
-balancing, and its global route has no overflow; its detailed route, GDS and sign-off are the current
-work (`runs/route_top.rst`).
+The design is **not signed off**. The RTL is frozen at `c0e0e25` (specification, RTL freeze). Both
+levels are routed to GDS from committed scripts, with their netlists, SPEF, constraints and timing
+views. The partition's whole sign-off run passes every group but two, and the top's passes 23 checks,
+DRC and LVS among them. Every miss stands in `signoff/pending` with its figure and cause: at the top,
+setup misses of up to 34 ps on the flush steering path and 24 ps on the retire path, scan enable slew,
+clock slew at TT and static drop at the target macros; in the partition, the RTL comparison downstream
+of the event queues' head entries and clock slew at TT. The records are `runs/route_tracker.rst` and
+`runs/route_top.rst`.
 
 ## Targets and measured results
 
@@ -36,11 +38,20 @@ work (`runs/route_top.rst`).
 | Static IR drop, partition | 1.0% of the 3% | VDD 0.296%, VSS 0.291% (estimate, 1.8 mW per macro) | partition sign-off run, 0d41d5c |
 | Partition power on the workload | none | 36.25 mW at SS | partition sign-off run, 0d41d5c |
 | Detailed route markers, partition | 0 | 0; sign-off DRC clean | `make final-tracker`, 8e19738 |
-| Placed setup slack, top, func / mbist (SS, OCV) | not negative | +2.4 / +2.4 ps (estimate, partition views) | `make place-top`, 698bc39 |
+| Sign-off, top | SIGNOFF PASS | FAIL: 23 checks pass (DRC, LVS, routing, equiv, rtl, gatesim, crossings among them); slack, electrical, clocks, ir and levels open (`signoff/pending`) | `signoff run signoff/act_top.toml --record`, top run 4 (698bc39), signed at 00aeb72 with the allowances of 77e43c7 |
+| Routed setup slack, top, worst mode (SS, OCV, extracted) | not negative | func -33.9 ps (212 endpoints), mbist -24.1 ps (150 endpoints) | top sign-off run, 00aeb72 |
+| Routed hold slack, top, worst mode and corner | not negative | +2.9 ps (FF) | top sign-off run, 00aeb72 |
+| Flat timing over both levels, extracted (func) | setup and hold not negative | setup -33.9 ps at SS; hold -12.4 ps at FF on 34 endpoints | `make checks`, flat-timing, 00aeb72 |
+| Clock skew across the levels (func, SS) | none given | top to partition +84.7 ps, partition to top -73.0 ps; top flops 292.6 to 349.9 ps, partition flops 335.9 to 403.0 ps | `make checks`, flat-timing, 00aeb72 |
+| Static IR drop, top / sum with the partition | 2.0% / 3% | top VDD 2.28%, VSS 2.89% at the low target macro; sum at the partitions 0.39% and 0.54% | top sign-off run and `scripts/ir_levels.py`, 00aeb72 |
 | Global route overflow, top | 0 | 0 | `make grt-top`, 698bc39 |
-| Partition utilization | 54% | 56.7% of the core with macros, placed cells 37,428 | partition sign-off run, 0d41d5c |
-| SLVT share | at most 28% | 0% (LVT only) | `make check-targets`, placed databases |
-| Scan chain length | at most 400 | partition 377 (final), top 388 (placed) | `scripts/scan_shift.py` on the final partition, 0d41d5c |
+| Detailed route markers, top | 0 | 0; sign-off DRC clean | `make final-top`, 698bc39 |
+| Placed setup slack, top, func / mbist (SS, OCV) | not negative | +2.4 / +2.4 ps (estimate, partition views) | `make place-top`, 698bc39 |
+| Top coverage, lines / branches | 90% | 99.2% / 97.7% | top sign-off run, 00aeb72 |
+| Partition utilization | 54% | 56.7% of the core with macros after the clock tree and hold repair (open, placed 53.8%) | `make checks`, check-targets, 00aeb72 |
+| SLVT share | at most 28% | 0% (LVT only) | `make checks`, check-targets on the final databases, 00aeb72 |
+| Four-state reset simulation, RTL and final netlist | no unknown control output | none | `make checks`, four-state, 00aeb72 |
+| Scan chain length, and a pattern through every chain | at most 400 | partition 377, top 388 (64 chains, 23,996 flops, every pattern shifted through) | `make checks`, scan-shift on the final databases, 00aeb72 |
 | Partition outline (locked goal) | from 54% | 114.048 x 95.040 um (10,839.1 um2) | `make floorplan-tracker`, 8e19738 |
 | Die outline (locked goal) | from the floorplan | 254.016 x 261.090 um (66,321.2 um2) | `make floorplan-top`, 698bc39 |
 | Cells after synthesis, partition | about 24,000 (limit 48,000) | 35,914 | partition sign-off run, 0d41d5c |
