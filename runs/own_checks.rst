@@ -139,14 +139,40 @@ the worst slack over every path group. It read only the first group's worst
 path, so 12 hold misses at FF and 6 setup misses in mbist went unreported. The
 seen-to-fail run above is that same input.
 
+Final databases
+---------------
+
+``make checks`` ran on the final databases of the partition's seventh run and
+the top's fourth run, with their extracted parasitics and propagated clocks,
+and ``scripts/ir_levels.py`` on the two sign-off reports. It ended "checks:
+FAIL". Each miss stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - four-state, RTL and final netlists
+     - pass, no unknown control output
+   * - scan shift
+     - pass: partition 12 chains, longest 377; top 64 chains (16 of the top, 48 through the partitions), 23,996 flops, longest 388
+   * - check-targets
+     - miss: partition utilization 56.7% against 54% within 2 points; SLVT 0% at both levels; every register file path at least +228.9 ps into and +830.3 ps out of the macros at SS (estimates)
+   * - check-floorplan
+     - partition: the same utilization miss; top (run alone): pass, channels 8.64 um, spine 24.19 um, 64 chains, longest 388
+   * - flat timing
+     - func: setup -33.9 ps at SS on 161 endpoints, hold -12.4 ps at FF on 34; shift: hold -218.1 ps at SS, from the clock gate that OpenSTA does not pass with its test enable held; skew top to partition +84.7 ps, partition to top -73.0 ps at SS
+   * - drop over both levels
+     - pass: VDD 0.394%, VSS 0.540% at the partitions, against 3%
+
+The figures of the top's latency per level now come from a built tree, and
+the drop script read the top's node voltages at the partition instances from
+a real top report.
+
 Not yet checked
 ---------------
 
-The clock latency and skew figures of the flat timing script have only been
-seen on the placed databases with clocks propagated through the unbuilt tree,
-which shows that they are computed but gives no usable figure. They have no
-limit in the specification and are printed only. The drop over both levels
-has been run only on reports made by copying the partition's report into the
-place of the top's, because no top has been routed. Its reading of the top's
-node voltages at the partition instances' pins is therefore unproven on a real
-top report.
+The clock latency and skew figures have no limit in the specification and
+are printed only. The flat timing script reads the divider's clock gate as
+OpenSTA does, so in shift mode it reports hold misses that the sign-off
+command does not, and it has no way yet to tell them from real ones.
