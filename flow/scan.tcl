@@ -34,61 +34,38 @@ proc scan_swap {} {
   utl::info FLW 911 "$swapped flip-flops swapped to scan flip-flops"
 }
 
-# Chains are shared out between clock nets in proportion to their flops, so that no chain crosses
-# from one clock to another. The flops of one clock are cut into vertical strips of equal count,
-# one strip a chain, and each strip is walked from south to north.
+# In shift mode scan_mode holds the divider's clock gate open, so every register shifts on core_clk and
+# a chain may pass from the core clock's registers to the AXI clock's. The flops are cut into vertical
+# strips of equal count, one strip a chain, and each strip is walked from south to north.
 proc scan_stitch {chain_pairs max_length} {
   set block [ord::get_db_block]
 
-  set groups {}
+  set flops {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set clock [[[$inst findITerm CLK] getNet] getName]
-    dict lappend groups $clock $inst
-  }
-  set total 0
-  dict for {clock flops} $groups { incr total [llength $flops] }
-  set chain_count [llength $chain_pairs]
-  if {$chain_count < [dict size $groups]} {
-    utl::error FLW 912 "$chain_count chains for [dict size $groups] clocks"
-  }
-
-  # chains for each clock, largest first, at least one each
-  set shares {}
-  set left $chain_count
-  set remaining $total
-  foreach clock [lsort -command [list scan_by_size $groups] [dict keys $groups]] {
-    set count [llength [dict get $groups $clock]]
-    set others [expr {[dict size $groups] - [dict size $shares] - 1}]
-    set share [expr {max(1, min($left - $others, round(double($count) * $left / $remaining)))}]
-    dict set shares $clock $share
-    incr left -$share
-    incr remaining -$count
-  }
-
-  set chain 0
-  set longest 0
-  dict for {clock flops} $groups {
-    set strips [dict get $shares $clock]
-    set by_x [lsort -command scan_by_x $flops]
-    set length [expr {int(ceil(double([llength $by_x]) / $strips))}]
-    for {set strip 0} {$strip < $strips} {incr strip} {
-      set members [lrange $by_x [expr {$strip * $length}] [expr {($strip + 1) * $length - 1}]]
-      set ordered [lsort -command scan_by_y $members]
-      lassign [lindex $chain_pairs $chain] scan_in scan_out
-      scan_connect $block $scan_in $scan_out $ordered
-      set longest [expr {max($longest, [llength $ordered])}]
-      utl::info FLW 913 "chain $chain: $scan_in to $scan_out, [llength $ordered] flops on $clock"
-      incr chain
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
     }
+  }
+  set strips [llength $chain_pairs]
+  set by_x [lsort -command scan_by_x $flops]
+  set length [expr {int(ceil(double([llength $by_x]) / $strips))}]
+
+  set longest 0
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set members [lrange $by_x [expr {$strip * $length}] [expr {($strip + 1) * $length - 1}]]
+    set ordered [lsort -command scan_by_y $members]
+    lassign [lindex $chain_pairs $strip] scan_in scan_out
+    scan_connect $block $scan_in $scan_out $ordered
+    set longest [expr {max($longest, [llength $ordered])}]
+    set clocks {}
+    foreach flop $ordered {
+      dict incr clocks [[[$flop findITerm CLK] getNet] getName]
+    }
+    utl::info FLW 913 "chain $strip: $scan_in to $scan_out, [llength $ordered] flops, [join [lmap {clock count} $clocks {list $count on $clock}] {, }]"
   }
   if {$longest > $max_length} {
     utl::warn FLW 914 "longest chain has $longest flops, over the limit of $max_length"
   }
-}
-
-proc scan_by_size {groups a b} {
-  expr {[llength [dict get $groups $b]] - [llength [dict get $groups $a]]}
 }
 
 proc scan_by_x {a b} {

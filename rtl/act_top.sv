@@ -131,10 +131,17 @@ module act_top
   logic [1:0] mbist_fail;
   logic [4:0] bist_ctrl_done;
   logic [17:0] bist_macro_fail;
+  logic bist_start_sampled;
 
   // core reset register, taken again inside every partition
   always_ff @(posedge clk) begin
     core_rst_n <= rst_n;
+  end
+
+  // The BIST start is registered once here, because its port budget left too little of the cycle
+  // for the wire to the far partitions and their start logic.
+  always_ff @(posedge clk) begin
+    bist_start_sampled <= bist_start;
   end
 
   always_ff @(posedge clk) begin
@@ -209,7 +216,7 @@ module act_top
     .inject_handle(inject_handle),
     .inject_mask(inject_mask),
     .bist_mode(bist_mode),
-    .bist_start(bist_start),
+    .bist_start(bist_start_sampled),
     .bist_done(tracker_bist_done[0]),
     .bist_fail(tracker_bist_fail[0]),
     .scan_en(scan_en),
@@ -239,7 +246,7 @@ module act_top
     .inject_handle(inject_handle),
     .inject_mask(inject_mask),
     .bist_mode(bist_mode),
-    .bist_start(bist_start),
+    .bist_start(bist_start_sampled),
     .bist_done(tracker_bist_done[1]),
     .bist_fail(tracker_bist_fail[1]),
     .scan_en(scan_en),
@@ -269,7 +276,7 @@ module act_top
     .inject_handle(inject_handle),
     .inject_mask(inject_mask),
     .bist_mode(bist_mode),
-    .bist_start(bist_start),
+    .bist_start(bist_start_sampled),
     .bist_done(tracker_bist_done[2]),
     .bist_fail(tracker_bist_fail[2]),
     .scan_en(scan_en),
@@ -299,7 +306,7 @@ module act_top
     .inject_handle(inject_handle),
     .inject_mask(inject_mask),
     .bist_mode(bist_mode),
-    .bist_start(bist_start),
+    .bist_start(bist_start_sampled),
     .bist_done(tracker_bist_done[3]),
     .bist_fail(tracker_bist_fail[3]),
     .scan_en(scan_en),
@@ -456,7 +463,7 @@ module act_top
     .clk(clk),
     .rst_n(core_rst_n),
     .bist_mode(bist_mode),
-    .bist_start(bist_start),
+    .bist_start(bist_start_sampled),
     .ren(mbist_ren),
     .raddr(mbist_raddr),
     .wen(mbist_wen),
