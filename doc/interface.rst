@@ -499,6 +499,8 @@ BIST
      - Outcome
    * - ``bist_start`` high before ``bist_mode`` rises, and held
      - no start until ``bist_start`` falls and rises again
+   * - ``bist_mode`` falling at the edge after ``bist_start`` rises
+     - no start
    * - ``bist_start`` rising while a pass runs
      - ignored
    * - ``bist_start`` rising after ``bist_done``
@@ -651,4 +653,4 @@ Modes
      - every flip-flop shifts from ``scan_in`` to ``scan_out`` of its chain
    * - memory BIST
      - ``bist_mode`` high, ``scan_en`` and ``scan_mode`` low
-     - a rise of ``bist_start`` (low at one edge, high at the next) starts March C- on all 18 macros; ``bist_done`` rises when all are tested, and ``bist_fail`` with it if any failed; the event and flush streams are not ready; a core reset must follow before functional use
+     - a rise of ``bist_start`` (low at one edge, high at the next) starts March C- on all 18 macros one cycle later, if ``bist_mode`` is still high then; ``bist_done`` rises when all are tested, and ``bist_fail`` with it if any failed; the event and flush streams are not ready; a core reset must follow before functional use

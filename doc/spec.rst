@@ -547,7 +547,9 @@ Five BIST controllers (one in each partition and one at the top) run March C-
 on their macros one after another: w0 up, r0w1 up, r1w0 up, r0w1 down, r1w0
 down, r0 either way, with the data backgrounds all zeros and all ones. A
 controller starts at a rising edge of ``bist_start`` while ``bist_mode`` is 1,
-so ``bist_start`` must be low when ``bist_mode`` rises. It
+so ``bist_start`` must be low when ``bist_mode`` rises. The top registers
+``bist_start`` once before it reaches the controllers, so a pass starts one
+cycle after the edge at which the rise is sampled. It
 records a fail bit for each macro, and its done bit rises when every macro has
 been tested. ``bist_done`` is the AND and ``bist_fail`` the OR over the
 controllers. A BIST pass leaves the macros' contents undefined, so a core reset
@@ -725,4 +727,7 @@ DR-21). It was declared at ``1859333`` and moved to ``9e30464``, where the
 small FIFOs keep their entries as one packed array, because the partition's
 RTL comparison paired the output queues' inferred memory by name with its bits
 in another order. A later change to ``rtl/`` must name, in its commit message, the
-report, review item or failing test that requires it.
+report, review item or failing test that requires it. One such change followed:
+at ``d363767`` the top registers ``bist_start``, because flat timing of top run
+8 (``make checks``) missed setup by 25.5 ps in mbist mode at SS on the path from
+that port into the partitions' BIST controllers.
