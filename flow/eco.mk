@@ -12,6 +12,12 @@ ECO_HOLD_MARGIN ?= 5
 ECO_HOLD_LIMIT ?= 0
 ECO_SETUP_TOLERANCE ?= 3
 
+# Slew and capacitance are repaired first, at SS in the functional mode on the routed parasitics, with
+# this margin in percent. Repair before routing judges slew on estimates, and two routed nets of top run 8
+# ended over the 320 ps limit (scan_out[37] from u_tracker_nw at 344 ps where placement estimated 235 ps,
+# lane_rx_data[9] at 321 ps). The new nets are estimated again, so the margin covers their error.
+ECO_SLEW_MARGIN ?= 10
+
 # The kit's clock gates carry a when condition on their clock arcs, under which OpenSTA passes no edge
 # through the divider's gate while scan_mode holds its test enable high: shift hold read -146.1 ps on
 # 171 endpoints of the fourth top run's final database, and 2.9 ps without the condition, as sign-off reads it. The
@@ -32,13 +38,18 @@ eco_inputs = flow/eco.mk flow/top/eco_load.tcl flow/top/eco_hold.tcl flow/top/ec
 	flow/final_timing.tcl constraints/act_top_common.tcl $(foreach mode,$(eco_modes),constraints/act_top_$(mode).sdc)
 
 $(top)/stamps/eco: FORCE
-	$(call stamp,$(eco_inputs),$(ECO_HOLD_MARGIN) $(ECO_HOLD_LIMIT) $(ECO_SETUP_TOLERANCE))
+	$(call stamp,$(eco_inputs),$(ECO_HOLD_MARGIN) $(ECO_HOLD_LIMIT) $(ECO_SETUP_TOLERANCE) $(ECO_SLEW_MARGIN))
 
 # hold at FF, each mode on the database that the one before wrote
-$(eco)/work/hold.odb: $(top)/stamps/eco $(top)/routed/act_top.odb $(eco)/lib/$(call eco_seq,FF)
+$(eco)/work/hold.odb: $(top)/stamps/eco $(top)/routed/act_top.odb $(eco)/lib/$(call eco_seq,FF) $(eco)/lib/$(call eco_seq,SS)
 	rm -rf $(eco)/work $(eco)/logs $(eco)/reports $(eco)/results $(eco)/objects $(eco)/timing
 	mkdir -p $(eco)/work $(eco)/logs
-	odb=$(top)/routed/act_top.odb; changed=; \
+	ECO_MODE=func ECO_LIBS="$(eco_slow_libs)" ECO_ODB=$(top)/routed/act_top.odb ECO_SPEF=$(top)/routed/act_top.spef \
+	ECO_SDC=constraints/act_top_func.sdc ECO_CHANGED= ECO_DONT_USE="$(dont_use)" ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_LIMIT=-1000000 \
+	ECO_ODB_OUT=$(eco)/work/slew.odb ECO_CHANGED_OUT=$(eco)/work/slew.cells \
+	$(eco_session) flow/top/eco_hold.tcl > $(eco)/logs/slew.log
+	odb=$(eco)/work/slew.odb; changed=$(eco)/work/slew.cells; \
 	for mode in $(eco_modes); do \
 		ECO_MODE=$$mode ECO_LIBS="$(eco_fast_libs)" ECO_ODB=$$odb ECO_SPEF=$(top)/routed/act_top.spef \
 		ECO_SDC=constraints/act_top_$$mode.sdc ECO_CHANGED="$$changed" ECO_DONT_USE="$(dont_use)" \
@@ -48,7 +59,7 @@ $(eco)/work/hold.odb: $(top)/stamps/eco $(top)/routed/act_top.odb $(eco)/lib/$(c
 		grep '^hold ' $(eco)/logs/hold_$$mode.log; \
 		odb=$(eco)/work/hold_$$mode.odb; changed="$$changed $(eco)/work/hold_$$mode.cells"; \
 	done
-	cat $(foreach mode,$(eco_modes),$(eco)/work/hold_$(mode).cells) > $(eco)/work/hold.cells
+	cat $(eco)/work/slew.cells $(foreach mode,$(eco_modes),$(eco)/work/hold_$(mode).cells) > $(eco)/work/hold.cells
 	cp $(eco)/work/hold_$(lastword $(eco_modes)).odb $@
 
 # setup at SS in each mode, before and after the repair

@@ -10,8 +10,9 @@ puts [format "hold %s FF before: worst %.1f ps, %d endpoints below %s ps, %d net
   $mode $worst $misses $limit [dict size $estimated]]
 report_tns -min -digits 1
 
+set slew_repair [expr {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne ""}]
 set added {}
-if {$misses > 0} {
+if {$misses > 0 || $slew_repair} {
   remove_fillers
 
   # Every placed cell is locked through the repair, because the resizer legalizes between its passes
@@ -26,7 +27,12 @@ if {$misses > 0} {
     }
   }
 
-  repair_timing -hold -hold_margin $margin -verbose
+  if {$slew_repair} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+  }
+  if {$misses > 0} {
+    repair_timing -hold -hold_margin $margin -verbose
+  }
 
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -45,6 +51,7 @@ if {$misses > 0} {
 
   set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts [format "hold %s FF after: worst %.1f ps, %d cells added or resized" $mode $worst [llength $added]]
+  report_check_types -max_slew -max_capacitance -violators
   report_tns -min -digits 1
 } else {
   puts "hold $mode FF: no endpoint below $limit ps, nothing repaired"

@@ -38,21 +38,26 @@ puts "[llength $changed] cells added or resized, [dict size $nets] nets to route
 
 remove_fillers
 
-# incremental global route
-# The repair ran in earlier sessions, so the global router has seen none of it: the changed cells are
-# set on their own locations to mark their nets for it.
-global_route -start_incremental
+# global route of the nets without wires
+# The repair ran in earlier sessions, so an incremental global route here has nothing marked and routes
+# no net (GRT-0014, 0 nets): new nets that span more than a cell then got no guide and stayed unrouted
+# (FLW-0963 with three slew buffers). A full global route on the routed database routes only the nets
+# whose wires were destroyed, 27 of them in that trial.
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-foreach name $changed {
-  set inst [$block findInst $name]
-  $inst setLocation {*}[$inst getLocation]
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -allow_congestion -verbose
+set unguided [lmap name [dict keys $nets] {
+  if {[llength [[dict get $nets $name] getGuides]]} continue
+  set name
+}]
+if {[llength $unguided]} {
+  utl::error FLW 966 "[llength $unguided] nets to route have no guide: [lrange $unguided 0 9]"
 }
-global_route -end_incremental -allow_congestion -verbose
 
 # detailed route
 set drc_report $::env(REPORTS_DIR)/route_drc.rpt
