@@ -567,6 +567,86 @@ has its own ``scan_in`` and ``scan_out`` bit at the top's west edge. The RTL
 declares the scan ports, with the outputs tied low, and chains are stitched on
 the placed database.
 
+Reset test plan
+---------------
+
+Each reset is tested alone in the ``reset`` run of the testbench
+(``+test=reset``), which also releases both resets at one edge. For each
+reset the run applies it in mid-traffic, checks the state that it leaves, and
+offers an access in the first cycle after it ends. At every edge of every run
+the testbench also checks that the event and flush ports are not ready and
+``cpl_valid`` and ``flrsp_valid`` are low during a core reset, that the
+AXI4-Lite ready and valid outputs are low during an AXI reset, and that
+``axi_phase`` alternates unless both resets are asserted. Completions, flush
+responses and counters are compared with the testbench's reference model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Case
+     - What is checked
+     - Bench run
+   * - ``rst_n`` alone
+     - applied in mid-traffic
+     - The reset is asserted during a burst of 40 operations, while opens and
+       acknowledgements are being taken and a flush of a window waits for one
+       of them. A protocol error and a stale event have been counted before
+       it. Nothing in flight is delivered after the reset, and the flush is
+       never answered. A second core reset is asserted while a completion
+       waits at ``cpl_ready``.
+     - ``reset``
+   * - ``rst_n`` alone
+     - state after the reset
+     - ``STATUS``, ``PROTO_ERR_COUNT``, ``STALE_COUNT`` and ``ECC_STATUS``
+       read zero during the reset, and a command gets ``SLVERR``. After the
+       clear, an acknowledgement and a resend for handles opened before the
+       reset are stale, and a flush-local of the target of such a handle is
+       answered without waiting. The ``ECC_INJECT`` fields written before the
+       reset are kept, so a command that writes only the arm byte injects a
+       single-bit error into the handle that they name, which
+       ``ECC_CORR_COUNT`` shows.
+     - ``reset``
+   * - ``rst_n`` alone
+     - access in the first cycle after the release
+     - An open, an acknowledgement, a resend, a flush-local and a read of
+       ``STATUS`` are offered from the release. The read is taken at the first
+       ``axi_clk`` edge and returns zero, and commands get ``SLVERR`` during
+       the clear. The event and flush ports stay not ready for the whole
+       clear, rise together within the limit of the interface specification
+       (Pambiche-ACT interface, Clocks and resets), and take the four waiting
+       requests at the edge at which they rise.
+     - ``reset``
+   * - ``axi_rst_n`` alone
+     - applied in mid-traffic
+     - The reset is asserted during a burst of 60 operations. A read of
+       ``PROTO_ERR_COUNT`` and a write that clears ``STALE_COUNT`` are offered
+       from the edge at which the reset is first sampled. The event path runs
+       on, and every completion arrives.
+     - ``reset``
+   * - ``axi_rst_n`` alone
+     - state after the reset
+     - ``PROTO_ERR_COUNT`` keeps the protocol errors counted before the reset,
+       the write offered during the reset has no effect, and every counter and
+       ``STATUS`` match the model. The handle field of ``ECC_INJECT`` is
+       cleared, so a command that writes only the mask and arm bytes injects
+       into handle 0.
+     - ``reset``
+   * - ``axi_rst_n`` alone
+     - access in the first cycle after the release
+     - The held read and an ``ECC_INJECT`` command are offered from the
+       release. Neither is taken at the first ``axi_clk`` edge at which
+       ``axi_rst_n`` is sampled high, and both are taken at the second. The
+       read returns the count, and the write gets ``OKAY``.
+     - ``reset``
+
+Some cases are not tested. No event or flush request is offered at the edge
+at which ``rst_n`` is first sampled low, because the testbench lowers every
+valid at that edge. No AXI4-Lite response is outstanding when ``axi_rst_n``
+is asserted, and no command has had its write response issued just before
+it. The ``FLUSH_RELEASE`` fields are not checked across either reset, nor the
+``ECC_INJECT`` mask field across an AXI reset.
+
 Size
 ----
 

@@ -6,6 +6,7 @@ module act_tb;
 
   localparam int HANDLES = 1024;
   localparam int INIT_LIMIT = 140;
+  localparam int CLEAR_CYCLES = 128;
   localparam int IDLE_LATENCY = 10;
   localparam int LATENCY_LIMIT = 10;
   localparam int RESET_GRACE = 2;
@@ -3049,18 +3050,26 @@ module act_tb;
     end
   endtask
 
-  task automatic take_held_read(input logic [31:0] expected, input string what, input bit after_axi_reset);
+  // a read, and a write when one is offered, held from the release of a reset
+  task automatic take_held_access(input logic [31:0] expected, input string what, input bit after_axi_reset);
+    bit write_held;
+    write_held = axi_awvalid;
     if (after_axi_reset) begin
       axi_slot();
-      if (ar_fire_now) begin
-        fail("address taken on the edge that releases the axi reset");
+      if (ar_fire_now || aw_fire_now || w_fire_now) begin
+        fail("address or data taken on the edge that releases the axi reset");
       end
     end
     axi_slot();
     if (!ar_fire_now) begin
       fail($sformatf("%s: address not taken at the first axi_clk edge after reset", what));
     end
+    if (write_held && !(aw_fire_now && w_fire_now)) begin
+      fail($sformatf("%s: write address or data not taken at the first axi_clk edge after reset", what));
+    end
     axi_arvalid = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
     axi_rready = 1'b1;
     do begin
       axi_slot();
@@ -3069,18 +3078,33 @@ module act_tb;
     if (r_data_seen !== expected) begin
       fail($sformatf("%s: read %h, expected %h", what, r_data_seen, expected));
     end
+    if (write_held) begin
+      axi_bready = 1'b1;
+      do begin
+        axi_slot();
+      end while (!b_fire_now);
+      axi_bready = 1'b0;
+    end
   endtask
 
   task automatic test_reset();
     logic [1:0] resp;
     logic [31:0] data;
+    int flush_tag;
 
-    // core reset alone in mid-traffic
+    // core reset alone in mid-traffic, with command fields written ahead of it
+    write_reg(REG_ECC_INJECT, {1'b0, 8'b0, 7'b0000001, 6'b0, 10'd930}, 4'h7);
     send_tx(ev_sent(900, 0));
     send_rx(ev_remote(901, 0, 0));
     traffic_burst(0, 40);
-    send_flush(1, 3, tag());
+
+    // the flush of window 3 is taken after the open of handle 3, so that it waits at the reset
+    flush_tag = tag();
+    send_flush(1, 3, flush_tag, 0, tx_accepted + 14);
     cycles(25);
+    if (!flush_pending(flush_tag)) begin
+      fail("bench: flush of window 3 not pending at the core reset");
+    end
     assert_core_reset();
     cycles(6);
     expect_reg(REG_STATUS, 32'h0, "STATUS in core reset");
@@ -3104,24 +3128,40 @@ module act_tb;
     send_flush(0, 3, tag());
     axi_araddr = REG_STATUS;
     axi_arvalid = 1'b1;
-    take_held_read(32'h0, "STATUS after core reset", 1'b0);
+    take_held_access(32'h0, "STATUS after core reset", 1'b0);
     axi_write(REG_FLUSH_RELEASE, 32'h8000_0003, 4'hF, resp);
     if (resp != RESP_SLVERR) begin
       fail("command write during the clear not refused");
     end
     axi_write(REG_ECC_INJECT, {1'b1, 8'b0, 7'b0000011, 6'b0, 10'd7}, 4'hF, resp);
     wait_ready();
+    if (tx_last_cycle != initialized_cycle || rx_last_cycle != initialized_cycle || rt_last_cycle != initialized_cycle
+        || fl_last_cycle != initialized_cycle) begin
+      fail($sformatf("requests offered at the release taken at cycles %0d %0d %0d %0d, ports ready at %0d",
+                     tx_last_cycle, rx_last_cycle, rt_last_cycle, fl_last_cycle, initialized_cycle));
+    end
+    if (initialized_cycle - core_release_cycle < CLEAR_CYCLES) begin
+      fail($sformatf("ports ready %0d cycles after reset release, before the clear of %0d rows",
+                     initialized_cycle - core_release_cycle, CLEAR_CYCLES));
+    end
     cycles(12);
     send_tx(ev_sent(7, op_cookie[7]));
     send_tx(ev_sent(7, op_cookie[7]));
     send_acks(7, 0, 1);
     drain("after core reset");
+
+    // a command that writes only its arm byte uses the fields written before the reset
+    write_reg(REG_ECC_INJECT, {1'b1, 8'b0, 7'b0000001, 6'b0, 10'd930}, 4'h8);
+    command_pause();
+    full_operation(930, 1, 9, 9);
+    drain("command fields across core reset");
     check_counters("after core reset");
 
     // axi reset alone in mid-traffic, with a read held through it
     send_tx(ev_sent(910, 0));
     send_tx(ev_sent(911, 0));
     drain("errors before axi reset");
+    write_reg(REG_ECC_INJECT, {22'b0, 10'd920}, 4'h3);
     traffic_burst(100, 60);
     cycles(20);
     axi_slot();
@@ -3133,13 +3173,24 @@ module act_tb;
     axi_wdata = 32'h0;
     axi_wstrb = 4'hF;
     axi_wvalid = 1'b1;
-    repeat (6) begin
+    repeat (5) begin
       axi_slot();
     end
     axi_awvalid = 1'b0;
     axi_wvalid = 1'b0;
+    axi_slot();
+
+    // first cycle after the release: the held read and a command that writes no handle byte,
+    // which must arm handle 0 and not handle 920 because the reset clears the fields
     axi_rst_n = 1'b1;
-    take_held_read(32'(proto_count), "PROTO_ERR_COUNT after axi reset", 1'b1);
+    axi_awaddr = REG_ECC_INJECT;
+    axi_wdata = {1'b1, 8'b0, 7'b0000010, 16'b0};
+    axi_wstrb = 4'hC;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    take_held_access(32'(proto_count), "PROTO_ERR_COUNT after axi reset", 1'b1);
+    command_pause();
+    full_operation(0, 1, 13, 13);
     drain("after axi reset");
     check_counters("after axi reset");
 
@@ -3162,7 +3213,7 @@ module act_tb;
     streams_enabled = 1'b1;
     send_tx(ev_sent(200, 0));
     send_rx(ev_remote(201, 0, op_cookie[201]));
-    take_held_read(ID_VALUE, "ID after both resets", 1'b1);
+    take_held_access(ID_VALUE, "ID after both resets", 1'b1);
     wait_ready();
     cycles(4);
     full_operation(200, 2, 1, 1);
