@@ -232,6 +232,53 @@ than the leaves of the registers that drive it. At SS the estimate finds no
 macro path short without buffers, five scan paths short by up to 11.8 ps, and
 86 port paths short by up to 3.5 ps.
 
+Views against flat timing on the release databases
+--------------------------------------------------
+
+``make abstract-timing`` on the final databases of partition run 9 and top
+run 9 (the release run's, byte-identical netlists) times each pin group of the
+top's boundary with the partition's views and flat. Flat setup at SS reads up
+to 57.1 ps worse than the views (scan inputs, +230.9 ps flat), and the group
+with the least setup slack, the scan outputs in func at +27.9 ps with the
+views, reads 5.0 ps better flat. Hold at FF into ``u_tracker_sw`` does not
+agree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, hold at FF
+     - Views (ps)
+     - Flat (ps)
+     - Flat less views (ps)
+     - Worst flat path
+   * - lanes in
+     - +7.6
+     - -14.8
+     - -22.4
+     - ``u_ingress/lane_tx_valid[2]`` to ``u_tracker_sw/tx_valid``
+   * - credits in
+     - +19.9
+     - -1.5
+     - -21.4
+     - ``u_retire/ret_credit[2]`` to ``u_tracker_sw/retire_credits[0]``
+   * - control in
+     - +78.0
+     - +76.4
+     - -1.7
+     - ``u_axi_regs/inject_handle[6]`` to ``u_tracker_ne/inject_armed_handle[6]``
+   * - scan in
+     - +26.0
+     - +27.8
+     - +1.8
+     - ``scan_in[20]`` into ``u_tracker_ne``
+
+The top's hold ECO times with the views and left these paths, and flat timing
+misses them at FF (-14.8 ps on 36 endpoints, ``signoff/pending``). Where the
+views' 22 ps come from was not traced. ``u_tracker_sw``'s flops are the latest
+of the four partitions (280.8 to 293.6 ps at FF, against 255.7 to 268.5 ps for
+``u_tracker_nw``), so a clock slew at its pin above the one that the views
+assume is the first candidate.
+
 Not checked
 -----------
 

@@ -200,6 +200,37 @@ in ``signoff/pending``::
    * - drop over both levels
      - pass: VDD 1.855%, VSS 1.853% at the partitions, against 3%
 
+Release run, partition run 9 and top run 9
+------------------------------------------
+
+``make signoff`` of the release run (Release 1.0) ran the checks on the final
+databases that it had built from an empty folder at ``0662867``. Every check
+passed but flat timing, whose hold at FF missed in every mode::
+
+    scan_shift: PASS: 64 chains, longest 391 flops, every pattern shifted through
+    check_floorplan: top: 64 chains, 6241 flops, longest 391
+    mode func FF hold: worst slack -14.8 ps, TNS -299.8 ps, 36 failing endpoints
+    flat_timing: FAIL
+    checks: FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - four-state, RTL and final netlists
+     - pass, no unknown control output
+   * - scan shift
+     - pass: partition 12 chains of 298 flops; top 64 chains, the top's own 16 at 376 to 391 flops, every pattern shifted through every chain
+   * - check-targets
+     - pass: partition utilization 53.2%; SLVT 0% at both levels; every register file path at least +475.7 ps into and +867.9 ps out of the macros at SS (estimates)
+   * - check-floorplan
+     - pass at both levels: channels 8.64 um, spine 24.19 um, longest chain 391
+   * - flat timing
+     - setup passes in every mode (+12.5 ps at SS, +101.1 ps at FF), and hold at SS (+20.3 ps); hold at FF misses by 14.8 ps on 36 top-to-partition inputs of ``u_tracker_sw`` in func, shift and mbist (``signoff/pending``); skew top to partition +85.7 ps at SS and +62.1 ps at FF
+   * - drop over both levels
+     - pass: VDD 1.855%, VSS 1.853% at the partitions, against 3%
+
 Not yet checked
 ---------------
 

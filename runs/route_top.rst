@@ -331,3 +331,112 @@ unrouted was not traced.
      - 1,977 / 179
      - 1,638 / 93
      - 1,681 / 145
+
+Ninth run: BIST start register, balanced chains and the slew ECO
+----------------------------------------------------------------
+
+The ninth run closes the three misses that the eighth left, each at its cause.
+
+* Flat timing missed setup by 25.5 ps in mbist mode at SS on ``bist_start``,
+  whose 530 ps input delay left too little of the cycle for the wire to the far
+  partitions and their start logic. The top now registers ``bist_start`` once
+  (``d363767``), so a BIST pass starts one cycle later (``bench_bist_cycles``
+  5,127 to 5,128).
+* Fifteen of the top's own chains held 408 or 409 flops against 400, because
+  the stitch gave the 106 ``axi_clk`` flops a chain of their own. In shift mode
+  ``scan_mode`` holds the divider's gate open and every register shifts on
+  ``core_clk``, so the stitch now cuts all scan flops into 16 strips of equal
+  count. Two chains hold flops of both clocks::
+
+      [INFO FLW-0913] chain 0: scan_in[48] to scan_out[48], 391 flops, 316 on clk, 75 on axi_clk
+      [INFO FLW-0913] chain 1: scan_in[49] to scan_out[49], 391 flops, 360 on clk, 31 on axi_clk
+
+  A partition has a single clock, and its chains are cut as before. The
+  release run rebuilt the partition from an empty folder, and its final
+  netlist is byte-identical to that of partition run 9.
+* Two nets ended over the 320 ps slew limit at SS. Placement estimated the
+  worse one (``scan_out[37]``, from the mirrored ``u_tracker_nw``'s pin at the
+  spine across to the west edge) at 235 ps, and the routed parasitics gave
+  344 ps. The ECO stage now repairs slew at SS on the routed parasitics first,
+  with a 10% margin, and then hold per mode as before.
+
+The slew repair had been withdrawn because its reroute left unrouted nets. A
+rerun of the failed session on the eighth run's database, with ``design_is_routed
+-verbose``, named them::
+
+    [WARNING ODB-0232] Net net8613 is not routed.
+    ...
+    [WARNING ODB-0232] Net net8626 is not routed.
+
+These were all 14 nets that the ECO had created. The incremental global route
+in the reroute session had routed nothing (``[INFO GRT-0014] Routed nets: 0``),
+because the edits had been made in earlier sessions and nothing was marked in
+this one. The hold buffers of the eighth run had been routed anyway, since each
+sat beside its load within one cell of the routing grid. The session now runs
+a full global route after destroying the wires of the changed nets. On a
+routed database that routes only the nets without wires (27 in the trial, 611
+um), and the trial then routed clean (``detailed route: 0 violations``) and
+passed ``design_is_routed``. The stage also stops with FLW-0966 if a net to be
+routed has no guide.
+
+The ninth run was built on 8 threads in its own build folder from ``d363767``,
+with the partition of run 9, and finished by ``make final-top views-top`` at
+``27e72b9``: 41 minutes to the routed set and 22 minutes for the ECO stage. The
+ECO inserted 5 slew buffers and 26 hold buffers (func mode, 10 endpoints at up
+to -24.2 ps at FF), and detailed routing ended clean in one round. The release
+run at ``0662867`` rebuilt the same top from an empty folder, and its final
+netlist is byte-identical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Run 8, hold ECO
+     - Run 9, slew and hold ECO (release run)
+   * - Setup at SS, worst mode
+     - +13.3 ps
+     - +12.5 ps
+   * - Hold, worst mode and corner
+     - +3.5 ps (FF)
+     - +3.0 ps (FF)
+   * - Slew misses at SS
+     - 2 pins
+     - none
+   * - Clock slew at TT
+     - 21.2 ps
+     - 30.9 ps
+   * - Drop, VDD / VSS
+     - 1.56% / 1.57%
+     - 1.56% / 1.57%
+   * - Longest top chain
+     - 409 flops
+     - 391 flops
+   * - Flat setup in mbist mode at SS
+     - -25.5 ps
+     - +12.5 ps
+   * - Flat hold at FF, worst mode
+     - +3.5 ps
+     - -14.8 ps (36 endpoints)
+   * - Hold buffers (tree / global route / ECO)
+     - 1,681 / 145 / 8
+     - 1,837 / 45 / 26
+   * - Sign-off verdict
+     - SIGNOFF OPEN (electrical)
+     - SIGNOFF PASS
+
+The flat hold at FF got worse. Its 36 failing endpoints are inputs of
+``u_tracker_sw``, the partition whose flops the top's tree clocks last (280.8
+to 293.6 ps at FF, against 221.4 to 252.2 ps for the top's core_clk flops)::
+
+    mode func FF hold: worst slack -14.8 ps, TNS -299.8 ps, 36 failing endpoints
+    Startpoint: u_ingress/lane_tx_valid[2]$_SDFF_PN0_
+    Endpoint: u_tracker_sw/tx_valid$_SDFF_PN0_
+
+The top's ECO repairs hold with the partition's timing views, which read the
+same lane path at +7.6 ps and the credit path into ``u_tracker_sw`` at +19.9 ps
+against -1.5 ps flat (``make abstract-timing``), so it saw nothing to repair
+there. The cause of the views' 22 ps of optimism was not traced. The miss
+stands in ``signoff/pending``. The planned fix is to repair the top's hold with
+a margin on the partition input pins that covers the measured difference, or
+to write the views with the clock slew that the top delivers, and to run the
+release again.

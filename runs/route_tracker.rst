@@ -390,7 +390,7 @@ packed array. Its synthesis came out at 25,217 cells, one width step larger
      - +13.2
      - +4.8
      - 53.2%
-     - 1,077
+     - 1,630
      - within 60 ps
      - passes
 
@@ -408,7 +408,7 @@ The machine that held the ninth run's databases was replaced, so the partition
 was built again by ``make final-tracker views-tracker`` (8 threads) from a
 clean build folder at ``9142f4b``, whose partition inputs equal those of
 ``9e30464``. Synthesis to timing views took 25 minutes. The run repeated the
-ninth run's figures exactly: 25,213 synthesized cells, 1,077 hold buffers in
+ninth run's figures exactly: 25,213 synthesized cells, 1,630 hold buffers in
 the final database (1,605 inserted after the tree and 25 after global routing
 by the flow's count), setup +13.2 ps at SS and hold +4.8 ps at FF.
 
@@ -440,7 +440,7 @@ in SIGNOFF PASS with 28 groups passed. Its verdict lines are in
      - 53.2%
    * - Hold buffers in the final database
      - 1,174
-     - 1,077
+     - 1,630
    * - Setup at SS, worst mode
      - +15.7 ps
      - +13.2 ps
@@ -460,9 +460,27 @@ in SIGNOFF PASS with 28 groups passed. Its verdict lines are in
      - FAIL (rtl, clocks, record)
      - PASS
 
-The remaining hold buffers were not classified again. By the classes measured
-on run 7 (Flat timing and the partition's hold buffers), most serve the port
-inputs, which the flow repairs against a minimum input delay of 0 ps, and the
-scan shift paths. The port input buffers were kept, because flat timing across
-the levels still reads the lane inputs' hold from the top's registers, which
-the top's tree clocks earlier than the partition's.
+An earlier version of this record gave 1,077 hold buffers for this database.
+That count was wrong: ``scripts/hold_buffers.py`` counts 1,630 cells named
+``hold<n>`` in the final database, all BUFx2, which equals the flow's own
+RSZ-0032 counts (1,605 after the tree and 25 after global routing), and every
+stage database holds the running sum. The script also classifies each buffer
+by the endpoints nearest it::
+
+    openroad -python -exit scripts/hold_buffers.py tracker build/tracker/final/act_tracker.odb
+
+    class                         buffers  through logic  endpoints
+    scan shift (SI)                   255              0        242
+    macro or partition input          742            603        253
+    port input                        611             43        175
+    register to register (D, SE)       22             16         22
+    total                            1630            662        686
+
+Of the macro inputs, 725 buffers serve the register files' write data, behind
+the collars' BIST muxes. The port inputs are mostly the lanes
+(``lane_tx_data`` 235, ``lane_rx_data`` 164, ``lane_rt_data`` 164), which the
+flow repairs against a minimum input delay of 20 ps. The port input buffers
+were kept, because flat timing across the levels still reads the lane inputs'
+hold from the top's registers, which the top's tree clocks earlier than the
+partition's. The classification is structural and names no mode or corner, and
+none of the classes was repaired at its cause.

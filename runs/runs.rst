@@ -273,3 +273,36 @@ ideal clocks.
      - n/a
      - ``4d7fbd8``
      - Mutation runs
+   * - ECO reroute trial on run 8's database
+     - top
+     - ECO reroute session only (3 slew buffers, 11 hold cells)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router markers, 14 unrouted nets with the incremental global route; routed with a full one
+     - n/a
+     - ``37427ce`` scripts with the session changed
+     - Top from placement to GDS
+   * - final-top, run 9 (BIST start register, balanced chains, slew ECO)
+     - top
+     - GDS, slew and hold ECO, sign-off (SIGNOFF FAIL on levels only, against the partition's older run)
+     - +12.5 (SS, extracted)
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0 router markers; sign-off DRC clean
+     - 6,126 um2 of cells, die 236.736 x 243.810 um
+     - routed at ``d363767``, ECO at ``27e72b9``, signed at ``0662867``
+     - Top from placement to GDS
+   * - release run, both levels from an empty build folder
+     - top and partition
+     - ``make signoff``: GDS, views, sign-off at both levels, own checks
+     - partition +13.2, top +12.5 (SS, extracted)
+     - 0
+     - partition +4.8, top +3.0 (FF); flat -14.8 (FF)
+     - 0
+     - 0 router markers; sign-off DRC clean at both levels
+     - partition 3,572.6 um2 of cells, top 6,125.8 um2
+     - ``0662867``
+     - Release 1.0

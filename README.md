@@ -10,66 +10,65 @@ flush-local requests for 32 windows and 512 targets. It is built in ASAP7 at
 hardened partition `act_tracker` and 18 register-file macros, with
 OpenROAD-flow-scripts.
 
-![act_top, final database of top run 8](runs/act_top_final.png)
+![act_top, final database of top run 9](runs/act_top_final.png)
 
-The final top of top run 8: the four partitions (blue outlines), the two target-count register
+The final top of top run 9: the four partitions (blue outlines), the two target-count register
 files in the north strip (orange), the keep-out at the south edge east of the spine (red), the top's
 standard cells (light blue) and the signal pins on the south, north and west edges (green). The
 partition's own picture is `runs/act_tracker_final.png`.
 
-The RTL is frozen at `9e30464` (specification, RTL freeze). Both levels are built by `make` from
-committed scripts to GDS, netlists, SPEF, constraints and timing views per corner, the top through a
-scripted ECO stage on its routed database.
+The RTL is frozen at `9e30464`, with one later change at `d363767`, where the top registers
+`bist_start` (specification, RTL freeze). Both levels are built by `make` from committed scripts to
+GDS, netlists, SPEF, constraints and timing views per corner, the top through a scripted ECO stage
+on its routed database that repairs slew and hold.
 
-The partition `act_tracker` is **signed off**: its whole `signoff run --record` ends in SIGNOFF PASS.
-The top `act_top` is **not signed off**: its `signoff run --record` ends in SIGNOFF OPEN. Every group
-passes but electrical, where two long nets end over the 320 ps slew limit at SS (344 and 321 ps), a
-miss listed in `signoff/pending`. The project's own checks list two more misses there: 15 of the top's
-scan chains hold 409 flops against 400, and flat timing across both levels misses setup in mbist mode
-by 25.5 ps on `bist_start` into the partitions' BIST controllers, a path that sign-off with the
-partition's timing views passes. The design is therefore **not signed off**. The records are
-`runs/route_tracker.rst`, `runs/route_top.rst`, `runs/flat_timing.rst` and `runs/own_checks.rst`.
+Release 1.0 is commit `0662867`. From a clean checkout of it, with `build/` empty, `make signoff`
+ran end to end in 7,350 s on 8 threads and gave **SIGNOFF PASS** for the partition `act_tracker`
+and **SIGNOFF PASS** for the top `act_top` (`runs/release_1.0.rst`). The project's own checks in
+the same run passed but one: flat timing across both levels misses hold at FF by 14.8 ps on 36
+top-to-partition inputs of `u_tracker_sw`, paths that the partition's timing views read 22 ps
+better and sign-off therefore passes. The design is therefore **not signed off**, and the miss
+stands in `signoff/pending`. The records are `runs/route_top.rst`, `runs/route_tracker.rst`,
+`runs/flat_timing.rst`, `runs/own_checks.rst` and `runs/release_1.0.rst`.
 
 ## Targets and measured results
 
-The partition figures come from its signing run, `signoff run signoff/act_tracker.toml --record` at
-`d1f4219`, on the database that `make final-tracker views-tracker` built at `9142f4b` (partition run 9
-rebuilt). The top figures come from `signoff run signoff/act_top.toml --record` at `19a9493` on the
-database of top run 8, routed by `make routed-top` at `e96932d` and repaired by the hold ECO of
-`make final-top` at `a314ab4`. The project's own
-checks are from `make checks` on those final databases at `e340c31` (ir-levels on the two signing reports).
+Every figure comes from the release run at `0662867` unless the row names another run: its
+`signoff run` at each level on the databases that it built (partition run 9, whose netlist equals
+that of the partition's signing run at `d1f4219`, and top run 9), and its `make checks`.
 
 | Target | Limit | Measured | Run and commit |
 | --- | --- | --- | --- |
-| Sustained events | 3.0 a cycle | 3.0 | both signing runs, bench `+test=workload` |
-| Idle latency, event pin to completion pin | 10 cycles | 10 | both signing runs, bench `+test=latency,ordering` |
-| Full BIST pass over 18 macros | 50,000 cycles | 5,127; a stuck bit in each of three named macros is reported by exactly its fail flag | both signing runs, bench `+test=mbist` |
-| Line and branch coverage | 90% | partition 100% / 100%; top 99.6% / 98.3% | both signing runs |
-| Mutants caught, all / control | 85% / 70% | partition 100% / 95%; top 100% / 95% | both signing runs (`runs/mutants.rst`) |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 groups | partition signing run, `d1f4219` (first at `725bf00`) |
-| Routed setup slack, partition, worst mode (SS, OCV, extracted) | not negative | +13.2 ps (func and mbist) | partition signing run |
-| Routed hold slack, partition, worst mode and corner | not negative | +4.8 ps (FF) | partition signing run |
-| Clock slew, partition | 60 ps | 16.0 ps (TT) | partition signing run |
-| Static IR drop, partition | 1.0% of the 3% | 0.29% (estimate, 1.8 mW per register file) | partition signing run |
-| Partition power on the workload | none | 33.1 mW at TT | partition signing run |
-| Partition utilization | 54% within 2 points | 53.2% of the core | partition signing run; `make checks`, check-targets |
-| Cells after synthesis, partition | about 24,000 (limit 48,000) | 25,213 | partition signing run |
-| Partition outline (locked goal 10,839.1 um2) | from 54% | 105.408 x 86.400 um (9,107.3 um2) | partition signing run |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: every group passes but electrical, 2 pins over the slew limit at SS (`signoff/pending`) | top signing run |
-| Routed setup slack, top, worst mode (SS, OCV, extracted) | not negative | +13.3 ps (func and mbist, `bist_start` into the partition view's pin) | top signing run |
-| Routed hold slack, top, worst mode and corner | not negative | +3.5 ps (FF, after the hold ECO) | top signing run |
-| Clock slew, top | 60 ps | 21.2 ps (TT) | top signing run |
-| Static IR drop, top / sum with the partition | 2.0% / 3% | top VDD 1.56%, VSS 1.57% at the partitions (estimate, 1.8 mW per register file); sum with the partition 1.86% VDD, 1.85% VSS | top signing run; `make checks`, ir-levels |
-| Top power on the workload | none | 157.3 mW at TT, each partition counted with its own run's 33.1 mW | top signing run |
-| Die outline (locked goal 66,321.2 um2) | from the floorplan | 236.736 x 243.810 um (57,718.6 um2) | top signing run |
-| Cells after synthesis, top | about 43,000 | 43,409 | top signing run |
-| Detailed route markers and DRC, both levels | 0 | 0 router markers; sign-off DRC clean at both levels | both signing runs |
-| Flat timing over both levels, extracted, func / shift / mbist | setup and hold not negative | func and shift met at SS and FF (func +13.1 / +6.7 ps at SS, +115.8 / +3.5 ps at FF); mbist setup -25.5 ps at SS on 18 endpoints (open, `signoff/pending`), mbist hold +3.5 ps at FF | `make checks`, flat-timing |
-| SLVT share | at most 28% | 0% at both levels (LVT only) | `make checks`, check-targets |
-| Macro path setup slack (SS) | at least 50 ps | partition into +475.7 ps, out of +867.9 ps; top into +682.2 ps, out of +870.7 ps (estimate, typical-only register file model) | `make checks`, check-targets |
-| Four-state reset simulation, RTL and final netlist | no unknown control output | none (RTL and final netlists) | `make checks`, four-state |
-| Scan chain length, and a pattern through every chain | at most 400 | partition 298 (12 chains); top 409 on 15 of 64 chains (open, `signoff/pending`); every pattern shifted through every chain | `make checks`, scan-shift |
-| Hold buffers in the final databases | none given | partition 1,077; top 1,262 | partition run 9 rebuilt, top run 8 |
+| Sustained events | 3.0 a cycle | 3.0 | release run, bench `+test=workload` |
+| Idle latency, event pin to completion pin | 10 cycles | 10 | release run, bench `+test=latency,ordering` |
+| Full BIST pass over 18 macros | 50,000 cycles | 5,128 on the RTL and the final netlists; a stuck bit in each of three named macros is reported by exactly its fail flag | release run, bench and gate-level `+test=mbist` |
+| Line and branch coverage | 90% | partition 100% / 100%; top 99.6% / 99.0% | release run |
+| Mutants caught, all / control | 85% / 70% | partition 100% / 95%; top 100% / 95% | release run (`runs/mutants.rst`) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 groups | release run, `0662867` |
+| Routed setup slack, partition, worst mode (SS, OCV, extracted) | not negative | +13.2 ps (func and mbist) | release run |
+| Routed hold slack, partition, worst mode and corner | not negative | +4.8 ps (FF) | release run |
+| Clock slew, partition | 60 ps | 16.0 ps (TT) | release run |
+| Static IR drop, partition | 1.0% of the 3% | 0.29% (estimate, 1.8 mW per register file) | release run |
+| Partition power on the workload | none | 33.1 mW | release run |
+| Partition utilization | 54% within 2 points | 53.2% of the core | release run, `make checks`, check-targets |
+| Cells after synthesis, partition | about 24,000 (limit 48,000) | 25,213 | release run |
+| Partition outline (locked goal 10,839.1 um2) | from 54% | 105.408 x 86.400 um (9,107.3 um2) | release run |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 groups | release run, `0662867` |
+| Routed setup slack, top, worst mode (SS, OCV, extracted) | not negative | +12.5 ps (func and mbist) | release run |
+| Routed hold slack, top, worst mode and corner | not negative | +3.0 ps (FF, after the hold ECO) | release run |
+| Slew at SS, top | 320 ps | no pin over (5 slew buffers by the ECO) | release run |
+| Clock slew, top | 60 ps | 30.9 ps (TT) | release run |
+| Static IR drop, top / sum with the partition | 2.0% / 3% | top VDD 1.56%, VSS 1.57% at the partitions (estimate, 1.8 mW per register file); sum 1.86% VDD, 1.85% VSS | release run; `make checks`, ir-levels |
+| Top power on the workload | none | 157.3 mW, each partition counted with its own run's 33.1 mW | release run |
+| Die outline (locked goal 66,321.2 um2) | from the floorplan | 236.736 x 243.810 um (57,718.6 um2) | release run |
+| Cells after synthesis, top | about 43,000 | 43,484 | release run |
+| Detailed route markers and DRC, both levels | 0 | 0 router markers; sign-off DRC clean at both levels | release run |
+| Flat timing over both levels, extracted, func / shift / mbist | setup and hold not negative | setup met in every mode (+12.5 ps at SS); hold met at SS (+20.3 ps) and missed at FF, -14.8 ps on 36 endpoints in every mode (open, `signoff/pending`) | release run, `make checks`, flat-timing |
+| SLVT share | at most 28% | 0% at both levels (LVT only) | release run, `make checks`, check-targets |
+| Macro path setup slack (SS) | at least 50 ps | partition into +475.7 ps, out of +867.9 ps; top into +662.4 ps, out of +869.7 ps (estimate, typical-only register file model) | release run, `make checks`, check-targets |
+| Four-state reset simulation, RTL and final netlist | no unknown control output | none | release run, `make checks`, four-state |
+| Scan chain length, and a pattern through every chain | at most 400 | partition 298 (12 chains); top 391 (16 own chains); every pattern shifted through every chain | release run, `make checks`, scan-shift |
+| Hold buffers in the final databases | none given | partition 1,630; top 1,908 (26 from the ECO) | `scripts/hold_buffers.py` on the release databases |
 
 Figures that rest on the register files' typical-only model or on the partition's timing views are
 estimates. Each run is recorded in `runs/` (`runs/runs.rst` is the table of runs), and
@@ -111,6 +110,7 @@ KLayout, Python 3 with pytest, and rumur from Debian's packages for
 | `make checks` (`four-state`, `scan-shift`, `check-targets`, `check-floorplan`, `flat-timing`, `ir-levels`), `make bist-map` | the project's own checks |
 | `make handoff`, `make abstract-timing`, `make port-budgets`, `make bist-map-final` | hand-off views and their reports (Pambiche-ACT integration notes, Hand-off) |
 | `make pictures` | the floorplan pictures of both final databases |
+| `openroad -python -exit scripts/hold_buffers.py tracker\|top DB.odb` | counts a final database's hold buffers and classifies them by the endpoints they serve |
 | `make model` | the Murphi models (outside CI) |
 
 `build/` holds every result and is never committed.
