@@ -57,7 +57,22 @@ The figures that the two sign-off runs wrote:
      - 5,128, 10, 3
      - 5,128, 10, 3
 
-RECORD_AND_RELEASE
+The release commit's own record and release bars were then run in the same
+checkout, each level in a run of its own with its own output folder, first
+with ``--record`` (which writes ``runs/signoff.csv``, committed after the
+release) and then with ``--release``::
+
+    SIGNOFF PASS act_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS act_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS act_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS act_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The mutation groups caught 100% of all mutants and 95% of the control ones at
+both levels. The survivors are 107 at the top and 110 in the partition
+(Mutation runs). ``make handoff`` on the same final databases wrote 28 files
+and its manifest at ``0662867`` with a clean tree. CI (``.ci/run``) was not
+timed on the release commit itself. The later commits change only documents,
+run records and one reporting script.
 
 What the release does not include
 ---------------------------------

@@ -86,7 +86,7 @@ estimates. Each run is recorded in `runs/` (`runs/runs.rst` is the table of runs
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | design descriptions read by the sign-off command |
-| `doc/` | specification, interface, integration notes, design review, models, BIST map |
+| `doc/` | specification, interface, integration notes, design review, models, BIST map, partition views against flat timing |
 | `runs/` | run table, run records and the layout picture |
 | `tests/` | reference model tests, vectors and scenario cases |
 
