@@ -69,7 +69,8 @@ release) and then with ``--release``::
 
 The mutation groups caught 100% of all mutants and 95% of the control ones at
 both levels. The survivors are 107 at the top and 110 in the partition
-(Mutation runs). ``make handoff`` on the same final databases wrote 28 files
+(Mutation runs). ``make handoff`` on the final databases of partition run 9
+and top run 9, whose netlists equal the release run's, wrote 28 files
 and its manifest at ``0662867`` with a clean tree. CI (``.ci/run``) was not
 timed on the release commit itself. The later commits change only documents,
 run records and one reporting script.
