@@ -102,22 +102,43 @@ proc delay_chain {name sinks steps location} {
 }
 
 # partitions
-# One buffer amid the partitions' clock pins drives them from the clock root. A chain of delay buffers
-# then goes ahead of the partitions or of the rest of the tree, whichever is early, to balance the
-# partitions' flops (pin arrival plus the view's mean clock tree path at the slow corner) against the
-# top's mean flop arrival.
+# One buffer amid the partitions' clock pins drives a buffer beside each pin, in the channel outside the
+# partition's edge, and that buffer drives the pin alone. A chain of delay buffers then goes ahead of
+# the partitions or of the rest of the tree, whichever is early, to balance the partitions' flops (pin
+# arrival plus the view's mean clock tree path at the slow corner) against the top's mean flop arrival.
+# With one buffer driving all four pins over up to 80 um of wire, the pins saw 128 to 141 ps of
+# transition at FF, while the partition's views assume the sharp transition of the views' file; the
+# slow edge made the partitions' first clock buffer 11 ps slower and flat hold into them 15 ps worse
+# than the views read (top run 9).
 set root [[$block findBTerm clk] getNet]
 set partition_net [odb::dbNet_create $block clk_partitions]
 $partition_net setSigType CLOCK
 set partition_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] clkbuf_partitions]
+set pin_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set sum_x 0
 set sum_y 0
 foreach name $::partition_clocks {
-  set iterm [[$block findInst $name] findITerm clk]
-  $iterm connect $partition_net
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm clk]
   lassign [$iterm getAvgXY] found x y
   incr sum_x $x
   incr sum_y $y
+  set pin_net [odb::dbNet_create $block clk_$name]
+  $pin_net setSigType CLOCK
+  $iterm connect $pin_net
+  set pin_buffer [odb::dbInst_create $block $pin_buffer_master clkbuf_$name]
+  [$pin_buffer findITerm A] connect $partition_net
+  [$pin_buffer findITerm Y] connect $pin_net
+  # beside the pin, outside the partition's edge that the pin lies on; detailed placement legalizes it
+  set box [$inst getBBox]
+  set gap 1000
+  if {abs($x - [$box xMax]) < abs($x - [$box xMin])} {
+    set buffer_x [expr {[$box xMax] + $gap}]
+  } else {
+    set buffer_x [expr {[$box xMin] - $gap - [$pin_buffer_master getWidth]}]
+  }
+  $pin_buffer setLocation $buffer_x $y
+  $pin_buffer setPlacementStatus PLACED
 }
 set count [llength $::partition_clocks]
 $partition_buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
@@ -152,7 +173,10 @@ foreach inst [$block getInsts] {
     lappend core_clocks $pin
   }
 }
-set partition_pins [get_pins -of_objects [get_nets clk_partitions] -filter "direction == input"]
+set partition_pins {}
+foreach name $::partition_clocks {
+  lappend partition_pins [get_pins $name/clk]
+}
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set chain_location [list [$port_box xMin] [expr {[$port_box yMax] + 2000}]]
 set delay_step 23.0
