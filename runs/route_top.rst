@@ -440,3 +440,105 @@ stands in ``signoff/pending``. The planned fix is to repair the top's hold with
 a margin on the partition input pins that covers the measured difference, or
 to write the views with the clock slew that the top delivers, and to run the
 release again.
+
+Tenth run: the partition's views and its clock pins
+---------------------------------------------------
+
+The ninth run's flat hold miss at FF was traced path by path on the release
+databases of ``0662867``, with one OpenSTA session for the flat design, one
+for the top with the partition's FF view and one for the partition alone, each
+reporting ``u_ingress/lane_tx_valid[2]`` to ``u_tracker_sw/tx_valid`` with the
+clock expanded. Both top sessions put the data at the partition's pin at
+261.6 ps and the clock at its ``clk`` pin at 190.8 ps. The view's hold margin
+for the pin was 55.1 ps, so it read +7.7 ps, while flat timing clocked the
+register 121.2 ps after the pin and read -14.8 ps. The 22.5 ps have two
+causes:
+
+* ``write_timing_model`` sets the constraints' derating factors aside while it
+  measures (OpenSTA, ``MakeTimingModel::saveSdc``), so every input's setup and
+  hold margin in the views had no on-chip variation, while flat timing
+  derates the partition's clock tree late and its input path early. The same
+  margin measured with the derates is 62.8 ps: 7.6 ps of the gap.
+* One ``BUFx24`` amid the four partitions drove all their clock pins over up
+  to 80 um of wire. The pins saw 70 to 128 ps of transition at FF (128.4 ps
+  on ``u_tracker_sw/clk``), and 141 ps at the partition's first clock buffer,
+  which then took 31.5 ps against 20.2 ps behind a sharp edge. The views were
+  written with an ideal edge on ``clk``. This and the wire inside the
+  partition make the rest, about 15 ps.
+
+Fixes (``69aaeb3``):
+
+* ``flow/views.tcl`` measures every input's setup and hold margin again, with
+  the derates and without them, in the way ``write_timing_model`` does (input
+  delay 0 on the clock's edge, no uncertainty, worst register check from the
+  input, one transition at a time). The figure without derates must equal the
+  view's own, or the session fails with FLW-0972; the view then takes the
+  derated figure. All 716 margins of the partition and 924 of the top matched
+  within 0.000 ps at every corner. A copy of the script that kept the derates
+  for the second measurement failed as it should::
+
+      [ERROR FLW-0972] bist_mode rise hold: measured 59.24754 ps without derates, the view has 47.96287
+
+* ``constraints/act_tracker_views.sdc`` sets the transition that the top
+  delivers on ``clk`` (20, 14 and 12 ps at SS, TT and FF) in place of the
+  ideal edge. Unlike a driving cell, a transition adds no delay to the arcs.
+* ``flow/top/cts_post.tcl`` keeps the buffer amid the partitions, which now
+  drives a ``BUFx12`` beside each partition's clock pin, in the channel
+  outside the partition's edge, and that buffer drives the pin alone.
+
+On the final database the partitions' clock pins read, with the routed
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin transition
+     - Run 9
+     - Run 10
+     - Views of run 10
+   * - SS
+     - not measured
+     - 19.1 to 20.0 ps
+     - 20 ps
+   * - TT
+     - not measured
+     - 13.7 to 14.3 ps
+     - 14 ps
+   * - FF
+     - 70.2 to 128.4 ps
+     - 11.1 to 12.0 ps
+     - 12 ps
+
+The tenth run was built on 8 threads in its own build folder with the
+partition of run 9 (whose inputs did not change) and new views, from the top's
+floorplan to the final set. The tree's hold repair inserted 1,729 buffers
+(1,837 in run 9) and global route 72 (45). The ECO inserted 3 slew buffers and
+21 hold buffers, all for the top's own registers (func mode, 11 endpoints at
+up to -7.5 ps at FF, worst ``u_axi_regs/release_object_field[5]``), and
+detailed routing ended clean in one round. Flat timing on this database
+passed in every mode (``make flat-timing``)::
+
+    mode func SS setup: worst slack 13.2 ps, TNS 0.0 ps, 0 failing endpoints
+    mode func SS hold: worst slack 22.7 ps, TNS 0.0 ps, 0 failing endpoints
+    mode func FF setup: worst slack 101.1 ps, TNS 0.0 ps, 0 failing endpoints
+    mode func FF hold: worst slack 4.6 ps, TNS 0.0 ps, 0 failing endpoints
+    flat_timing: PASS
+
+The release run at ``69aaeb3`` (Release 1.1) rebuilt the same top from an
+empty folder, and its final netlist is byte-identical.
+
+The partition's views against flat timing (``make abstract-timing``, Pambiche-ACT
+partition views against flat timing) now read every input group within +1.4
+to +33.6 ps on the safe side (lanes +1.5 ps and credits +1.4 ps at FF, against
+-22.4 and -21.3 ps in run 9). The outputs read 6.6 to 7.1 ps of hold better
+in the views than flat at FF (12.3 to 14.3 ps at SS, and 18.1 and 31.2 ps on
+``scan_out``). ``write_timing_model`` writes each output's clock-to-output
+table from the latest arrival only (OpenSTA, ``findClkedOutputPaths`` with
+the maximum), and the top reads the same table for hold; in run 9 the slow
+clock edge at the pins had hidden this. Flat timing passes these paths; the
+weakness is listed in the integration notes.
+
+While the tenth run was built, a second ``make`` in the same folder reran the
+top's clock tree: the tree's stamp hashes the partition's FF view, and in a
+build whose views were rewritten it had been computed before them. The stamp
+now waits for the views. A build from an empty folder is not affected.
