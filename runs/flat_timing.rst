@@ -279,6 +279,13 @@ of the four partitions (280.8 to 293.6 ps at FF, against 255.7 to 268.5 ps for
 ``u_tracker_nw``), so a clock slew at its pin above the one that the views
 assume is the first candidate.
 
+The trace that followed found two causes, 7.6 ps from derates that
+``write_timing_model`` sets aside and about 15 ps from the 128 ps clock edge
+at ``u_tracker_sw``'s pin against the ideal edge of the views. Both were fixed
+in top run 10, where these rows read +1.5 ps (lanes) and +1.4 ps (credits) on
+the safe side and flat hold at FF is +4.6 ps (Top from placement to GDS, Tenth
+run).
+
 Not checked
 -----------
 

@@ -231,6 +231,45 @@ passed but flat timing, whose hold at FF missed in every mode::
    * - drop over both levels
      - pass: VDD 1.855%, VSS 1.853% at the partitions, against 3%
 
+Release run 1.1, partition run 9 and top run 10
+-----------------------------------------------
+
+``make signoff`` of the release run (Release 1.1) ran the checks on the final
+databases that it had built from an empty folder at ``69aaeb3``. Every check
+passed::
+
+    four_state: PASS
+    scan_shift: PASS: 12 chains, longest 298 flops, every pattern shifted through
+    scan_shift: PASS: 64 chains, longest 391 flops, every pattern shifted through
+    check_targets: PASS
+    check_floorplan: tracker: PASS
+    check_floorplan: top: PASS
+    mode func FF hold: worst slack 4.6 ps, TNS 0.0 ps, 0 failing endpoints
+    flat_timing: PASS
+    ir_levels: PASS: 2 supply nets
+    checks: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - four-state, RTL and final netlists
+     - pass, no unknown control output
+   * - scan shift
+     - pass: partition 12 chains of 298 flops; top 64 chains, the longest 391 flops, every pattern shifted through every chain
+   * - check-targets
+     - pass: partition utilization 53.2%; SLVT 0% at both levels; every register file path at least +475.7 ps into and +867.9 ps out of the macros at SS (estimates)
+   * - check-floorplan
+     - pass at both levels: channels 8.64 um, spine 24.19 um, longest chain 391
+   * - flat timing
+     - pass in func, shift and mbist: setup +13.2 ps at SS and +101.1 ps at FF, hold +22.7 ps at SS and +4.6 ps at FF; skew top to partition +56.6 ps at SS and +37.4 ps at FF, partition to top -49.5 and -32.3 ps
+   * - drop over both levels
+     - pass: VDD 1.855%, VSS 1.853% at the partitions, against 3%
+
+The hold miss of release 1.0 (-14.8 ps at FF into ``u_tracker_sw``) is closed
+at its cause (Top from placement to GDS, Tenth run).
+
 Not yet checked
 ---------------
 

@@ -525,7 +525,50 @@ passed in every mode (``make flat-timing``)::
     flat_timing: PASS
 
 The release run at ``69aaeb3`` (Release 1.1) rebuilt the same top from an
-empty folder, and its final netlist is byte-identical.
+empty folder, and its final netlist is byte-identical. Its sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Run 9 (release 1.0)
+     - Run 10 (release 1.1)
+   * - Setup at SS, worst mode
+     - +12.5 ps
+     - +13.9 ps
+   * - Hold, worst mode and corner
+     - +3.0 ps (FF, shift)
+     - +2.2 ps (FF, shift)
+   * - Clock slew at TT
+     - 30.9 ps
+     - 17.9 ps
+   * - Clock skew
+     - 48.0 ps
+     - 31.4 ps
+   * - Drop, VDD / VSS
+     - 1.56% / 1.57%
+     - 1.56% / 1.57%
+   * - Power on the workload
+     - 157.3 mW
+     - 157.3 mW
+   * - Placed cells
+     - 46,409
+     - 46,351
+   * - Flat hold at FF, worst mode
+     - -14.8 ps (36 endpoints)
+     - +4.6 ps
+   * - Flat setup at SS, worst mode
+     - +12.5 ps
+     - +13.2 ps
+   * - Hold buffers (tree / global route / ECO)
+     - 1,837 / 45 / 26
+     - 1,729 / 72 / 21
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+
+``scripts/hold_buffers.py`` counts 1,821 hold buffers in the final top, none of
+them at a partition pin.
 
 The partition's views against flat timing (``make abstract-timing``, Pambiche-ACT
 partition views against flat timing) now read every input group within +1.4
@@ -540,5 +583,6 @@ weakness is listed in the integration notes.
 
 While the tenth run was built, a second ``make`` in the same folder reran the
 top's clock tree: the tree's stamp hashes the partition's FF view, and in a
-build whose views were rewritten it had been computed before them. The stamp
-now waits for the views. A build from an empty folder is not affected.
+build whose views were rewritten it had been computed before them. The commit
+after release 1.1 makes the stamp wait for the views. A build from an empty
+folder is not affected.

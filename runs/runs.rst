@@ -306,3 +306,36 @@ ideal clocks.
      - partition 3,572.6 um2 of cells, top 6,125.8 um2
      - ``0662867``
      - Release 1.0
+   * - trace of the flat hold miss at FF (release databases of 1.0)
+     - top and partition
+     - one path in three OpenSTA sessions: flat, top with the FF view, partition alone
+     - n/a
+     - n/a
+     - flat -14.8, view +7.7 on the same path
+     - n/a
+     - n/a
+     - n/a
+     - ``0662867``
+     - Top from placement to GDS
+   * - final-top, run 10 (derated views with the delivered clock edge, a buffer beside each partition clock pin)
+     - top
+     - floorplan to GDS, slew and hold ECO, flat timing
+     - +13.9 (SS, extracted)
+     - 0
+     - +2.2 (FF); flat +4.6 (FF)
+     - 0
+     - 0 router markers
+     - 6,125.8 um2 of cells, die 236.736 x 243.810 um
+     - ``69aaeb3``
+     - Top from placement to GDS
+   * - release run 1.1, both levels from an empty build folder
+     - top and partition
+     - ``make signoff``: GDS, views, sign-off at both levels, own checks
+     - partition +13.2, top +13.9 (SS, extracted)
+     - 0
+     - partition +4.8, top +2.2 (FF); flat +4.6 (FF)
+     - 0
+     - 0 router markers; sign-off DRC clean at both levels
+     - partition 3,572.6 um2 of cells, top 6,125.8 um2
+     - built at ``69aaeb3``, released as ``1080521``
+     - Release 1.1

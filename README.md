@@ -10,9 +10,9 @@ flush-local requests for 32 windows and 512 targets. It is built in ASAP7 at
 hardened partition `act_tracker` and 18 register-file macros, with
 OpenROAD-flow-scripts.
 
-![act_top, final database of top run 9](runs/act_top_final.png)
+![act_top, final database of top run 10](runs/act_top_final.png)
 
-The final top of top run 9: the four partitions (blue outlines), the two target-count register
+The final top of top run 10: the four partitions (blue outlines), the two target-count register
 files in the north strip (orange), the keep-out at the south edge east of the spine (red), the top's
 standard cells (light blue) and the signal pins on the south, north and west edges (green). The
 partition's own picture is `runs/act_tracker_final.png`.
@@ -22,20 +22,19 @@ The RTL is frozen at `9e30464`, with one later change at `d363767`, where the to
 GDS, netlists, SPEF, constraints and timing views per corner, the top through a scripted ECO stage
 on its routed database that repairs slew and hold.
 
-Release 1.0 is commit `0662867`. From a clean checkout of it, with `build/` empty, `make signoff`
-ran end to end in 7,350 s on 8 threads and gave **SIGNOFF PASS** for the partition `act_tracker`
-and **SIGNOFF PASS** for the top `act_top` (`runs/release_1.0.rst`). The project's own checks in
-the same run passed but one: flat timing across both levels misses hold at FF by 14.8 ps on 36
-top-to-partition inputs of `u_tracker_sw`, paths that the partition's timing views read 22 ps
-better and sign-off therefore passes. The design is therefore **not signed off**, and the miss
-stands in `signoff/pending`. The records are `runs/route_top.rst`, `runs/route_tracker.rst`,
-`runs/flat_timing.rst`, `runs/own_checks.rst` and `runs/release_1.0.rst`.
+Release 1.1 is commit `1080521`, whose design and flow are those of `69aaeb3`. From a clean
+checkout of `69aaeb3`, with `build/` empty, `make signoff` ran end to end in 7,872 s on 8 threads
+and gave **SIGNOFF PASS** for the partition `act_tracker` and **SIGNOFF PASS** for the top
+`act_top`, and every one of the project's own checks passed, flat timing across both levels in
+all three modes included (`runs/release_1.1.rst`). `signoff/pending` is empty. The design is
+**signed off** at release 1.1. The records are `runs/route_top.rst`, `runs/route_tracker.rst`,
+`runs/flat_timing.rst`, `runs/own_checks.rst`, `runs/release_1.0.rst` and `runs/release_1.1.rst`.
 
 ## Targets and measured results
 
-Every figure comes from the release run at `0662867` unless the row names another run: its
-`signoff run` at each level on the databases that it built (partition run 9, whose netlist equals
-that of the partition's signing run at `d1f4219`, and top run 9), and its `make checks`.
+Every figure comes from the release run of 1.1 (`make signoff` at `69aaeb3`) unless the row names
+another run: its `signoff run` at each level on the databases that it built (partition run 9,
+whose netlist equals that of release 1.0, and top run 10), and its `make checks`.
 
 | Target | Limit | Measured | Run and commit |
 | --- | --- | --- | --- |
@@ -44,7 +43,7 @@ that of the partition's signing run at `d1f4219`, and top run 9), and its `make 
 | Full BIST pass over 18 macros | 50,000 cycles | 5,128 on the RTL and the final netlists; a stuck bit in each of three named macros is reported by exactly its fail flag | release run, bench and gate-level `+test=mbist` |
 | Line and branch coverage | 90% | partition 100% / 100%; top 99.6% / 99.0% | release run |
 | Mutants caught, all / control | 85% / 70% | partition 100% / 95%; top 100% / 95% | release run (`runs/mutants.rst`) |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 groups | release run, `0662867` |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 groups | release run, `69aaeb3` |
 | Routed setup slack, partition, worst mode (SS, OCV, extracted) | not negative | +13.2 ps (func and mbist) | release run |
 | Routed hold slack, partition, worst mode and corner | not negative | +4.8 ps (FF) | release run |
 | Clock slew, partition | 60 ps | 16.0 ps (TT) | release run |
@@ -53,22 +52,22 @@ that of the partition's signing run at `d1f4219`, and top run 9), and its `make 
 | Partition utilization | 54% within 2 points | 53.2% of the core | release run, `make checks`, check-targets |
 | Cells after synthesis, partition | about 24,000 (limit 48,000) | 25,213 | release run |
 | Partition outline (locked goal 10,839.1 um2) | from 54% | 105.408 x 86.400 um (9,107.3 um2) | release run |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 groups | release run, `0662867` |
-| Routed setup slack, top, worst mode (SS, OCV, extracted) | not negative | +12.5 ps (func and mbist) | release run |
-| Routed hold slack, top, worst mode and corner | not negative | +3.0 ps (FF, after the hold ECO) | release run |
-| Slew at SS, top | 320 ps | no pin over (5 slew buffers by the ECO) | release run |
-| Clock slew, top | 60 ps | 30.9 ps (TT) | release run |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 groups | release run, `69aaeb3` |
+| Routed setup slack, top, worst mode (SS, OCV, extracted) | not negative | +13.9 ps (func and mbist) | release run |
+| Routed hold slack, top, worst mode and corner | not negative | +2.2 ps (FF, shift, after the hold ECO) | release run |
+| Slew at SS, top | 320 ps | no pin over (3 slew buffers by the ECO) | release run |
+| Clock slew, top | 60 ps | 17.9 ps (TT) | release run |
 | Static IR drop, top / sum with the partition | 2.0% / 3% | top VDD 1.56%, VSS 1.57% at the partitions (estimate, 1.8 mW per register file); sum 1.86% VDD, 1.85% VSS | release run; `make checks`, ir-levels |
 | Top power on the workload | none | 157.3 mW, each partition counted with its own run's 33.1 mW | release run |
 | Die outline (locked goal 66,321.2 um2) | from the floorplan | 236.736 x 243.810 um (57,718.6 um2) | release run |
 | Cells after synthesis, top | about 43,000 | 43,484 | release run |
 | Detailed route markers and DRC, both levels | 0 | 0 router markers; sign-off DRC clean at both levels | release run |
-| Flat timing over both levels, extracted, func / shift / mbist | setup and hold not negative | setup met in every mode (+12.5 ps at SS); hold met at SS (+20.3 ps) and missed at FF, -14.8 ps on 36 endpoints in every mode (open, `signoff/pending`) | release run, `make checks`, flat-timing |
+| Flat timing over both levels, extracted, func / shift / mbist | setup and hold not negative | met in every mode: setup +13.2 ps (SS), hold +22.7 ps (SS) and +4.6 ps (FF); release 1.0 missed hold at FF by 14.8 ps | release run, `make checks`, flat-timing |
 | SLVT share | at most 28% | 0% at both levels (LVT only) | release run, `make checks`, check-targets |
-| Macro path setup slack (SS) | at least 50 ps | partition into +475.7 ps, out of +867.9 ps; top into +662.4 ps, out of +869.7 ps (estimate, typical-only register file model) | release run, `make checks`, check-targets |
+| Macro path setup slack (SS) | at least 50 ps | partition into +475.7 ps, out of +867.9 ps; top into +674.8 ps, out of +868.0 ps (estimate, typical-only register file model) | release run, `make checks`, check-targets |
 | Four-state reset simulation, RTL and final netlist | no unknown control output | none | release run, `make checks`, four-state |
 | Scan chain length, and a pattern through every chain | at most 400 | partition 298 (12 chains); top 391 (16 own chains); every pattern shifted through every chain | release run, `make checks`, scan-shift |
-| Hold buffers in the final databases | none given | partition 1,630; top 1,908 (26 from the ECO) | `scripts/hold_buffers.py` on the release databases |
+| Hold buffers in the final databases | none given | partition 1,630; top 1,821 (21 from the ECO) | `scripts/hold_buffers.py` on the release databases |
 
 Figures that rest on the register files' typical-only model or on the partition's timing views are
 estimates. Each run is recorded in `runs/` (`runs/runs.rst` is the table of runs), and
