@@ -196,7 +196,9 @@ routed-top: $(top)/routed/act_top.odb
 final-top: $(top)/final/act_top.odb
 views-top: $(top)/views/act_top.lef
 
-$(top)/stamps/cts: FORCE
+# The stamp hashes the partition's FF view, so it waits for the views to be written first; hashed
+# before a views rebuild, it would change on the next make and rerun the tree for nothing.
+$(top)/stamps/cts: FORCE | $(tracker)/views/act_tracker.lef
 	$(call stamp,flow/top/route.mk flow/top/cts_pre.tcl flow/top/cts_post.tcl $(tracker)/views/act_tracker_FF.lib)
 
 $(top)/cts/act_top.odb: $(top)/stamps/cts $(top)/place/act_top.odb $(tracker)/views/act_tracker.lef
