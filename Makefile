@@ -1,7 +1,9 @@
 # build products go to build/, which is never committed
 BUILD ?= build
 THREADS ?= 8
-export BUILD THREADS
+# OpenROAD-flow-scripts as installed on this machine, unless the environment names another
+FLOW_HOME ?= /opt/orfs/flow
+export BUILD THREADS FLOW_HOME
 
 .PHONY: all bench ci ci-function ci-flow clean
 
