@@ -109,4 +109,9 @@ What the release does not include
   better than flat timing at FF, because each output's clock-to-output table
   holds the latest arrival only. Flat timing passes these paths (Pambiche-ACT
   integration notes, What was not checked).
-* CI (``.ci/run``) was not timed on the release commit itself.
+* CI (``.ci/run``) was not timed on the release commit itself. On a clean
+  clone of ``ab30a1a``, with an empty HOME and only the system paths, it
+  printed "ci: 9 passed, 0 failed" in 669 s. The commits after the release
+  change run records, the top's clock-tree stamp order, the pytest install of
+  ``.ci/run`` and the default of ``FLOW_HOME``; none changes a result of a
+  build from an empty folder.
