@@ -18,9 +18,10 @@ include flow/handoff.mk
 bench:
 	signoff run signoff/act_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench -j $(THREADS)
 
-# the test command: function at both levels, then the partition placed and both levels held to their constraints
+# the test command: function at both levels, then the partition placed and both levels held to their
+# constraints; make stops at the first step that fails
 ci: ci-function ci-flow
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: every step passed"
 
 ci-function:
 	signoff run signoff/act_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top -j $(THREADS)

@@ -657,8 +657,9 @@ mapping counted about a third fewer cells (Pambiche-ACT run records, Event
 queue depth). The event queue depth is the only sizing parameter, and 8 is the
 allowed depth whose count comes nearest the estimate. The top's own logic has
 no sizing parameter, so its planned size is its synthesized count, about
-43,000 cells. The sign-off limit on each synthesized netlist is 1.5 times the
-planned size (48,000 in the partition, 43,000 at the top).
+43,000 cells. The limits of the sign-off configurations hold 48,000 cells for
+the partition and 43,000 for the top, and sign-off bounds each synthesized
+netlist at 1.5 times that figure (72,000 and 64,500 cells).
 
 .. list-table::
    :header-rows: 1
