@@ -3,6 +3,7 @@
   "files": [
     "rtl/act_pkg.sv",
     "rtl/act_fifo.sv",
+    "rtl/act_clock_gate.sv",
     "rtl/act_sram_128x64.sv",
     "rtl/act_mem_collar.sv",
     "rtl/act_ecc_encode.sv",
@@ -18,7 +19,6 @@
   "bench": {
     "top": "act_tb",
     "files": [
-      "rtl/act_clock_gate.sv",
       "rtl/act_ingress.sv",
       "rtl/act_flush_windows.sv",
       "rtl/act_flush.sv",

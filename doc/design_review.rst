@@ -11,7 +11,10 @@ RTL. Findings DR-15 to DR-21 come from two reviews of the changes after the
 first full pass (fold increment credits, the flush take, the epoch bits'
 place, the retire arrival register and the queue depth). The first review's
 findings led to a second version of the change, without a second epoch copy
-or an increment register, which the second review then read.
+or an increment register, which the second review then read. Findings DR-22
+to DR-29 come from the review of release 1.2's changes (register file clock
+gates and their clock branch, hold repair against the port budgets, scan
+order, spare cells and views).
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +130,43 @@ or an increment register, which the second review then read.
      - low
      - None needed. The latency table in the specification is redone, and the limit is held by the bench.
      - bench ``+test=latency,ordering`` (``idle_latency_cycles``)
+   * - DR-22
+     - The wrapper's ``ICGx1_ASAP7_75t_L`` drives a 25 fF register file clock pin at about 140 ps of transition at SS, and the gates are held off the tree builder, so nothing would resize them and every gated clock pin would break the 60 ps clock slew limit at TT.
+     - high
+     - The flow sizes each register file gate to ``ICGx4_ASAP7_75t_L`` when it builds the register file's branch, and the branch delay is measured with that cell.
+     - sign-off ``clocks`` (clock pin slew at TT) and ``electrical`` on the final databases
+   * - DR-23
+     - The 40 ps lead is set at SS against the level's mean flip-flop arrival. At FF it is about half, the registers that write a register file may be early themselves, and a tap high in the tree loses common clock path under 5% OCV, so some write data pins can still need hold buffers.
+     - medium
+     - None in the plan. The branch is measured, and the hold buffers that remain on register file inputs are counted by class on the final database.
+     - ``scripts/hold_buffers.py`` on the final databases (class "macro or partition input"), sign-off ``slack`` at FF
+   * - DR-24
+     - The plan gave a branch target only for the partition, so the top's two target macros would be balanced by the tree builder and arrive a gate delay late.
+     - medium
+     - The top's target macros get the same branch, with the lead taken against the top's ``core_clk`` flip-flops, and no tap on the way to a partition clock pin or the divider's gate.
+     - top clock tree stage log (FLW-0931), sign-off ``slack`` at the top
+   * - DR-25
+     - Cutting a partition chain adds a scan port pair at the partition and four at the top, which changes the ports of release 1.1.
+     - medium
+     - Chains are not cut. The scan shift class of hold buffers stays, with its paths recorded.
+     - own check ``scan-shift`` and the floorplan check's chain count
+   * - DR-26
+     - A mutant that holds a gate's enable or test enable at 1 restores the ungated clock and changes no port, so it survives the released testbench, and the ``bist_mode`` term of the gates' open input looks as if it served no function.
+     - medium
+     - The sign-off mutant analysis replaces a mutant that a proof shows to change no output, which covers an enable held open. The gates stay open in bist mode and during the row clear because the released testbench's register file model counts its fault windows in read clock edges from time zero. With the read gate closed in either, the model's fault windows move against the bench's cycles and the released ``+test=mbist`` run fails (measured on the RTL: a stuck bit outlived its window, and a flush after the BIST pass was never answered).
+     - sign-off ``mutants``; bench ``+test=mbist``
+   * - DR-27
+     - A top write gate enabled from the fold's update write alone would miss the row clear, leaving a target count raised after a core reset.
+     - low
+     - None needed. Each gate takes the collar's own write enable, which carries the clear, and the gates are held open until the clear is done.
+     - bench ``+test=reset``
+   * - DR-28
+     - A spare flip-flop with its clock tied is an unclocked register, and 1% of spare cells left out of the outline's cell area raises utilization by about half a point.
+     - low
+     - Spare flip-flops take the clock net and join the tree, with their data and scan inputs tied. The outline is derived from a cell area that counts the spares (Pambiche-ACT integration notes, Spare cells).
+     - sign-off ``constrained``; the floorplan check's spare count and utilization
+   * - DR-29
+     - The top's own views that took only a parent's clock transition, timed from an ideal edge, would leave out the top's insertion delay.
+     - low
+     - None needed. ``write_timing_model`` propagates the clock from the ``clk`` port through the top's tree, so the views' arcs include the insertion delay, and the transition is set on that port.
+     - ``make abstract-timing`` on the top's views

@@ -428,6 +428,8 @@ module act_top
   act_mem_collar u_target_lo (
     .clk(clk),
     .bist_mode(bist_mode),
+    .scan_en(scan_en),
+    .clearing(!fold_init_done[0]),
     .ren(target_ren[0]),
     .raddr(target_raddr[0]),
     .wen(target_wen[0]),
@@ -444,6 +446,8 @@ module act_top
   act_mem_collar u_target_hi (
     .clk(clk),
     .bist_mode(bist_mode),
+    .scan_en(scan_en),
+    .clearing(!fold_init_done[1]),
     .ren(target_ren[1]),
     .raddr(target_raddr[1]),
     .wen(target_wen[1]),

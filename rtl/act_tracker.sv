@@ -213,6 +213,8 @@ module act_tracker
   act_mem_collar u_bank0_state (
     .clk(clk),
     .bist_mode(bist_mode),
+    .scan_en(scan_en),
+    .clearing(!bank_init_done[0]),
     .ren(bank_ren[0]),
     .raddr(bank_raddr[0]),
     .wen(bank_wen[0]),
@@ -229,6 +231,8 @@ module act_tracker
   act_mem_collar u_bank0_acks (
     .clk(clk),
     .bist_mode(bist_mode),
+    .scan_en(scan_en),
+    .clearing(!bank_init_done[0]),
     .ren(bank_ren[0]),
     .raddr(bank_raddr[0]),
     .wen(bank_wen[0]),
@@ -245,6 +249,8 @@ module act_tracker
   act_mem_collar u_bank1_state (
     .clk(clk),
     .bist_mode(bist_mode),
+    .scan_en(scan_en),
+    .clearing(!bank_init_done[1]),
     .ren(bank_ren[1]),
     .raddr(bank_raddr[1]),
     .wen(bank_wen[1]),
@@ -261,6 +267,8 @@ module act_tracker
   act_mem_collar u_bank1_acks (
     .clk(clk),
     .bist_mode(bist_mode),
+    .scan_en(scan_en),
+    .clearing(!bank_init_done[1]),
     .ren(bank_ren[1]),
     .raddr(bank_raddr[1]),
     .wen(bank_wen[1]),
