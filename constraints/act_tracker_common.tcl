@@ -24,7 +24,11 @@ set core_outside [at_mean_arrival core_clk]
 # spine inputs: lanes, credits, commands and test pins, 700 ps of the cycle spent at the top
 set spine_inputs [get_ports {rst_n lane_tx_valid lane_tx_data[*] lane_rx_valid lane_rx_data[*] lane_rt_valid lane_rt_data[*] ret_credit inject_valid inject_handle[*] inject_mask[*] bist_mode bist_start scan_en}]
 set_input_delay {*}$core_outside -max 700 $spine_inputs
-set_input_delay {*}$core_outside -min 0 $spine_inputs
+
+# Every spine input comes from a top register or the top's input buffer over the spine, at least 20 ps
+# at FF, so the partition's hold budget counts from there, in the flow as at sign-off. The top's flat
+# timing checks the whole path.
+set_input_delay {*}$core_outside -min 20 $spine_inputs
 
 # spine outputs: retire records, credits, status pulses and bist results, 800 ps of the cycle left to
 # the top, whose retire queue bypass and completion merge follow the pin

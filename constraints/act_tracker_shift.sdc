@@ -9,10 +9,6 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 
 source constraints/act_tracker_common.tcl
 
-# Every spine input comes from a top register or the top's input buffer over the spine, at least 20 ps
-# at FF, so the partition's hold budget counts from there. The top's flat timing checks the whole path.
-set_input_delay {*}$core_outside -min 20 $spine_inputs
-
 # scan ports
 set_input_delay {*}$core_outside -max 4000 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]

@@ -1,55 +1,5 @@
 set block [ord::get_db_block]
 
-# register file clock pins
-# Each register file gets a buffer of its own, driven from the net above the leaf of the nearest
-# flip-flop of the same clock, so that it sits at the leaves' depth. Hung on a leaf net itself, its two
-# clock pins (25 fF each) raise that leaf's slew past the 60 ps allowed at TT.
-set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set macros {}
-foreach entry $::register_file_clocks {
-  lassign $entry name pin flops
-  dict lappend macros $name [list $pin $flops]
-}
-dict for {name entries} $macros {
-  set inst [$block findInst $name]
-  lassign [lindex $entries 0] pin flops
-  lassign [[$inst findITerm $pin] getAvgXY] found x y
-  set best {}
-  foreach flop $flops {
-    set clock [[$block findInst $flop] findITerm CLK]
-    lassign [$clock getAvgXY] ok flop_x flop_y
-    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance [$clock getNet]]
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 941 "$name/$pin shares its clock net with no flip-flop"
-  }
-  set leaf_net [lindex $best 1]
-  set parent_net {}
-  foreach leaf_iterm [$leaf_net getITerms] {
-    if {[$leaf_iterm isOutputSignal]} {
-      set parent_net [[[$leaf_iterm getInst] findITerm A] getNet]
-    }
-  }
-  if {$parent_net eq ""} {
-    utl::error FLW 944 "no buffer drives [$leaf_net getName]"
-  }
-  set buffer_name clkbuf_[string map {. _ / _} $name]
-  set buffer [odb::dbInst_create $block $clock_buffer $buffer_name]
-  set net [odb::dbNet_create $block clknet_[string map {. _ / _} $name]]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent_net
-  [$buffer findITerm Y] connect $net
-  foreach item $entries {
-    [$inst findITerm [lindex $item 0]] connect $net
-  }
-  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 942 "$name on $buffer_name from [$parent_net getName]"
-}
-
 # The tree builder's latency balancing put 17 delay buffers ahead of the divider's clock gate, about
 # 460 ps at the slow corner, where the gate's branch lacked about 150 ps. They are taken out, and the
 # branches are balanced below with the timer's own figures.
@@ -69,14 +19,6 @@ foreach inst $balance_buffers {
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
 }
 
 # Moves the sinks onto the end of a chain of delay buffers that starts on their net.
@@ -222,6 +164,16 @@ estimate_parasitics -placement
 utl::info FLW 946 [format "divider gate: %d delay buffers for axi_clk flops at %.1f ps and core_clk flops at %.1f ps, now %.1f and %.1f ps" \
   $steps $axi_arrival $flop_arrival [mean_arrival $axi_clocks] [mean_arrival $core_clocks]]
 utl::info FLW 947 [format "partition flops now at %.1f ps" [expr {[mean_arrival $partition_pins] + $insertion}]]
+
+# register file branches
+# The target macros' clock pins arrive ahead of the top's flops, whose update registers write them,
+# as in the partition (flow/register_file_clocks.tcl).
+set avoid_pins [list $gate_clock]
+foreach name $::partition_clocks {
+  lappend avoid_pins [[$block findInst $name] findITerm clk]
+}
+register_file_branches $::register_file_gates $core_clocks 40.0 $avoid_pins
+global_connect
 
 # port budgets against the built tree, then setup and hold repair at both corners
 set ::clock_tree_built 1
