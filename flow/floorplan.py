@@ -14,9 +14,10 @@ UTILIZATION = 0.54
 # placed cell area over synthesized: placement removes the synthesis buffers, repair adds its own
 PLACED_AREA_RATIO = 0.98
 
-# final cell area over placed: the clock tree, hold buffers and repair after placement, as the
-# partition's seventh routed run measured them (4,552.5 um2 placed, 4,854.5 um2 final)
-FINAL_AREA_RATIO = 1.066
+# final cell area over the placed estimate above: the clock tree, hold buffers, repair and spare
+# cells after placement, as the partition's tenth run measured them at global route (3,338.2 um2
+# estimated, 3,516.7 um2 routed globally)
+FINAL_AREA_RATIO = 1.054
 
 # partition grid: width in steps of the site and the M1 to M7 vertical pitches, height in steps
 # of the row pair and the M4 and M6 pitches, so that pins and rows of both orientations land on the top's grid
