@@ -157,3 +157,129 @@ proc scan_drive_port {block port net} {
     }
   }
 }
+
+# After the tree is built, each chain is ordered again by clock arrival, so that no link runs against
+# the tree. A link from one flop's QN straight to the next one's SI misses hold by the amount that its
+# capture clock comes later than its launch, and the flow padded such links with hold buffers. The
+# flops are taken in steps of step_ps of arrival, latest first, and within a step in their stitched
+# order, with the direction turning at every step, so the chain still walks its strip.
+proc scan_order_by_arrival {step_ps} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  report_worst_slack -max
+  set chains 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[[0-9]+\]$} [$bterm getName]]} continue
+    set flops {}
+    set net [$bterm getNet]
+    set head {}
+    while {1} {
+      set si [scan_next_input $net SI]
+      if {$si eq ""} break
+      if {$head eq ""} { set head [$si getNet] }
+      lappend flops [$si getInst]
+      set net [[[$si getInst] findITerm QN] getNet]
+    }
+    if {[llength $flops] < 2} continue
+    set exit [scan_next_exit $net]
+    if {$exit eq ""} {
+      utl::error FLW 915 "chain from [$bterm getName] reaches no scan output"
+    }
+
+    set steps {}
+    foreach flop $flops {
+      set arrival [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
+      dict lappend steps [expr {int(floor($arrival / $step_ps))}] $flop
+    }
+    set ordered {}
+    set turn 0
+    foreach step [lsort -integer -decreasing [dict keys $steps]] {
+      set members [dict get $steps $step]
+      if {$turn} { set members [lreverse $members] }
+      lappend ordered {*}$members
+      set turn [expr {!$turn}]
+    }
+
+    set loose {}
+    foreach flop $ordered {
+      set iterm [$flop findITerm SI]
+      lappend loose [$iterm getNet]
+      $iterm disconnect
+    }
+    set net $head
+    foreach flop $ordered {
+      [$flop findITerm SI] connect $net
+      set net [[$flop findITerm QN] getNet]
+    }
+    if {[$exit getNet] ne $net} {
+      lappend loose [$exit getNet]
+      $exit disconnect
+      $exit connect $net
+    }
+    scan_remove_unloaded $loose
+    incr chains
+  }
+  utl::info FLW 916 "$chains chains ordered by clock arrival in steps of $step_ps ps"
+}
+
+# the first input pin of that name behind a net, through repeaters
+proc scan_next_input {net pin} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    if {$current eq "NULL"} continue
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq $pin} { return $iterm }
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend pending [[scan_pin [$iterm getInst] out] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# the input pin on the chain's last net that leads to a scan output port
+proc scan_next_exit {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    set pending [list [[scan_pin $inst out] getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending current]
+      foreach port [$current getBTerms] {
+        if {[string match scan_out* [$port getName]]} { return $iterm }
+      }
+      foreach next [$current getITerms] {
+        if {[$next isInputSignal] && [regexp {^(BUF|HB)} [[[$next getInst] getMaster] getName]]} {
+          lappend pending [[scan_pin [$next getInst] out] getNet]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# repeaters left with no load once the chain moved off them
+proc scan_remove_unloaded {nets} {
+  set removed 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    set loads 0
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads } elseif {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$loads > 0} continue
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
+    set input [[scan_pin $driver in] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    lappend nets $input
+    incr removed
+  }
+  if {$removed} { utl::info FLW 917 "$removed repeaters left without load removed" }
+}
