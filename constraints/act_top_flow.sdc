@@ -37,3 +37,9 @@ set_max_fanout 24 [current_design]
 # every path at the functional period. Its setup is left out here, so that repair buffers its tree for
 # slew and fanout without chasing a functional-period budget that no mode has (65 ps short in top run 5).
 set_false_path -setup -from [get_ports scan_en]
+
+# The target macros' gates are clocked ahead of the flops, and bist_mode reaches their enables from
+# the west edge with a 530 ps input budget. The pin is held constant in every mode that sign-off
+# times, so its setup into the gates is left out here, as in the partition.
+set register_file_gates [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name !~ *u_clock_div*" *]
+set_false_path -setup -from [get_ports bist_mode] -to [get_pins -of_objects $register_file_gates -filter "direction == input && name != CLK"]

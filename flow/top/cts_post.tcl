@@ -175,10 +175,6 @@ foreach name $::partition_clocks {
 register_file_branches $::register_file_gates $core_clocks 40.0 $avoid_pins
 global_connect
 
-# the top's own scan chains by clock arrival
-source flow/scan.tcl
-scan_order_by_arrival 1.0
-
 # port budgets against the built tree, then setup and hold repair at both corners
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)

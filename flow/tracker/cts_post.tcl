@@ -11,10 +11,6 @@ foreach inst [$block getInsts] {
 }
 register_file_branches $::register_file_gates $flop_pins 40.0
 detailed_placement
-
-# scan chains by clock arrival
-source flow/scan.tcl
-scan_order_by_arrival 1.0
 estimate_parasitics -placement
 
 # port budgets against the built tree, then setup and hold repair at both corners
