@@ -37,7 +37,7 @@ $(tracker)/stamps/floorplan: FORCE
 	$(call stamp,flow/floorplan.py flow/tracker/floorplan.mk flow/tracker/floorplan.tcl flow/tracker/scan_swap.tcl flow/tracker/pdn.tcl flow/scan.tcl)
 
 $(tracker)/stamps/place: FORCE
-	$(call stamp,flow/tracker/place.mk flow/tracker/repair.tcl flow/tracker/scan_stitch.tcl flow/scan.tcl flow/mode_timing.tcl constraints/act_tracker_func.sdc constraints/act_tracker_mbist.sdc)
+	$(call stamp,flow/tracker/place.mk flow/tracker/repair.tcl flow/spares.tcl flow/tracker/scan_stitch.tcl flow/scan.tcl flow/mode_timing.tcl constraints/act_tracker_func.sdc constraints/act_tracker_mbist.sdc)
 
 $(tracker)/synth/act_tracker.v: $(tracker)/stamps/synth
 	rm -rf $(tracker)/results $(tracker)/logs $(tracker)/reports $(tracker)/synth
@@ -75,7 +75,7 @@ route-tracker: $(tracker)/route/act_tracker.odb
 final-tracker: $(tracker)/final/act_tracker.odb
 
 $(tracker)/stamps/cts: FORCE
-	$(call stamp,flow/tracker/route.mk flow/tracker/cts.mk flow/tracker/cts_pre.tcl flow/tracker/cts_post.tcl)
+	$(call stamp,flow/tracker/route.mk flow/tracker/cts.mk flow/tracker/cts_pre.tcl flow/tracker/cts_post.tcl flow/register_file_clocks.tcl)
 
 $(tracker)/cts/act_tracker.odb: $(tracker)/stamps/cts $(tracker)/place/act_tracker.odb
 	rm -f $(tracker)/results/[4-6]_* $(tracker)/logs/[4-6]_* $(tracker)/reports/[4-6]_*
@@ -152,7 +152,7 @@ $(top)/stamps/floorplan: FORCE | $(tracker)/views/act_tracker.lef
 	$(call stamp,flow/floorplan.py flow/top/floorplan.mk flow/top/floorplan.tcl flow/top/scan_swap.tcl flow/top/pdn.tcl flow/scan.tcl $(tracker)/views/act_tracker.lef $(tracker)/views/act_tracker_SS.lib)
 
 $(top)/stamps/place: FORCE
-	$(call stamp,flow/top/place.mk flow/top/repair.tcl flow/top/scan_stitch.tcl flow/scan.tcl flow/mode_timing.tcl constraints/act_top_func.sdc constraints/act_top_mbist.sdc)
+	$(call stamp,flow/top/place.mk flow/top/repair.tcl flow/spares.tcl flow/top/scan_stitch.tcl flow/scan.tcl flow/mode_timing.tcl constraints/act_top_func.sdc constraints/act_top_mbist.sdc)
 
 # Synthesis reads only the partition's ports and arcs, so the abstract of its clock-tree database
 # serves, and the top can be synthesized without a routed partition. Floorplan and placement read
@@ -199,7 +199,7 @@ views-top: $(top)/views/act_top.lef
 # The stamp hashes the partition's FF view, so it waits for the views to be written first; hashed
 # before a views rebuild, it would change on the next make and rerun the tree for nothing.
 $(top)/stamps/cts: FORCE | $(tracker)/views/act_tracker.lef
-	$(call stamp,flow/top/route.mk flow/top/cts_pre.tcl flow/top/cts_post.tcl $(tracker)/views/act_tracker_FF.lib)
+	$(call stamp,flow/top/route.mk flow/top/cts_pre.tcl flow/top/cts_post.tcl flow/register_file_clocks.tcl $(tracker)/views/act_tracker_FF.lib)
 
 $(top)/cts/act_top.odb: $(top)/stamps/cts $(top)/place/act_top.odb $(tracker)/views/act_tracker.lef
 	rm -f $(top)/results/[4-6]_* $(top)/logs/[4-6]_* $(top)/reports/[4-6]_*

@@ -4,6 +4,7 @@
     openroad -python -exit scripts/check_floorplan.py top build/top/place/act_top.odb
 """
 
+import math
 import os
 import re
 import sys
@@ -18,6 +19,24 @@ UTILIZATION_TOLERANCE = 0.02
 # that the floorplan plans for the tree, hold buffers and repair (flow/floorplan.py).
 with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "floorplan.py")) as source:
     FINAL_AREA_RATIO = float(re.search(r"^FINAL_AREA_RATIO = ([0-9.]+)$", source.read(), re.M).group(1))
+
+# The spare mix and pitch are those that the flow places (flow/spares.tcl).
+with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "spares.tcl")) as source:
+    SPARES_SCRIPT = source.read()
+SPARE_MIX = [(kind, cell, int(count)) for kind, cell, count in re.findall(
+    r"^\s*(\w+)\s+(\w+_ASAP7_\w+)\s+([0-9]+)\s*$",
+    re.search(r"^set spare_mix \{$(.*?)^\}$", SPARES_SCRIPT, re.M | re.S).group(1), re.M)]
+SPARE_PITCH_UM = {design: float(pitch) for design, pitch in re.findall(
+    r"^\s*(\w+)\s+([0-9.]+)\s*$", re.search(r"^set spare_pitch \{$(.*?)^\}$", SPARES_SCRIPT, re.M | re.S).group(1), re.M)}
+SPARE_TIE = re.search(r"^set spare_tie (\w+)$", SPARES_SCRIPT, re.M).group(1)
+if not SPARE_MIX or not SPARE_PITCH_UM:
+    raise SystemExit("check_floorplan: no spare mix or pitch in flow/spares.tcl")
+SPARE_NAME = re.compile(r"spare_([0-9]+)_([a-z0-9]+)_([0-9]+)")
+# about 1% of the level's other standard cells
+SPARE_SHARE = (0.007, 0.015)
+# every point of the standard-cell area has a spare of each kind within one pitch
+SPARE_REACH_PITCHES = 1.0
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 MAX_CHANNEL_UM = 12.0
 OUTER_EDGE_UM = 1.0
 MAX_CHAIN = 400
@@ -215,6 +234,143 @@ def check_scan(block):
     notes.append(f"{len(scan_inputs)} chains, {chained} flops, longest {longest}")
 
 
+def driven_from_port(net, port):
+    """The net reaches the port back through buffers and inverters."""
+    for _ in range(64):
+        if net is None:
+            return False
+        if any(bterm.getName() == port for bterm in net.getBTerms()):
+            return True
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not (is_repeater(drivers[0].getInst()) or drivers[0].getInst().getMaster().getName().startswith("CKINV")):
+            return False
+        inputs = [iterm for iterm in drivers[0].getInst().getITerms() if iterm.isInputSignal()]
+        net = inputs[0].getNet() if inputs else None
+    return False
+
+
+def tied(iterm):
+    net = iterm.getNet()
+    return net is not None and any(other.isOutputSignal() and other.getInst().getMaster().getName().startswith("TIE")
+                                   for other in net.getITerms())
+
+
+def row_spans(block):
+    """Standard-cell area as the x spans of the rows, by their lower and upper edges."""
+    spans = {}
+    for row in block.getRows():
+        box = row.getBBox()
+        spans.setdefault((box.yMin(), box.yMax()), []).append((box.xMin(), box.xMax()))
+    return spans
+
+
+def check_spares(block):
+    design = block.getName()
+    if not check(design in SPARE_PITCH_UM, f"flow/spares.tcl gives no pitch for {design}"):
+        return
+    pitch = SPARE_PITCH_UM[design] * UNITS
+    wanted = {kind: count for kind, _, count in SPARE_MIX}
+    cells = {kind: cell for kind, cell, _ in SPARE_MIX}
+    groups = {}
+    ties = []
+    for inst in block.getInsts():
+        found = SPARE_NAME.fullmatch(inst.getName())
+        if not found:
+            continue
+        group, kind, index = found.groups()
+        if kind == "tie":
+            ties.append(inst)
+            check(inst.getMaster().getName() == SPARE_TIE, f"{inst.getName()} is a {inst.getMaster().getName()}, not {SPARE_TIE}")
+            check(inst.isDoNotTouch(), f"{inst.getName()} is not dont_touch")
+            continue
+        if not check(kind in wanted, f"{inst.getName()} is of no spare kind in flow/spares.tcl"):
+            continue
+        groups.setdefault(group, {}).setdefault(kind, {})[int(index)] = inst
+    if not check(groups, "no spare cells"):
+        return
+
+    # mix and count
+    counts = {kind: sum(len(members.get(kind, {})) for members in groups.values()) for kind in wanted}
+    for group, members in sorted(groups.items()):
+        short = [kind for kind, count in wanted.items() if len(members.get(kind, {})) != count]
+        check(not short, f"spare group {group} has {', '.join(f'{len(members.get(kind, {}))} {kind}' for kind in short)}, "
+                         f"the mix gives {', '.join(f'{wanted[kind]} {kind}' for kind in short)}")
+    check(len(ties) >= len(groups), f"{len(ties)} spare tie cells for {len(groups)} groups")
+    spares = sum(counts.values())
+    others = sum(1 for inst in block.getInsts() if not inst.getMaster().isBlock()
+                 and not inst.getMaster().getName().startswith(PHYSICAL_ONLY) and not SPARE_NAME.fullmatch(inst.getName()))
+    share = spares / others if others else 0.0
+    check(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+          f"{spares} spare cells are {100 * share:.2f}% of the {others} other standard cells, "
+          f"not {100 * SPARE_SHARE[0]:.1f}% to {100 * SPARE_SHARE[1]:.1f}%")
+    notes.append(f"spares: {len(groups)} groups, {spares} cells ({100 * share:.2f}% of {others}), "
+                 + ", ".join(f"{counts[kind]} {kind}" for kind in wanted) + f", {len(ties)} ties")
+
+    # cells, ties, clock and scan
+    placed = []
+    for group, members in sorted(groups.items()):
+        for kind, by_index in members.items():
+            for index, inst in by_index.items():
+                name = inst.getName()
+                master = inst.getMaster().getName()
+                placed.append((kind, inst))
+                if kind == "flop":
+                    check(master.startswith("SDFH"), f"{name} is a {master}, not a scan flip-flop")
+                    check(not inst.isDoNotTouch(), f"{name} is dont_touch, which stops the tree builder")
+                    reset = members.get("reset", {}).get(index)
+                    data = inst.findITerm("D").getNet()
+                    check(reset is not None and data is not None and reset.findITerm("Y").getNet() == data,
+                          f"{name}: D is not driven by its reset gate")
+                    check(driven_from_port(inst.findITerm("CLK").getNet(), "clk"), f"{name}: CLK is not on the clock from clk")
+                    check(driven_from_port(inst.findITerm("SE").getNet(), "scan_en"), f"{name}: SE is not on scan_en")
+                    continue
+                check(master == cells[kind], f"{name} is a {master}, not {cells[kind]}")
+                check(inst.isDoNotTouch(), f"{name} is not dont_touch")
+                loose = [iterm.getMTerm().getName() for iterm in inst.getITerms() if iterm.isInputSignal() and not tied(iterm)]
+                check(not loose, f"{name}: inputs {loose} are not tied")
+
+    # only in the standard-cell area
+    spans = row_spans(block)
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    for kind, inst in placed + [("tie", inst) for inst in ties]:
+        box = inst.getBBox()
+        inside = any(low <= box.xMin() and box.xMax() <= high for low, high in spans.get((box.yMin(), box.yMax()), []))
+        check(inside, f"{inst.getName()} at {um(box.xMin()):.3f}, {um(box.yMin()):.3f} um is not on a row")
+        over = [macro.getName() for macro in macros if crosses(rect(box), rect(macro.getBBox()))]
+        check(not over, f"{inst.getName()} lies over {over[0] if over else ''}")
+
+    # spread: every point of a grid over the rows near a spare of each kind
+    step = pitch / 4
+    core = block.getCoreArea()
+    reach = SPARE_REACH_PITCHES * pitch
+    by_kind = {kind: [((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2, (inst.getBBox().yMin() + inst.getBBox().yMax()) / 2)
+                      for other, inst in placed if other == kind] for kind in wanted}
+    missing = [kind for kind, centres in by_kind.items() if not centres]
+    if not check(not missing, f"no spare {', '.join(missing)}"):
+        return
+    worst = (0.0, None, None)
+    points = 0
+    y = core.yMin() + step / 2
+    while y < core.yMax():
+        band = [ranges for (low, high), ranges in spans.items() if low <= y < high]
+        x = core.xMin() + step / 2
+        while x < core.xMax():
+            if any(low <= x < high for ranges in band for low, high in ranges):
+                points += 1
+                for kind, centres in by_kind.items():
+                    nearest = min(math.hypot(x - cx, y - cy) for cx, cy in centres)
+                    if nearest > worst[0]:
+                        worst = (nearest, kind, (x, y))
+            x += step
+        y += step
+    if not check(points, "no row under the spread grid"):
+        return
+    check(worst[0] <= reach, f"the nearest spare {worst[1]} is {um(worst[0]):.1f} um from {um(worst[2][0]):.1f}, "
+                             f"{um(worst[2][1]):.1f} um, over the {um(reach):.1f} um reach")
+    notes.append(f"spares: {points} points of the standard-cell area at {um(step):.2f} um, "
+                 f"farthest from a spare of some kind {um(worst[0]):.1f} um (reach {um(reach):.1f} um)")
+
+
 def check_pins_on_tracks(block, inst):
     """Every signal pin of a register file must have an M4 track through its centre."""
     tech = block.getDataBase().getTech()
@@ -364,6 +520,7 @@ def main():
         check_top(block, db.getTech())
     check_routing_layers(level, block)
     check_scan(block)
+    check_spares(block)
     for note in notes:
         print(f"check_floorplan: {level}: {note}")
     for failure in failures:
