@@ -148,7 +148,7 @@ order, spare cells and views).
    * - DR-25
      - Cutting a partition chain adds a scan port pair at the partition and four at the top, which changes the ports of release 1.1.
      - medium
-     - Chains are not cut. The scan shift class of hold buffers stays, with its paths recorded.
+     - Chains are not cut. Ordering each chain by clock arrival after the tree was tried and withdrawn, because it moved scan inputs onto distant functional nets and cost setup (Pambiche-ACT run records, Release 1.2 recovery). The scan shift class of hold buffers stays, with its paths recorded.
      - own check ``scan-shift`` and the floorplan check's chain count
    * - DR-26
      - A mutant that holds a gate's enable or test enable at 1 restores the ungated clock and changes no port, so it survives the released testbench, and the ``bist_mode`` term of the gates' open input looks as if it served no function.
@@ -163,7 +163,7 @@ order, spare cells and views).
    * - DR-28
      - A spare flip-flop with its clock tied is an unclocked register, and 1% of spare cells left out of the outline's cell area raises utilization by about half a point.
      - low
-     - Spare flip-flops take the clock net and join the tree, with their data and scan inputs tied. The outline is derived from a cell area that counts the spares (Pambiche-ACT integration notes, Spare cells).
+     - Spare flip-flops take the clock net and the scan enable, join the tree and the chains, and take their data from a spare AND gate with tied inputs. The outline's growth factor is measured on a run with the spares (Pambiche-ACT integration notes, Spare cells and Outlines).
      - sign-off ``constrained``; the floorplan check's spare count and utilization
    * - DR-29
      - The top's own views that took only a parent's clock transition, timed from an ideal edge, would leave out the top's insertion delay.

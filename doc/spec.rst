@@ -830,3 +830,12 @@ report, review item or failing test that requires it. One such change followed:
 at ``d363767`` the top registers ``bist_start``, because flat timing of top run
 8 (``make checks``) missed setup by 25.5 ps in mbist mode at SS on the path from
 that port into the partitions' BIST controllers.
+
+Release 1.2 freezes the RTL again at ``72ad410``. Its one change gates each
+register file's read and write clock with the port's own enable (Memories
+and BIST), because sign-off's power group on release 1.1 puts 26.0 of
+the partition's 33.1 mW in the register files, whose clock pins are charged at
+every edge. It touches the register file wrapper, the collar, and the collars'
+connections in ``act_tracker`` and ``act_top``, and was reviewed before it was
+written (Design review, DR-22 to DR-29). The released testbench, coverage and
+mutants pass on it at both levels.

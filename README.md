@@ -70,7 +70,10 @@ whose netlist equals that of release 1.0, and top run 10), and its `make checks`
 | Hold buffers in the final databases | none given | partition 1,630; top 1,821 (21 from the ECO) | `scripts/hold_buffers.py` on the release databases |
 
 Figures that rest on the register files' typical-only model or on the partition's timing views are
-estimates. Each run is recorded in `runs/` (`runs/runs.rst` is the table of runs), and
+estimates. Sign-off's `rtl` check of the partition is not a full proof: run alone on a rebuild of release 1.1, it
+noted "not a full proof: 56 of 11369 compare points rest on 20000 random cycles
+(u_bank1_state.u_sram.u_macro/wdata_in[63], u_bank0_state.u_sram.u_macro/wdata_in[58],
+u_bank0.ecc_uncorr and 53 more)", so those points are compared by simulation only. Each run is recorded in `runs/` (`runs/runs.rst` is the table of runs), and
 `runs/signoff.csv` is written by `signoff run --record`.
 
 ## Contents
