@@ -48,26 +48,185 @@ proc input_margins {clock} {
   return $margins
 }
 
-set clock [get_clocks core_clk]
-set_clock_uncertainty -setup 0 [all_clocks]
-set_clock_uncertainty -hold 0 [all_clocks]
-set_input_delay 0 -clock $clock [all_inputs -no_clocks]
-set derated [input_margins $clock]
-unset_timing_derate
-set plain [input_margins $clock]
+# write_timing_model also gives each output a single clock-to-output arc, from the latest arrival
+# without derates, and the level above reads hold from it too: 6.6 to 7.1 ps better than flat timing
+# at FF on the partition's outputs. Each output's arrival is measured here as write_timing_model
+# measures it (output delay 0 on the clock's edge, no load, the latest arrival from a register, one
+# transition at a time), and the figure without derates must equal the view's own table at the
+# output's capacitance, or the session fails. The arc then takes the latest arrival with the derates,
+# and a copy of it takes the earliest arrival with the derates, which OpenSTA uses for hold since it
+# takes the smaller of two arcs in min analysis and the larger in max. The level above derates both
+# arcs once more as one cell, so each table is divided by the cell derate of its own side. The copy
+# carries an sdf_cond, because OpenSTA maps two arcs of the same pins and role onto the first unless
+# a condition tells them apart.
+proc output_arrivals {clock arcs} {
+  set arrivals {}
+  foreach port [all_outputs] {
+    set ports([get_full_name $port]) $port
+  }
+  foreach arc $arcs {
+    lassign [split $arc ,] name edge
+    set edge_time [sta::time_sta_ui [$clock time $edge]]
+    foreach rf {rise fall} {
+      foreach delay {max min} {
+        set paths [find_timing_paths -${edge}_from $clock -${rf}_to $ports($name) -path_delay $delay -group_path_count 100 -endpoint_path_count 100]
+        set found 0
+        foreach path $paths {
+          if {[get_property [get_property $path startpoint] is_port]} continue
+          set arrival [get_property [lindex [get_property $path points] end] arrival]
+          dict set arrivals $name,$edge,$rf,$delay [expr {$arrival - $edge_time}]
+          set found 1
+          break
+        }
+        if {!$found} {
+          utl::error FLW 976 "$name $rf: no $delay path from a register on the $edge edge of [get_full_name $clock]"
+        }
+      }
+    }
+  }
+  return $arrivals
+}
+
+# cell derates of the global kind, read back from the constraints as the timer holds them
+proc cell_derates {} {
+  set derates {early 1.0 late 1.0}
+  set channel [file tempfile path .sdc]
+  close $channel
+  write_sdc -no_timestamp $path
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  file delete $path
+  foreach line $lines {
+    if {![string match set_timing_derate* $line] || [string match {*\[get_*} $line]} continue
+    set words [lrange $line 1 end]
+    if {[lsearch -regexp $words {^-(rise|fall|clock|data)$}] >= 0} {
+      utl::error FLW 975 "derate of a kind the views do not follow: $line"
+    }
+    if {"-net_delay" in $words || "-cell_check" in $words} continue
+    set side [expr {"-early" in $words ? "early" : "late"}]
+    dict set derates $side [lindex $words end]
+  }
+  return $derates
+}
+
+# value of a one-axis table at a load, extrapolated beyond the axis as OpenSTA does
+proc table_value {axis values load} {
+  if {[llength $values] == 1} {
+    return [lindex $values 0]
+  }
+  set last [expr {[llength $axis] - 2}]
+  set index 0
+  while {$index < $last && $load > [lindex $axis [expr {$index + 1}]]} {
+    incr index
+  }
+  set x0 [lindex $axis $index]
+  set x1 [lindex $axis [expr {$index + 1}]]
+  set y0 [lindex $values $index]
+  set y1 [lindex $values [expr {$index + 1}]]
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
 
 set file [open $::env(VIEWS_LIB)]
 set lines [split [read $file] \n]
 close $file
+
+# clocked output arcs of the view
+set arcs {}
+set pin {}
+set direction {}
+foreach line $lines {
+  if {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> pin]} {
+    set direction {}
+  } elseif {[regexp {^\s*direction : (\w+);} $line -> direction]} {
+  } elseif {$direction eq "output" && [regexp {timing_type : (\w+);} $line -> type]} {
+    if {$type ni {rising_edge falling_edge}} {
+      utl::error FLW 977 "$pin has a $type arc, whose hold the view does not correct"
+    }
+    lappend arcs $pin,[expr {$type eq "rising_edge" ? "rise" : "fall"}]
+  }
+}
+
+set clock [get_clocks core_clk]
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+set_input_delay 0 -clock $clock [all_inputs -no_clocks]
+set_output_delay 0 -clock $clock [all_outputs]
+set_load 0 [all_outputs]
+set derates [cell_derates]
+set derated [input_margins $clock]
+set derated_outputs [output_arrivals $clock $arcs]
+unset_timing_derate
+set plain [input_margins $clock]
+set plain_outputs [output_arrivals $clock $arcs]
+
+# the view's own figures replaced
 set out {}
 set pin {}
+set direction {}
+set capacitance 0
 set check {}
 set rf {}
+set group {}
+set depth 0
 set replaced 0
+set outputs 0
 set worst_mismatch 0.0
 foreach line $lines {
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  if {$depth > 0} {
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth > 0} continue
+
+    # one clocked output arc, written twice
+    set edge [expr {[regexp {timing_type : rising_edge;} [join $group]] ? "rise" : "fall"}]
+    set late {}
+    set early {}
+    set table {}
+    set axis {}
+    foreach row $group {
+      if {[regexp {^\s*cell_(rise|fall)\(} $row -> table]} {
+        set axis {}
+      } elseif {[regexp {_transition\(} $row]} {
+        set table {}
+      } elseif {$table ne "" && [regexp {index_1\("([^"]*)"\)} $row -> numbers]} {
+        set axis [split [string map {" " ""} $numbers] ,]
+      } elseif {$table ne "" && [regexp {^(\s*values\(")([^"]*)("\);)\s*$} $row -> head numbers tail]} {
+        set values [split $numbers ,]
+        set key $pin,$edge,$table
+        set own [table_value $axis $values $capacitance]
+        set measured [dict get $plain_outputs $key,max]
+        set mismatch [expr {abs($measured - $own)}]
+        set worst_mismatch [expr {max($worst_mismatch, $mismatch)}]
+        if {$mismatch > 0.01} {
+          utl::error FLW 978 [format "%s %s: measured %.5f ps from the %s edge without derates, the view has %.5f" $pin $table $measured $edge $own]
+        }
+        set late_shift [expr {[dict get $derated_outputs $key,max] / [dict get $derates late] - $measured}]
+        set early_shift [expr {[dict get $derated_outputs $key,min] / [dict get $derates early] - $measured}]
+        lappend late [format "%s%s%s" $head [join [lmap value $values {format %.5f [expr {$value + $late_shift}]}] ,] $tail]
+        lappend early [format "%s%s%s" $head [join [lmap value $values {format %.5f [expr {$value + $early_shift}]}] ,] $tail]
+        incr outputs
+        continue
+      }
+      lappend late $row
+      lappend early $row
+      if {[regexp {^(\s*)timing_type : } $row -> indent]} {
+        lappend early "${indent}sdf_cond : \"early\";"
+      }
+    }
+    lappend out {*}$late {*}$early
+    continue
+  }
+
+  if {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> pin]} {
     set check {}
+    set direction {}
+  } elseif {[regexp {^\s*direction : (\w+);} $line -> direction]} {
+  } elseif {[regexp {^\s*capacitance : ([-0-9.]+);} $line -> capacitance]} {
+  } elseif {$direction eq "output" && [regexp {^\s*timing\(\) \{\s*$} $line]} {
+    set group [list $line]
+    set depth 1
+    continue
   } elseif {[regexp {timing_type : (hold|setup)_rising;} $line -> check]} {
   } elseif {[regexp {timing_type :} $line]} {
     set check {}
@@ -90,10 +249,13 @@ foreach line $lines {
 if {$replaced == 0} {
   utl::error FLW 973 "no setup or hold margin in the view"
 }
+if {$outputs != 2 * [llength $arcs]} {
+  utl::error FLW 979 "$outputs clock-to-output tables rewritten for [llength $arcs] clocked output arcs"
+}
 set file [open $::env(VIEWS_LIB) w]
 puts -nonewline $file [join $out \n]
 close $file
-utl::info FLW 974 [format "%d input margins derated (the view's own figures met within %.3f ps)" $replaced $worst_mismatch]
+utl::info FLW 974 [format "%d input margins derated and %d outputs given an early arc (the view's own figures met within %.3f ps)" $replaced [llength $arcs] $worst_mismatch]
 
 if {[info exists ::env(VIEWS_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF)

@@ -2,6 +2,8 @@
 CHECK_PARTITION_ODB ?= $(BUILD)/tracker/place/act_tracker.odb
 CHECK_TOP_ODB ?= $(BUILD)/top/place/act_top.odb
 CHECK_PARTITION_VIEW ?= $(BUILD)/tracker/views/act_tracker_SS.lib
+CHECK_PARTITION_VIEWS ?= $(patsubst %/,%,$(dir $(CHECK_PARTITION_VIEW)))
+CHECK_VIEWS_SDC ?= constraints/act_tracker_views.sdc
 CHECK_PARTITION_SPEF ?=
 CHECK_TOP_SPEF ?=
 CHECK_PARTITION_REPORT ?= $(BUILD)/signoff/act_tracker/report.json
@@ -11,7 +13,7 @@ CHECK_WORK ?= $(BUILD)/checks
 # clocks are propagated only on databases with a built tree, which the final ones have
 CHECK_CLOCKS ?= $(if $(CHECK_TOP_SPEF),propagated,ideal)
 checks = $(CHECK_WORK)
-check_parts = four-state scan-shift check-targets check-floorplan flat-timing ir-levels
+check_parts = four-state scan-shift check-targets check-floorplan flat-timing ir-levels clock-pins
 
 .PHONY: checks $(check_parts) bist-map
 
@@ -53,6 +55,12 @@ flat-timing:
 # static drop of both levels added up, from the sign-off command's reports of each level
 ir-levels:
 	python3 scripts/ir_levels.py --partition-report $(CHECK_PARTITION_REPORT) --top-report $(CHECK_TOP_REPORT)
+
+# clock transition that the top delivers at each partition's clock pin, per corner, against the one
+# the partition's views assume
+clock-pins:
+	python3 scripts/clock_pin_transition.py --top $(CHECK_TOP_ODB) $(if $(CHECK_TOP_SPEF),--top-spef $(CHECK_TOP_SPEF)) \
+		--views $(CHECK_PARTITION_VIEWS) --sdc $(CHECK_VIEWS_SDC) --threads $(CHECK_THREADS) --work $(checks)/clock_pins
 
 bist-map:
 	mkdir -p $(checks)
