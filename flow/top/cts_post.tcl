@@ -174,6 +174,8 @@ foreach name $::partition_clocks {
 }
 register_file_branches $::register_file_gates $core_clocks 40.0 $avoid_pins
 global_connect
+detailed_placement
+estimate_parasitics -placement
 
 # port budgets against the built tree, then setup and hold repair at both corners
 set ::clock_tree_built 1
