@@ -343,3 +343,252 @@ What was not measured
   kind and module figures cover the top's own cells only. The partitions' cells
   are in the partition's columns, once for one copy.
 * Glitch power is not counted.
+
+Plan
+----
+
+The plan below was written from the release 1.1 figures above before the
+first release 1.2 run.
+
+Power. The register files take 26.0 of the partition's 33.1 mW. Their
+Liberty charges each clock pin 1.345 pJ on each edge whatever the enables
+are, which at 850 MHz is 2.29 mW a pin and 18.3 mW for the partition's eight
+pins, while a bank reads and writes one row in about three cycles on the
+workload. Gating each pin with its port's enable therefore removes most of
+that figure, an estimate of 11 to 13 mW a partition (a third or more of its
+power), and the top gains the same on each partition and about 3 mW on its two
+target macros. This is the one RTL change, and it alone is expected to meet
+the 20% at both levels. No other RTL change is planned: the clock network
+(2.5 mW), the sequential cells (3.4 mW) and the combinational cells (1.3 mW)
+of the partition together weigh less than the saving, and gating wide
+registers would add gates to the clock tree that the tree builder balances
+coarsely.
+
+Hold buffers. The three partition classes are fixed at their causes in this
+order:
+
+* port inputs: the flow's constraints take the partition's minimum input
+  delay of 20 ps from the same line as sign-off's, in every mode;
+* register file inputs: the register files' clock gates hang on a branch of
+  their own, whose tap is chosen by measured arrival so that the register
+  file clock pins arrive 40 ps ahead of the mean flip-flop arrival at SS, and
+  the gates are sized up to drive the 25 fF pins;
+* scan shift: kept unless the first two leave the partition above 500, with
+  its paths and the reason recorded.
+
+The top's buffers are fixed class by class from the classification above, and
+its target macros get the same branch as the partition's.
+
+Spare cells, the new outline and the views follow in that order, since the
+outline is derived from the cell area that the first three leave.
+
+Partition trial runs
+--------------------
+
+Three trial runs of the partition, each to global routing in the
+development build folder, judged the hold and clock changes before the
+release build. They were built from working trees, so they name the commit
+they started from.
+
+The first (from ``833a87f``, with an earlier version of the spare cell
+script and release 1.1's outline of 105.408 x 86.400 um) hung the register
+file gates on their own branch and repaired hold against the 20 ps input
+budget. The flow's clock tree stage placed the register file clock pins at
+151.0 to 182.4 ps for a target of 158.6 ps, against a mean flop arrival of
+198.6 ps at SS::
+
+    [INFO FLW-0931] u_bank0_state.u_sram/u_macro: gates on clkbuf_u_bank0_state_u_sram_u_macro from clknet_0_clk, clock pins at 158.5 ps for a target of 158.6 ps
+    [INFO FLW-0931] u_bank1_state.u_sram/u_macro: gates on clkbuf_u_bank1_state_u_sram_u_macro from clknet_0_clk, clock pins at 182.4 ps for a target of 158.6 ps
+    [INFO RSZ-0032] Inserted 439 hold buffers.
+
+Bank 1's column stands at the east edge, farthest from the root, and its
+branch is the longest. With placement parasitics at SS, hold into the
+register files' write data read +49.2 ps without a buffer, setup into the
+register files +511.2 ps, out of them +875.6 ps, and into the gates' enables
++697.6 ps. The gated clock pins read 58.1 ps of transition at SS. Global
+routing added 35 hold buffers and ended without overflow (M2 at 39.7%), with
+setup at -26.9 ps after repair, where the same stage of the release 1.1
+rebuild read -22.2 ps.
+
+The second (from ``866bb23``, on the outline of 103.680 x 86.400 um derived
+from the first run's growth) also ordered every chain by clock arrival after
+the tree. Its repair after the tree started at -80.0 ps on 596 endpoints and
+was stopped after 1,400 iterations at -10.5 ps. The clock tree stage was run
+again from its placement twice, without repair: without the ordering the worst
+path was ``bist_mode`` and ``scan_en`` into the register file gates, at -27.7
+ps and -2,222 ps of TNS; with the chains sorted in windows of 32 flops TNS was
+-9,162 ps, on the paths from the ECC decode into the handle flags, whose
+launching flops now drove scan inputs across their strip. The ordering was
+withdrawn (``a02bee9``), and the flow's constraints leave the two test pins'
+setup into the gates out, since every sign-off mode holds them constant.
+
+The third (from ``a02bee9`` with the spare cells of ``4d583db``) is the
+configuration of the release build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outline (um)
+     - Hold buffers after the tree
+     - Added at global route
+     - Setup after the tree's repair
+     - Setup after global route's repair
+   * - release 1.1 rebuild
+     - 105.408 x 86.400
+     - 1,605
+     - 25
+     - not read
+     - -22.2 ps
+   * - trial 1
+     - 105.408 x 86.400
+     - 439 (scan 219, port 220, register file 0)
+     - 35
+     - +0.8 ps
+     - -26.9 ps
+   * - trial 2
+     - 103.680 x 86.400
+     - stopped in repair
+     -
+     - -10.5 ps when stopped
+     -
+   * - trial 3
+     - 103.680 x 86.400
+     - 404 (scan 174, port 229, register file 1)
+     - 29
+     - +1.5 ps
+     - -0.7 ps
+
+Release 1.2 build
+-----------------
+
+The release build runs in a checkout of its own with an empty build folder.
+The partition was built to its final database at ``9a205dc`` by
+``make final-tracker THREADS=8`` (56 min), and the checkout was then moved to
+``ebad1a3``, which changes only the views script, its own check and records,
+so no stage of the partition ran again and its views were written by the new
+script. The partition's stages repeated the third trial exactly (404 hold
+buffers after the tree, the same FLW-0931 lines). ``signoff run
+signoff/act_tracker.toml`` on it gave::
+
+    FAIL  record       15 of 17 items passed, 0 s
+            fail power_mw: 20.256, recorded as 33.146 (within 0.663)
+            fail wire_length_um: 1.2446e+05, recorded as 1.2751e+05 (within 2.55e+03)
+    SIGNOFF FAIL act_tracker (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of the design passed, gatesim, equiv, rtl, structure, slack,
+clocks, electrical, drc and lvs among them. The record check compares the
+run's main figures with ``runs/signoff.csv`` of release 1.1, and power and
+wire length moved by design. A run with ``--record`` writes the new figures.
+
+The top's first clock tree stage stopped in repair with
+``[ERROR EST-0104] inconsistent parasitics state``, because the register file
+branches were added after the last parasitic estimate and before repair. The
+stage now legalizes the branch buffers and estimates again (``2bdba47``), and
+the top was started again from its clock tree. In that stage the two target
+macros' branches came out at 384.9 ps and 492.1 ps for a target of 396.7 ps
+(the top's flops at 436.7 ps): the second pass of the tap choice moved
+``u_target_hi`` to a tap whose branch was longer than the first one measured,
+and the choice is not checked again. This is open.
+
+Before and after
+----------------
+
+Figures are from the sign-off power group and placement check, the timing
+groups, and the scripts above, on the final databases. Register file and total
+power rest on the typical-only model and the 1.8 mW per register file of the
+limits, and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Release 1.1 (rebuild at ``1080521``)
+     - Release 1.2 build
+     - Change
+   * - Power on the workload, total (estimate)
+     - 33.146 mW
+     - 20.256 mW
+     - -38.9%
+   * - Register files (estimate)
+     - 26.035 mW
+     - 13.200 mW
+     - -49.3%
+   * - Clock network
+     - 2.487 mW
+     - 2.487 mW
+     - 0
+   * - Sequential cells
+     - 3.373 mW
+     - 3.390 mW
+     - +0.5%
+   * - Combinational cells
+     - 1.250 mW
+     - 1.179 mW
+     - -5.7%
+   * - Internal, switching, leakage (instance table)
+     - 23.350, 1.746, 0.850 mW
+     - 10.531, 1.686, 0.840 mW
+     -
+   * - Standard-cell power (total less register files)
+     - 7.110 mW
+     - 7.056 mW
+     - -0.8%
+   * - Hold buffers: scan shift, register file or partition input, port input, register to register
+     - 255, 742, 611, 22 (1,630)
+     - 196, 1, 236, 0 (433)
+     - -73%
+   * - Cell area: logic, flip-flops, clock tree, hold, repair, spare
+     - 1,936.2, 1,303.5, 83.5, 118.8, 130.7, none (3,572.6 um2)
+     - 1,934.1, 1,303.5, 88.6, 31.6, 125.9, 28.3 (3,511.9 um2)
+     - -1.7%
+   * - Synthesized cells
+     - 25,213
+     - 25,235
+     - +22 (the register file gates and their enables)
+   * - Outline
+     - 105.408 x 86.400 um (9,107.3 um2)
+     - 103.680 x 86.400 um (8,958.0 um2)
+     - -1.6%
+   * - Utilization (standard cells, taps and register files over the core)
+     - 53.2%
+     - 53.4% (from the placement check's areas, not the own check)
+     -
+   * - Setup at SS, worst mode (sign-off)
+     - +13.2 ps
+     - +27.8 ps
+     -
+   * - Hold, worst mode and corner (sign-off)
+     - +4.8 ps
+     - +4.8 ps
+     -
+
+The partition's power falls by 38.9%, against the 20% asked. The whole fall is
+in the register files, whose clock pins now toggle only at an access. Of the
+13.2 mW that remain, 7.2 mW is the fixed 1.8 mW a register file that the
+limits add. The standard cells are unchanged, as planned: the clock network
+gained the branch buffers and gates and lost nothing.
+
+The top's figures of release 1.2 are not measured, because its build had not
+reached its final database when this record was written. Its expected power,
+with each partition at 20.256 mW and the rest as in release 1.1, is about 105
+mW against 157.3 mW, an estimate that leaves out the target macros' own
+gating.
+
+What failed or is open
+----------------------
+
+* Ordering the scan chains by clock arrival (partition trial 2): withdrawn for
+  its setup cost. The scan shift class stays at 196 buffers in the partition,
+  paths from one flop's QN to the next one's SI whose capture clock is later
+  than its launch, or within the flow's 10 ps hold margin.
+* The port input class stays at 236 buffers in the partition. They repair the
+  lane inputs against the 20 ps minimum input delay that sign-off also uses,
+  with the flow's 10 ps margin, and flat timing across the levels reads the
+  same paths from the top's registers.
+* The top: not finished. Its hold buffers by class, power, area, outline
+  check, setup and hold, the flat timing across both levels, the own checks,
+  ``--release`` at both levels, the hand-off views and their abstract-timing
+  table are not measured for release 1.2.
+* The branch of ``u_target_hi`` at the top came out 55 ps after the top's
+  flops, where its target was 40 ps ahead (above).

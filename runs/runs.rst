@@ -339,3 +339,69 @@ ideal clocks.
      - partition 3,572.6 um2 of cells, top 6,125.8 um2
      - built at ``69aaeb3``, released as ``1080521``
      - Release 1.1
+   * - release 1.1 rebuild (measurement)
+     - top and partition
+     - floorplan to GDS and views, sign-off power and placement groups
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - partition 3,572.6 um2 of cells, top 6,125.8 um2; 33.146 and 157.293 mW
+     - ``1080521``
+     - Power and area recovery, Release 1.1 as measured
+   * - partition trial 1 (register file branch, 20 ps hold budget)
+     - partition
+     - global route
+     - -26.9 (global route, after repair)
+     - not read
+     - +10.0 (repair margin)
+     - 0 (M2 at 39.7%)
+     - not run
+     - 474 hold buffers, utilization 52.5% at global route
+     - working tree of ``833a87f``
+     - Power and area recovery, Partition trial runs
+   * - partition trial 2 (scan order by arrival)
+     - partition
+     - clock tree, repair stopped
+     - -10.5 (stopped after 1,400 iterations)
+     - not read
+     - not read
+     - not routed
+     - not run
+     - 103.680 x 86.400 um
+     - ``866bb23``
+     - Power and area recovery, Partition trial runs
+   * - partition trial 3
+     - partition
+     - global route
+     - -0.7 (global route, after repair)
+     - not read
+     - +10.0 (repair margin)
+     - 0
+     - not run
+     - 433 hold buffers
+     - working tree of ``a02bee9``
+     - Power and area recovery, Partition trial runs
+   * - release 1.2 build, partition
+     - partition
+     - floorplan to GDS and views, sign-off
+     - +27.8 (SS, extracted)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router markers; sign-off DRC clean
+     - 3,511.9 um2 of cells, 103.680 x 86.400 um, 20.256 mW
+     - ``9a205dc``, views at ``ebad1a3``
+     - Power and area recovery, Release 1.2 build
+   * - release 1.2 build, top
+     - top
+     - clock tree stage stopped (EST-0104), started again from the clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - die 233.280 x 243.810 um
+     - ``ebad1a3``, then ``2bdba47``
+     - Power and area recovery, Release 1.2 build

@@ -51,8 +51,11 @@ CELL_KINDS = [
     ("clock", "clock tree"),
     ("hold", "hold buffers"),
     ("repair", "repair and port buffers"),
+    ("spare", "spare cells"),
 ]
-MODULE_COLUMNS = ["logic", "flip-flops", "clock tree", "hold", "repair", "total mW"]
+MODULE_COLUMNS = ["logic", "flip-flops", "clock tree", "hold", "repair", "spare", "total mW"]
+# flow/spares.tcl names every spare cell and its tie cells spare_<group>_<kind>_<n>
+SPARE_NAME = re.compile(r"(^|/)spare_[0-9]+_")
 OTHER_KINDS = [
     ("partition", "partitions"),
     ("macro", "register files"),
@@ -98,6 +101,8 @@ def kind_of(inst):
         return "partition" if name == hold.PARTITION_MASTER else "macro"
     if not any(mterm.getSigType() not in ("POWER", "GROUND") for mterm in master.getMTerms()):
         return "tap" if "WELLTAP" in master.getType() else "fill"
+    if SPARE_NAME.search(inst.getName()):
+        return "spare"
     repeater = hold.is_buffer(inst) or name.startswith(INVERTERS)
     if hold.HOLD_NAME.search(inst.getName()):
         return "hold"

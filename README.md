@@ -17,8 +17,10 @@ files in the north strip (orange), the keep-out at the south edge east of the sp
 standard cells (light blue) and the signal pins on the south, north and west edges (green). The
 partition's own picture is `runs/act_tracker_final.png`.
 
-The RTL is frozen at `9e30464`, with one later change at `d363767`, where the top registers
-`bist_start` (specification, RTL freeze). Both levels are built by `make` from committed scripts to
+The RTL of release 1.1 is frozen at `9e30464`, with one later change at `d363767`, where the top
+registers `bist_start`. Main now holds the RTL of release 1.2, frozen again at `72ad410`, which
+gates each register file's read and write clock with the port's own enable (specification, RTL
+freeze). Both levels are built by `make` from committed scripts to
 GDS, netlists, SPEF, constraints and timing views per corner, the top through a scripted ECO stage
 on its routed database that repairs slew and hold.
 
@@ -30,7 +32,29 @@ all three modes included (`runs/release_1.1.rst`). `signoff/pending` is empty. T
 **signed off** at release 1.1. The records are `runs/route_top.rst`, `runs/route_tracker.rst`,
 `runs/flat_timing.rst`, `runs/own_checks.rst`, `runs/release_1.0.rst` and `runs/release_1.1.rst`.
 
-## Targets and measured results
+## Release 1.2, in progress
+
+Release 1.2 recovers power and area: register file clock gates, a clock branch of their own for
+the register files, hold repair against sign-off's port budgets, spare cells, an outline derived
+from the smaller cell area and timing views that are safe for hold at the outputs. It is **not
+signed off**, and main is not a release: the top of release 1.2 has not reached its final
+database, so the top's figures, flat timing, the own checks and the hand-off are not measured for
+it. `runs/recovery.rst` holds the plan, the trial runs, the failed attempts and the before-and-after
+table. The partition's release 1.2 build (`9a205dc`, views at `ebad1a3`) gave 28 passed checks in
+`signoff run`, and failed only `record`, which compares power and wire length with release 1.1's
+`runs/signoff.csv`, where both moved by design.
+
+| Partition | Release 1.1 | Release 1.2 build |
+| --- | --- | --- |
+| Power on the workload (estimate, register file model) | 33.146 mW | 20.256 mW (-38.9%) |
+| Register files (estimate) | 26.035 mW | 13.200 mW |
+| Standard-cell power | 7.110 mW | 7.056 mW |
+| Hold buffers (scan, register file, port, other) | 1,630 (255, 742, 611, 22) | 433 (196, 1, 236, 0) |
+| Cell area | 3,572.6 um2 | 3,511.9 um2, with 28.3 um2 of spare cells |
+| Outline | 105.408 x 86.400 um | 103.680 x 86.400 um |
+| Setup at SS / hold at FF (sign-off, extracted) | +13.2 / +4.8 ps | +27.8 / +4.8 ps |
+
+## Targets and measured results of release 1.1
 
 Every figure comes from the release run of 1.1 (`make signoff` at `69aaeb3`) unless the row names
 another run: its `signoff run` at each level on the databases that it built (partition run 9,
@@ -73,7 +97,8 @@ Figures that rest on the register files' typical-only model or on the partition'
 estimates. Sign-off's `rtl` check of the partition is not a full proof: run alone on a rebuild of release 1.1, it
 noted "not a full proof: 56 of 11369 compare points rest on 20000 random cycles
 (u_bank1_state.u_sram.u_macro/wdata_in[63], u_bank0_state.u_sram.u_macro/wdata_in[58],
-u_bank0.ecc_uncorr and 53 more)", so those points are compared by simulation only. Each run is recorded in `runs/` (`runs/runs.rst` is the table of runs), and
+u_bank0.ecc_uncorr and 53 more)", so those points are compared by simulation only. The release 1.2 build of the partition notes 42 of
+11,394 such points. Each run is recorded in `runs/` (`runs/runs.rst` is the table of runs), and
 `runs/signoff.csv` is written by `signoff run --record`.
 
 ## Contents
@@ -109,10 +134,11 @@ KLayout, Python 3 with pytest, and rumur from Debian's packages for
 | `make final-tracker views-tracker` | the partition through routing to its final database, GDS, netlist, SPEF and constraints, and its timing views per corner |
 | `make routed-top`, `make final-top views-top` | the top through routing (`build/top/routed`), then the ECO stage that repairs slew and hold as sign-off times them (`build/top/final`), and the top's timing views |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and the project's own checks |
-| `make checks` (`four-state`, `scan-shift`, `check-targets`, `check-floorplan`, `flat-timing`, `ir-levels`), `make bist-map` | the project's own checks |
+| `make checks` (`four-state`, `scan-shift`, `check-targets`, `check-floorplan`, `flat-timing`, `ir-levels`, `clock-pins`), `make bist-map` | the project's own checks |
 | `make handoff`, `make abstract-timing`, `make port-budgets`, `make bist-map-final` | hand-off views and their reports (Pambiche-ACT integration notes, Hand-off) |
 | `make pictures` | the floorplan pictures of both final databases |
 | `openroad -python -exit scripts/hold_buffers.py tracker\|top DB.odb` | counts a final database's hold buffers and classifies them by the endpoints they serve |
+| `python3 scripts/power_breakdown.py OUT`, `openroad -python -exit scripts/area_by_kind.py tracker\|top DB.odb OUT` | power by kind and by module from a sign-off run's folder, and cell area and power by kind from a final database |
 | `make model` | the Murphi models (outside CI) |
 
 `build/` holds every result and is never committed.
