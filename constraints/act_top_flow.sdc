@@ -38,8 +38,8 @@ set_max_fanout 24 [current_design]
 # slew and fanout without chasing a functional-period budget that no mode has (65 ps short in top run 5).
 set_false_path -setup -from [get_ports scan_en]
 
-# The target macros' gates are clocked ahead of the flops, and bist_mode reaches their enables from
-# the west edge with a 530 ps input budget. The pin is held constant in every mode that sign-off
-# times, so its setup into the gates is left out here, as in the partition.
-set register_file_gates [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name !~ *u_clock_div*" *]
-set_false_path -setup -from [get_ports bist_mode] -to [get_pins -of_objects $register_file_gates -filter "direction == input && name != CLK"]
+# bist_mode is held constant in every mode that sign-off times, while the register file gates of
+# the top and of the partitions, clocked ahead of the flops, give it a setup budget that no mode has:
+# repair after the tree read -110.4 ps at u_tracker_se/bist_mode in the first release 1.2 build. Its
+# setup is left out here, as the scan enable's is.
+set_false_path -setup -from [get_ports bist_mode]
