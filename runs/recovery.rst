@@ -491,6 +491,19 @@ macros' branches came out at 384.9 ps and 492.1 ps for a target of 396.7 ps
 ``u_target_hi`` to a tap whose branch was longer than the first one measured,
 and the choice is not checked again. This is open.
 
+The restarted stage's repair then read -110.4 ps on 1,691 endpoints, the worst
+at ``u_tracker_se/bist_mode``::
+
+    1100* |       2 |      95 |       17 |      2 |     2 |    +0.0% | -110.375 |   -85236.6 |    -3870.2 |   1691 | u_tracker_se/bist_mode
+
+The partition's views are written without case analysis, so they carry a
+setup budget from ``bist_mode`` into the partition's register file gates,
+which are clocked ahead of the flops, and the top's flow constraints time the
+pin at the functional period. Every sign-off mode holds ``bist_mode``
+constant, so the top's flow constraints now leave its setup out, as they did
+for the scan enable (``852c0fa``). That change is in the top's synthesis
+stamp, so the top was started again from synthesis.
+
 Before and after
 ----------------
 
