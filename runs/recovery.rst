@@ -479,7 +479,15 @@ signoff/act_tracker.toml`` on it gave::
 Every check of the design passed, gatesim, equiv, rtl, structure, slack,
 clocks, electrical, drc and lvs among them. The record check compares the
 run's main figures with ``runs/signoff.csv`` of release 1.1, and power and
-wire length moved by design. A run with ``--record`` writes the new figures.
+wire length moved by design. ``signoff run signoff/act_tracker.toml --record``
+on the same database then wrote the partition's rows of ``runs/signoff.csv``
+and gave::
+
+    SIGNOFF PASS act_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The partition of release 1.2 is therefore signed off at its own level on that
+build, but not as part of a ``make signoff`` of both levels, and its
+``--release`` run was not made.
 
 The top's first clock tree stage stopped in repair with
 ``[ERROR EST-0104] inconsistent parasitics state``, because the register file

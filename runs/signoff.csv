@@ -17,15 +17,15 @@ act_top,wire_length_um,287916
 act_tracker,bench_bist_cycles,5128
 act_tracker,bench_events_per_cycle,3
 act_tracker,bench_idle_latency_cycles,10
-act_tracker,cell_area_um2,3572.62
-act_tracker,core_area_um2,8919.69
-act_tracker,die_area_um2,9107.25
+act_tracker,cell_area_um2,3511.9
+act_tracker,core_area_um2,8772.26
+act_tracker,die_area_um2,8957.95
 act_tracker,excepted_endpoints,0
 act_tracker,exceptions,4
-act_tracker,hold_slack_ns,0.004791
+act_tracker,hold_slack_ns,0.004757
 act_tracker,period_ns,1.176
-act_tracker,power_mw,33.1456
-act_tracker,setup_slack_ns,0.013169
-act_tracker,synth_cells,25213
-act_tracker,timed_endpoints,22677
-act_tracker,wire_length_um,127514
+act_tracker,power_mw,20.2565
+act_tracker,setup_slack_ns,0.027792
+act_tracker,synth_cells,25235
+act_tracker,timed_endpoints,22753
+act_tracker,wire_length_um,124463

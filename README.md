@@ -42,7 +42,9 @@ database, so the top's figures, flat timing, the own checks and the hand-off are
 it. `runs/recovery.rst` holds the plan, the trial runs, the failed attempts and the before-and-after
 table. The partition's release 1.2 build (`9a205dc`, views at `ebad1a3`) gave 28 passed checks in
 `signoff run`, and failed only `record`, which compares power and wire length with release 1.1's
-`runs/signoff.csv`, where both moved by design.
+`runs/signoff.csv`, where both moved by design. `signoff run --record` on the same database then gave
+**SIGNOFF PASS** for `act_tracker` and wrote its rows of `runs/signoff.csv`. The top, the own checks
+and `--release` are still to run.
 
 | Partition | Release 1.1 | Release 1.2 build |
 | --- | --- | --- |
