@@ -512,6 +512,20 @@ constant, so the top's flow constraints now leave its setup out, as they did
 for the scan enable (``852c0fa``). That change is in the top's synthesis
 stamp, so the top was started again from synthesis.
 
+The third attempt's clock tree stage placed the target macros' clock pins at
+358.6 and 443.4 ps for a target of 377.2 ps. Its setup repair started at
+-144.8 ps on 1,276 endpoints, the worst at the ``axi_phase`` output and the
+toggle register ``u_clock_div.axi_phase`` behind it, and inserted 2,881 hold
+buffers, against 1,638 to 1,977 after the tree in the routed runs of release
+1.1, with setup still at -161.7 ps at the same register::
+
+    [INFO RSZ-0094] Found 1276 endpoints with setup violations.
+    [INFO RSZ-0032] Inserted 2881 hold buffers.
+
+The cause was not traced, and the build was stopped there. The clock tree
+stage, the divider's branch against the new register file branches and the
+partitions' new views are where to look first.
+
 Before and after
 ----------------
 
@@ -607,7 +621,7 @@ What failed or is open
   lane inputs against the 20 ps minimum input delay that sign-off also uses,
   with the flow's 10 ps margin, and flat timing across the levels reads the
   same paths from the top's registers.
-* The top: not finished. Its hold buffers by class, power, area, outline
+* The top: stopped in its clock tree stage (above). Its hold buffers by class, power, area, outline
   check, setup and hold, the flat timing across both levels, the own checks,
   ``--release`` at both levels, the hand-off views and their abstract-timing
   table are not measured for release 1.2.

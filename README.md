@@ -37,8 +37,8 @@ all three modes included (`runs/release_1.1.rst`). `signoff/pending` is empty. T
 Release 1.2 recovers power and area: register file clock gates, a clock branch of their own for
 the register files, hold repair against sign-off's port budgets, spare cells, an outline derived
 from the smaller cell area and timing views that are safe for hold at the outputs. It is **not
-signed off**, and main is not a release: the top of release 1.2 has not reached its final
-database, so the top's figures, flat timing, the own checks and the hand-off are not measured for
+signed off**, and main is not a release: the top of release 1.2 stopped in its clock tree stage
+(setup -144.8 ps at `axi_phase` and 2,881 hold buffers, cause not traced), so the top's figures, flat timing, the own checks and the hand-off are not measured for
 it. `runs/recovery.rst` holds the plan, the trial runs, the failed attempts and the before-and-after
 table. The partition's release 1.2 build (`9a205dc`, views at `ebad1a3`) gave 28 passed checks in
 `signoff run`, and failed only `record`, which compares power and wire length with release 1.1's
