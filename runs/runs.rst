@@ -396,12 +396,12 @@ ideal clocks.
      - Power and area recovery, Release 1.2 build
    * - release 1.2 build, top
      - top
-     - clock tree stage stopped (EST-0104), started again from the clock tree
-     - n/a
+     - clock tree stage three times: EST-0104; -110.4 ps at a partition's bist_mode; -144.8 ps at axi_phase with 2,881 hold buffers, stopped
+     - -161.7 (after the tree's repair, placement parasitics)
      - n/a
      - n/a
      - n/a
      - n/a
      - die 233.280 x 243.810 um
-     - ``ebad1a3``, then ``2bdba47``
+     - ``ebad1a3``, ``2bdba47``, ``852c0fa``
      - Power and area recovery, Release 1.2 build
