@@ -169,4 +169,4 @@ order, spare cells and views).
      - The top's own views that took only a parent's clock transition, timed from an ideal edge, would leave out the top's insertion delay.
      - low
      - None needed. ``write_timing_model`` propagates the clock from the ``clk`` port through the top's tree, so the views' arcs include the insertion delay, and the transition is set on that port.
-     - ``make abstract-timing`` on the top's views
+     - not run yet: the top of release 1.2 has no final database (Pambiche-ACT run records, Power and area recovery)
