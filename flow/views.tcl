@@ -17,11 +17,14 @@ write_timing_model -library_name ${design}_$::env(VIEWS_CORNER) -cell_name $desi
 # write_timing_model sets the constraints' derating factors aside while it measures (OpenSTA,
 # MakeTimingModel::saveSdc), so the setup and hold margins that the view gives an input carry no
 # on-chip variation, while the level above and flat timing derate the clock tree and the input paths
-# behind the pin: 7.6 ps of hold at FF on the partition's lane inputs. Each margin is measured here
-# as write_timing_model measures it (input delay 0 on the clock's edge, no uncertainty, the worst
-# register or macro check from the input, one transition at a time), with the derates and without.
-# The figure without them must equal the view's own, or the session fails; the view then takes the
-# figure with them.
+# behind the pin: 7.6 ps of hold at FF on the partition's lane inputs. It also gives each margin as
+# one figure, at the transition of the input as this level's constraints drive it, while the level
+# above brings 10 to 540 ps to the partition's inputs over its long spine nets: the views read setup
+# into the partition up to 20 ps better than flat timing at SS. Each margin is measured here as
+# write_timing_model measures it (input delay 0 on the clock's edge, no uncertainty, the worst
+# register or macro check from the input, one transition at a time), first without the derates,
+# where the figure must equal the view's own or the session fails, and then with them at each input
+# transition of a table, which the view takes in place of its figure.
 proc input_margins {clock} {
   set period [get_property $clock period]
   set margins {}
@@ -59,7 +62,7 @@ proc input_margins {clock} {
 # arcs once more as one cell, so each table is divided by the cell derate of its own side. The copy
 # carries an sdf_cond, because OpenSTA maps two arcs of the same pins and role onto the first unless
 # a condition tells them apart.
-proc output_arrivals {clock arcs} {
+proc output_arrivals {clock arcs delays} {
   set arrivals {}
   foreach port [all_outputs] {
     set ports([get_full_name $port]) $port
@@ -68,7 +71,7 @@ proc output_arrivals {clock arcs} {
     lassign [split $arc ,] name edge
     set edge_time [sta::time_sta_ui [$clock time $edge]]
     foreach rf {rise fall} {
-      foreach delay {max min} {
+      foreach delay $delays {
         set paths [find_timing_paths -${edge}_from $clock -${rf}_to $ports($name) -path_delay $delay -group_path_count 100 -endpoint_path_count 100]
         set found 0
         foreach path $paths {
@@ -154,11 +157,24 @@ set_input_delay 0 -clock $clock [all_inputs -no_clocks]
 set_output_delay 0 -clock $clock [all_outputs]
 set_load 0 [all_outputs]
 set derates [cell_derates]
-set derated [input_margins $clock]
-set derated_outputs [output_arrivals $clock $arcs]
+set derated_outputs [output_arrivals $clock $arcs {max min}]
+set transitions {10 30 60 120 240 480}
+foreach transition $transitions {
+  set_input_transition $transition [all_inputs -no_clocks]
+  set derated($transition) [input_margins $clock]
+}
+set_input_transition 0 [all_inputs -no_clocks]
 unset_timing_derate
 set plain [input_margins $clock]
-set plain_outputs [output_arrivals $clock $arcs]
+set plain_outputs [output_arrivals $clock $arcs max]
+
+# The level above times the view's pins as lumps: its clock buffer into the whole capacitance of the
+# clock pin, where flat timing sees the partition's wire behind the pin shield part of it, and the
+# wire behind each output from the view's drive tables. On the top of release 1.1 the views then read
+# setup into the partition up to 2.3 ps, hold from it up to 1.8 ps and setup from it up to 2.6 ps
+# better than flat timing, so every margin and arc of the view gives 4 ps away in the direction of
+# its check.
+set guard 4.0
 
 # the view's own figures replaced
 set out {}
@@ -201,8 +217,8 @@ foreach line $lines {
         if {$mismatch > 0.01} {
           utl::error FLW 978 [format "%s %s: measured %.5f ps from the %s edge without derates, the view has %.5f" $pin $table $measured $edge $own]
         }
-        set late_shift [expr {[dict get $derated_outputs $key,max] / [dict get $derates late] - $measured}]
-        set early_shift [expr {[dict get $derated_outputs $key,min] / [dict get $derates early] - $measured}]
+        set late_shift [expr {[dict get $derated_outputs $key,max] / [dict get $derates late] - $measured + $guard}]
+        set early_shift [expr {[dict get $derated_outputs $key,min] / [dict get $derates early] - $measured - $guard}]
         lappend late [format "%s%s%s" $head [join [lmap value $values {format %.5f [expr {$value + $late_shift}]}] ,] $tail]
         lappend early [format "%s%s%s" $head [join [lmap value $values {format %.5f [expr {$value + $early_shift}]}] ,] $tail]
         incr outputs
@@ -230,10 +246,11 @@ foreach line $lines {
   } elseif {[regexp {timing_type : (hold|setup)_rising;} $line -> check]} {
   } elseif {[regexp {timing_type :} $line]} {
     set check {}
-  } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line -> rf]} {
-  } elseif {$check ne "" && [regexp {^(\s*values\(")([-0-9.]+)("\);)\s*$} $line -> head value tail]} {
+  } elseif {$check ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)} $line -> indent rf]} {
+    set line "$indent${rf}_constraint(input_transition) \{"
+  } elseif {$check ne "" && [regexp {^(\s*)values\("([-0-9.]+)"\);\s*$} $line -> indent value]} {
     set key $pin,$rf,$check
-    if {![dict exists $plain $key] || ![dict exists $derated $key]} {
+    if {![dict exists $plain $key]} {
       utl::error FLW 971 "view's $check margin for $pin $rf has no path in the measurement"
     }
     set mismatch [expr {abs([dict get $plain $key] - $value)}]
@@ -241,8 +258,19 @@ foreach line $lines {
     if {$mismatch > 0.01} {
       utl::error FLW 972 [format "%s %s %s: measured %.5f ps without derates, the view has %s" $pin $rf $check [dict get $plain $key] $value]
     }
-    set line [format "%s%.5f%s" $head [dict get $derated $key] $tail]
+    set margins {}
+    foreach transition $transitions {
+      if {![dict exists $derated($transition) $key]} {
+        utl::error FLW 971 "view's $check margin for $pin $rf has no path at an input transition of $transition ps"
+      }
+      lappend margins [format %.5f [expr {[dict get $derated($transition) $key] + $guard}]]
+    }
+    lappend out "${indent}index_1(\"[join $transitions ,]\");"
+    set line "${indent}values(\"[join $margins ,]\");"
     incr replaced
+  } elseif {[regexp {^  cell \(} $line]} {
+    lappend out "  lu_table_template(input_transition) \{" "    variable_1 : constrained_pin_transition;" \
+      "    index_1(\"[join $transitions ,]\");" "  \}" ""
   }
   lappend out $line
 }
@@ -255,7 +283,7 @@ if {$outputs != 2 * [llength $arcs]} {
 set file [open $::env(VIEWS_LIB) w]
 puts -nonewline $file [join $out \n]
 close $file
-utl::info FLW 974 [format "%d input margins derated and %d outputs given an early arc (the view's own figures met within %.3f ps)" $replaced [llength $arcs] $worst_mismatch]
+utl::info FLW 974 [format "%d input margins derated over the input transition and %d outputs given an early arc (the view's own figures met within %.3f ps)" $replaced [llength $arcs] $worst_mismatch]
 
 if {[info exists ::env(VIEWS_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF)

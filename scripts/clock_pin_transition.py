@@ -43,6 +43,7 @@ $reader eval {
     lappend ::transitions [list $flags {*}$words]
   }
   proc source {args} {}
+  proc set_driving_cell {args} {}
   proc unknown {args} { return "" }
 }
 $reader eval [list set ::env(VIEWS_CORNER) $corner]
@@ -195,8 +196,8 @@ def main():
             for rf in ("rise", "fall"):
                 margin = assumed[rf] - delivered[rf]
                 verdict = "ok  " if margin >= 0 else "MISS"
-                print(f"{verdict} {corner} {name}/clk {rf}: delivered {delivered[rf]:.2f} ps, views assume "
-                      f"{assumed[rf]:.2f} ps ({margin:+.2f} ps), driven by {delivered['driver']}")
+                print(f"{verdict} {corner} {name}/clk {rf}: delivered {delivered[rf]:.3f} ps, views assume "
+                      f"{assumed[rf]:.3f} ps ({margin:+.3f} ps), driven by {delivered['driver']}")
                 if margin < 0:
                     worse.append(f"{corner} {name}/clk {rf}")
     if worse:
