@@ -26,8 +26,12 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 # With both corners in one session, OpenSTA gives axi_clk the slow corner's latency up to its clock
 # gate at the fast corner too, so hold from core_clk into axi_clk read up to 133 ps short, and repair
 # padded 1,056 endpoints with 1,977 buffers that sign-off, one corner at a time, does not need. Hold
-# between the two clocks is timed by sign-off and by the project's flat timing, each one corner at a time.
+# between the two clocks is timed by sign-off and by the project's flat timing, each one corner at a time,
+# and repaired by the ECO stage. The other direction is misread the same way: with it timed, repair after
+# the tree put up to 8 buffers on axi_clk to core_clk scan links that read +85 ps at FF alone, and 362
+# hold buffers more in all (2,145 against 1,783, release 1.2 tree trials).
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks core_clk]
 
 # Wide enables such as the scan enable of the epoch bits are split into trees before routing, because
 # one buffer for 94 scan enable pins came out at 0.51 ns of slew once routed.

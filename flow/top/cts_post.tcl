@@ -172,6 +172,32 @@ set avoid_pins [list $gate_clock]
 foreach name $::partition_clocks {
   lappend avoid_pins [[$block findInst $name] findITerm clk]
 }
+
+# Taps are limited to nets whose sinks all lie within 40 um of a target register file. Chosen by
+# arrival alone, u_target_hi's branch hung on a level-2 net 200 um away, whose wire delayed a quarter
+# of the tree by 65 ps and left 1,276 setup misses after the tree (third tree stage of release 1.2).
+set macro_points {}
+dict for {macro macro_gates} $::register_file_gates {
+  lassign [[[$block findInst $macro] findITerm rclk] getAvgXY] found x y
+  lappend macro_points [list $x $y]
+}
+set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set near 0
+    foreach point $macro_points {
+      if {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) <= $reach} {
+        set near 1
+      }
+    }
+    if {!$near} {
+      lappend avoid_pins $iterm
+    }
+  }
+}
 register_file_branches $::register_file_gates $core_clocks 40.0 $avoid_pins
 global_connect
 detailed_placement
