@@ -118,7 +118,8 @@ $(tracker)/cts/act_tracker.lef: $(tracker)/cts/act_tracker.odb
 	cp $(tracker)/results/act_tracker.lef $@
 
 # timing views for the top from the final database, each corner in a session of its own, because
-# with several corners loaded every view would take the slow clock-to-output
+# with several corners loaded every view would take the slow clock-to-output. The three sessions run
+# side by side, since the margins over input transition take most of an hour a corner at the top.
 typical_libs = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 views = VIEWS_ODB=$(1)/final/$(2).odb VIEWS_SPEF=$(1)/final/$(2).spef VIEWS_SDC=constraints/$(2)_views.sdc \
@@ -130,9 +131,11 @@ $(tracker)/stamps/views: FORCE
 
 $(tracker)/views/act_tracker.lef: $(tracker)/stamps/views $(tracker)/final/act_tracker.odb
 	mkdir -p $(@D)
-	$(call views,$(tracker),act_tracker,SS,$(slow_libs),VIEWS_LEF=$@)
-	$(call views,$(tracker),act_tracker,TT,$(typical_libs))
-	$(call views,$(tracker),act_tracker,FF,$(fast_libs))
+	status=0; \
+	$(call views,$(tracker),act_tracker,SS,$(slow_libs),VIEWS_LEF=$@) & slow=$$!; \
+	$(call views,$(tracker),act_tracker,TT,$(typical_libs)) & typical=$$!; \
+	$(call views,$(tracker),act_tracker,FF,$(fast_libs)) & fast=$$!; \
+	for job in $$slow $$typical $$fast; do wait $$job || status=1; done; exit $$status
 
 top = $(BUILD)/top
 top_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/act_top.json"))["files"]))')
@@ -241,15 +244,18 @@ $(top)/stamps/views: FORCE
 
 $(top)/views/act_top.lef: $(top)/stamps/views $(top)/final/act_top.odb
 	mkdir -p $(@D)
-	$(call views,$(top),act_top,SS,$(slow_libs) $(tracker)/views/act_tracker_SS.lib,VIEWS_LEF=$@)
-	$(call views,$(top),act_top,TT,$(typical_libs) $(tracker)/views/act_tracker_TT.lib)
-	$(call views,$(top),act_top,FF,$(fast_libs) $(tracker)/views/act_tracker_FF.lib)
+	status=0; \
+	$(call views,$(top),act_top,SS,$(slow_libs) $(tracker)/views/act_tracker_SS.lib,VIEWS_LEF=$@) & slow=$$!; \
+	$(call views,$(top),act_top,TT,$(typical_libs) $(tracker)/views/act_tracker_TT.lib) & typical=$$!; \
+	$(call views,$(top),act_top,FF,$(fast_libs) $(tracker)/views/act_tracker_FF.lib) & fast=$$!; \
+	for job in $$slow $$typical $$fast; do wait $$job || status=1; done; exit $$status
 
 # Both levels are judged on their final databases, the partition first, since the top's check of
 # levels reads its run. Every step runs, and the target fails if any of them failed. The committed
-# bump feed points must equal those written from the final top's grid.
+# bump feed points must equal those written from the final top's grid. The top's own views are
+# hand-off (make handoff), which no step of sign-off reads.
 .PHONY: signoff
-signoff: final-tracker views-tracker final-top views-top
+signoff: final-tracker views-tracker final-top
 	status=0; \
 	$(openroad_python) scripts/bump_sources.py $(top)/final/act_top.odb $(top)/final/bumps.toml && \
 		cmp $(top)/final/bumps.toml signoff/act_top_bumps.toml || status=1; \
