@@ -522,9 +522,73 @@ buffers, against 1,638 to 1,977 after the tree in the routed runs of release
     [INFO RSZ-0094] Found 1276 endpoints with setup violations.
     [INFO RSZ-0032] Inserted 2881 hold buffers.
 
-The cause was not traced, and the build was stopped there. The clock tree
-stage, the divider's branch against the new register file branches and the
-partitions' new views are where to look first.
+The build was stopped there, and the cause was traced from that stage's
+database in the trials below.
+
+Top clock tree trials
+---------------------
+
+Each trial ran the top's clock tree stage alone (``do-cts`` of the flow with
+``flow/top/route.mk``, 6 threads) from the placement of the third attempt,
+in a scratch folder, with the partition's release views.
+
+Timed at SS alone on the third attempt's database, 1,276 setup endpoints
+failed, most of them in the retire queues and the flush slot requests. Their
+launching flops hung below ``clkbuf_2_0_0_clk_regs``, whose next stage took
+103.5 ps where its neighbours took 38 to 48 ps, and the capture flops 150 ps
+earlier elsewhere in the tree. The tap choice of the register file branches
+had hung ``u_target_hi``'s branch on that level-2 net, whose driver stood at
+(105.7, 65.3) um and the branch buffer at (64.8, 228.4) um. The 200 um wire
+loaded a quarter of the tree. The choice took any tree net by its arrival
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Setup after the tree's repair
+     - Hold buffers after the tree
+     - By class: scan, register file or partition, port, register to register
+   * - third attempt
+     - none
+     - -161.7 ps at ``axi_phase``, 1,276 endpoints at the start
+     - 2,881
+     - not classified
+   * - 1
+     - register file taps only on nets whose sinks all lie within 40 um of a
+       target register file
+     - -69.3 ps at ``axi_phase`` alone, 294 endpoints at the start
+     - 2,145
+     - 982, 138, 605, 420
+   * - 2
+     - as 1, and the flow's constraints leave hold from ``axi_clk`` to
+       ``core_clk`` out, as they did the other way
+     - -69.3 ps at ``axi_phase`` alone
+     - 1,783
+     - 737, 138, 605, 303
+
+The ``axi_phase`` path is the one that release 1.1's tree stage also ended
+on (-68.3 ps), a divided clock timed with both corners in one session, which
+sign-off does not read. In trial 1 the register file branches hung on
+``clknet_4_10_0_clk_regs`` and their clock pins came out at 428.5 and 434.1
+ps, 11 to 17 ps after the mean flop arrival of 417.2 ps, where 40 ps ahead
+was asked. No net near the target macros arrives early enough for that, and
+the register file class fell from 279 buffers in release 1.1 to 138, not to
+zero.
+
+Trial 1's hold buffers, each timed alone at FF and at SS on the same
+database, had FF as the worse corner everywhere. An ``axi_clk`` to ``core_clk``
+scan link carried 8 buffers and read +85.6 ps at FF alone: with both corners
+loaded, ``axi_clk`` takes a latency up to its gate from the other corner,
+the same misreading for which the other direction was already left out.
+Trial 2 leaves it to the ECO stage, which repairs hold as sign-off times it,
+one mode and corner a session. Both changes are in ``7bb0c82``.
+
+The port class is hold from the event inputs, whose minimum input delay of 0
+ps stands at the mean flop arrival. On trial 2's database the inputs
+``tx_data``, ``rx_data`` and ``rt_data`` read -1.8 to +4.3 ps on average at FF
+alone after repair, so those buffers are needed by the budgets as they stand.
 
 Before and after
 ----------------

@@ -7,10 +7,11 @@
 
 import argparse
 import csv
-import json
 import os
 import re
 import sys
+
+from signoff_report import load_report
 
 LIMIT_PCT = 3.0
 PARTITIONS = ["u_tracker_se", "u_tracker_ne", "u_tracker_sw", "u_tracker_nw"]
@@ -24,12 +25,7 @@ def fail(message):
 
 def drops(path, design):
     """Worst drop of each supply net from the ir check of one level's report."""
-    if not os.path.isfile(path):
-        fail(f"no sign-off report {path}")
-    try:
-        report = json.load(open(path))
-    except json.JSONDecodeError as error:
-        fail(f"{path} is not readable JSON: {error}")
+    report = load_report(path, fail)
     if report.get("top") != design:
         fail(f"{path} is a report of {report.get('top')}, not {design}")
     check = report.get("checks", {}).get("ir")

@@ -9,12 +9,13 @@ The configuration's power.macro_mw is read from signoff/DESIGN.toml unless --con
 
 import argparse
 import collections
-import json
 import math
 import os
 import re
 import sys
 import tomllib
+
+from signoff_report import load_report
 
 FIGURES = [
     ("power_mw", "total"),
@@ -63,12 +64,7 @@ def read_power(folder, config=None):
     with that figure on top of its Liberty power, as the power check counts them.
     """
     path = os.path.join(folder, "report.json")
-    if not os.path.isfile(path):
-        fail(f"no sign-off report {path}")
-    try:
-        report = json.load(open(path))
-    except json.JSONDecodeError as error:
-        fail(f"{path} is not readable JSON: {error}")
+    report = load_report(path, fail)
     check = report.get("checks", {}).get("power")
     if check is None:
         fail(f"{path} has no power check")
