@@ -1,4 +1,5 @@
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+# one stage at a time, also under make -j
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile
 openroad_python = openroad -python -no_splash -exit
 # The list goes on make's command line because the platform's settings replace a design's own. It
 # adds DFFHQx4, so that every register maps to a flip-flop with a scan counterpart.
@@ -250,16 +251,22 @@ $(top)/views/act_top.lef: $(top)/stamps/views $(top)/final/act_top.odb
 	$(call views,$(top),act_top,FF,$(fast_libs) $(tracker)/views/act_tracker_FF.lib) & fast=$$!; \
 	for job in $$slow $$typical $$fast; do wait $$job || status=1; done; exit $$status
 
-# Both levels are judged on their final databases, the partition first, since the top's check of
-# levels reads its run. Every step runs, and the target fails if any of them failed. The committed
+# Both levels are judged on their final databases. The partition's run starts once its views are
+# written, beside the top's build under make -j2, and the top's follows, since the top's check of levels
+# reads the partition's run. Every step runs, and the target fails if any of them failed. The committed
 # bump feed points must equal those written from the final top's grid. The top's own views are
 # hand-off (make handoff), which no step of sign-off reads.
-.PHONY: signoff
-signoff: final-tracker views-tracker final-top
+.PHONY: signoff signoff-tracker
+signoff-tracker: final-tracker views-tracker
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/act_tracker.toml --out $(BUILD)/signoff/act_tracker -j $(THREADS); \
+		echo $$? > $(BUILD)/signoff/act_tracker.status
+
+signoff: signoff-tracker final-top
 	status=0; \
+	[ "$$(cat $(BUILD)/signoff/act_tracker.status)" = 0 ] || status=1; \
 	$(openroad_python) scripts/bump_sources.py $(top)/final/act_top.odb $(top)/final/bumps.toml && \
 		cmp $(top)/final/bumps.toml signoff/act_top_bumps.toml || status=1; \
-	signoff run signoff/act_tracker.toml --out $(BUILD)/signoff/act_tracker -j $(THREADS) || status=1; \
 	signoff run signoff/act_top.toml --out $(BUILD)/signoff/act_top -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_PARTITION_ODB=$(tracker)/final/act_tracker.odb CHECK_TOP_ODB=$(top)/final/act_top.odb \
 		CHECK_PARTITION_SPEF=$(tracker)/final/act_tracker.spef CHECK_TOP_SPEF=$(top)/final/act_top.spef || status=1; \

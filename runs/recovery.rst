@@ -567,6 +567,11 @@ alone.
      - -69.3 ps at ``axi_phase`` alone
      - 1,783
      - 737, 138, 605, 303
+   * - 3
+     - as 2, with the flow's hold margin at 5 ps in place of 10
+     - -69.3 ps at ``axi_phase`` alone
+     - 1,170
+     - not classified
 
 The ``axi_phase`` path is the one that release 1.1's tree stage also ended
 on (-68.3 ps), a divided clock timed with both corners in one session, which
@@ -589,6 +594,15 @@ The port class is hold from the event inputs, whose minimum input delay of 0
 ps stands at the mean flop arrival. On trial 2's database the inputs
 ``tx_data``, ``rx_data`` and ``rt_data`` read -1.8 to +4.3 ps on average at FF
 alone after repair, so those buffers are needed by the budgets as they stand.
+
+Timed at FF alone with the flow's constraints and placement parasitics, trial
+2's database had 158 endpoints below 0 ps (worst -14.3 ps) and trial 3's had
+352 (worst -18.7 ps). The flow's two-corner sessions read the event inputs'
+budgets against a later mean arrival than FF alone does, so both leave
+repairs to the ECO stage, and trial 3 more than twice as many. The release
+build keeps the margin of 10 ps (trial 2), because the ECO stage's routing
+time grows with the number of nets it touches. Trial 3 shows that about 600
+of the top's buffers buy the margin between 5 and 10 ps.
 
 Before and after
 ----------------
