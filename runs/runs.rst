@@ -405,3 +405,36 @@ ideal clocks.
      - die 233.280 x 243.810 um
      - ``ebad1a3``, ``2bdba47``, ``852c0fa``
      - Power and area recovery, Release 1.2 build
+   * - top tree trial 1 (register file taps near the target macros)
+     - top
+     - clock tree, from the third attempt's placement
+     - -69.3 (axi_phase alone, after the tree's repair)
+     - -69.3
+     - 2,145 hold buffers
+     - not routed
+     - not run
+     - register file pins at 428.5 and 434.1 ps against flops at 417.2 ps
+     - working tree of ``852c0fa``
+     - Power and area recovery, Top clock tree trials
+   * - top tree trial 2 (as 1, hold from axi_clk to core_clk left to the ECO)
+     - top
+     - clock tree, from the same placement
+     - -69.3 (axi_phase alone)
+     - -69.3
+     - 1,783 hold buffers, +10.0 (repair margin)
+     - not routed
+     - not run
+     - 158 endpoints below 0 ps at FF alone
+     - ``7bb0c82``
+     - Power and area recovery, Top clock tree trials
+   * - top tree trial 3 (as 2, hold margin 5 ps)
+     - top
+     - clock tree, from the same placement
+     - -69.3 (axi_phase alone)
+     - -69.3
+     - 1,170 hold buffers, +5.0 (repair margin)
+     - not routed
+     - not run
+     - 352 endpoints below 0 ps at FF alone
+     - ``0841b3d`` with HOLD_SLACK_MARGIN = 5 on the command line
+     - Power and area recovery, Top clock tree trials
