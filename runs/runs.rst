@@ -414,7 +414,7 @@ ideal clocks.
      - not routed
      - not run
      - register file pins at 428.5 and 434.1 ps against flops at 417.2 ps
-     - working tree of ``852c0fa``
+     - working tree of ``b4af3b0``
      - Power and area recovery, Top clock tree trials
    * - top tree trial 2 (as 1, hold from axi_clk to core_clk left to the ECO)
      - top
