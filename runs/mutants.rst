@@ -230,3 +230,208 @@ runs before the change compared both locked files and passed, and
 ``4d7fbd8`` changes no limits file. Both levels' signing runs (partition at
 ``d1f4219``, top at ``19a9493``) later ran the new bench on the netlists as
 well, and their lock, mutants and gate-level groups passed.
+
+Clock gate survivors of release 1.2
+-----------------------------------
+
+Release 1.2 gates the read and write clock of every register file.
+``act_sram_128x64`` holds two ``act_clock_gate`` instances, each a wrapper of
+the kit's ``ICGx1_ASAP7_75t_L``, with the enables ``ren || clock_open`` and
+``wen || clock_open`` and the scan enable as test enable. The collar
+``act_mem_collar`` sets ``clock_open`` to ``bist_mode || clearing``. The
+partition drives ``clearing`` with ``!bank_init_done[n]``, and the top drives it
+with ``!fold_init_done[n]`` for ``u_target_lo`` and ``u_target_hi``.
+
+The mutants check of a CI run at ``2bc11ed`` ran at both levels with
+
+.. code-block:: sh
+
+   signoff run signoff/act_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j 8
+   signoff run signoff/act_tracker.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tracker -j 8
+
+It passed at both levels and listed six survivors in the clock gates, two at
+the top and four in the partition.
+
+.. code-block:: text
+
+   top:       survivor 17 (all): rtl/act_top.sv:432: u_target_lo.clearing stuck at 1
+   top:       survivor 18 (all): rtl/act_clock_gate.sv:8: u_tracker_sw.u_bank0_state.u_sram.u_read_gate.enable
+              stuck at 1 at pin ENA of u_tracker_sw.u_bank0_state.u_sram.u_read_gate.u_icg
+   partition: survivor 2 (all): rtl/act_mem_collar.sv:25: u_bank0_acks.bist_mode stuck at 1 in
+              'bist_mode || clearing', in the logic of u_bank0_acks.u_sram.clock_open
+   partition: survivor 8 (all): rtl/act_clock_gate.sv:8: u_bank0_acks.u_sram.u_read_gate.test_enable
+              inverted at pin SE of u_bank1_state.u_sram.u_write_gate.u_icg
+   partition: survivor 97 (control): rtl/act_tracker.sv:271: bank_init_done[1] stuck at 0 in
+              '!bank_init_done[1]', in the logic of u_bank1_acks.clearing
+   partition: survivor 100 (control): rtl/act_tracker.sv:235: bank_init_done[0] stuck at 0 in
+              '!bank_init_done[0]', in the logic of u_bank0_acks.clearing
+
+The top's third survivor, 107 in the BIST controller, is not a clock gate
+mutant and is not treated here.
+
+Each of the six holds a gate open in functional mode. Survivors 17, 2, 97
+and 100 open both gates of one macro, and survivors 18 and 8 open one gate.
+Survivor 8 also closes its gate during scan shift, except at a write. The
+register file model reads only at an edge of ``rclk`` with ``ren_in`` high and
+writes only at an edge of ``wclk`` with ``wen_in`` high, so an extra edge
+changes neither its contents nor its read data. What changes is the power,
+because the macro's Liberty charges both clock pins on every edge. The locked
+bench cannot tell these mutants from the design, and the sign-off mutants
+check, which runs only the locked bench, still lists all six as survivors.
+
+Own test
+~~~~~~~~
+
+``scripts/clock_gating.py`` builds a bench at each level with
+``iverilog -g2012`` from the file list of the level's design description, the
+clock gate model of the four-state check and the register file model of the
+bench. ``act_tracker_gating_tb`` drives the partition's lanes and checks its
+four macros. ``act_top_gating_tb`` drives the top's ports and checks all 18
+macros, the 16 in the partitions and ``u_target_lo`` and ``u_target_hi``. Both
+benches find a macro by its hierarchical path and attach one checker to its
+``rclk``, ``wclk``, ``ren_in`` and ``wen_in``.
+
+The checker takes the enables at every rising edge of ``clk`` and counts the
+rising edges of each macro clock by the next falling edge. ``bist_mode`` stays
+low throughout. Each bench runs two core resets, and the windows below are
+checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Edges
+     - Expected at every edge
+   * - Row clear
+     - 100 edges from the fourth edge after ``rst_n`` rises, after each reset
+     - ``rclk`` and ``wclk`` rise once
+   * - Gated
+     - from ``init_done`` (partition) or ``tx_ready`` and ``flreq_ready``
+       (top) onwards, with ``scan_en`` low
+     - ``rclk`` rises once when ``ren_in`` is high and not at all when it is
+       low, and ``wclk`` likewise with ``wen_in``
+   * - Scan
+     - 8 edges with ``scan_en`` high, and ``scan_mode`` at the top
+     - ``rclk`` and ``wclk`` rise once
+
+The traffic of each phase opens operations of two fragments and sends both
+fragments and both remote acks. The partition's bench uses 16 handles in both
+banks, and the top's uses 24 handles over all partitions and banks, with
+targets in both target macros and a window flush on every fourth handle. A
+macro counts as covered when it saw at least 64 clear, 256 gated and 4 scan
+edges, and both enabled and idle edges of each port in the gated window. The
+bench prints one line per macro with its read and write mismatches and
+prints ``CLOCK-GATING PASS`` only with no mismatch, every macro covered, and
+retire records (partition) or completions and flush responses (top) seen.
+
+The runner prints each macro's line and fails on a mismatch, a macro not
+covered, a count of macro lines other than 4 or 18, a missing final
+``CLOCK-GATING PASS``, a build failure, a missing tool or file, or a time-out.
+``--mutate FILE LINE OLD NEW`` replaces the single ``OLD`` on line ``LINE`` of a
+copy of ``FILE`` in the work folder, and may be given more than once for the
+same file. The repository's RTL is left as it is. A mutant of one instance is
+written with a flag set from the instance's name (``%m``), which selects that
+instance among all those of the module.
+
+``tests/test_clock_gating.py`` runs both levels on the RTL and requires both
+``CLOCK-GATING PASS`` lines, and runs survivor 100 at the partition, which must
+fail. It is part of ``python3 -m pytest -q tests`` and so of ``make ci``.
+
+Results
+~~~~~~~
+
+The runs were made from the project's root at ``a0cc1a3``, whose RTL, design
+descriptions, bench and test models equal those of ``2bc11ed``, with
+Icarus Verilog 13.0 on one thread. ``WORK`` stands for a scratch folder
+outside the repository.
+
+.. code-block:: sh
+
+   python3 scripts/clock_gating.py --level both --work WORK/clean
+
+   python3 scripts/clock_gating.py --level top --work WORK/top17 \
+       --mutate rtl/act_top.sv 432 '!fold_init_done[0]' "1'b1"
+
+   python3 scripts/clock_gating.py --level top --work WORK/top18 \
+       --mutate rtl/act_clock_gate.sv 8 'ICGx1_ASAP7_75t_L u_icg (' \
+       'bit mutant; initial mutant = $sformatf("%m") == "act_top_gating_tb.dut.u_tracker_sw.u_bank0_state.u_sram.u_read_gate"; ICGx1_ASAP7_75t_L u_icg (' \
+       --mutate rtl/act_clock_gate.sv 10 '.ENA(enable)' ".ENA(mutant ? 1'b1 : enable)"
+
+   python3 scripts/clock_gating.py --level tracker --work WORK/partition2 \
+       --mutate rtl/act_mem_collar.sv 22 'act_sram_128x64 u_sram (' \
+       'bit mutant; initial mutant = $sformatf("%m") == "act_tracker_gating_tb.dut.u_bank0_acks"; act_sram_128x64 u_sram (' \
+       --mutate rtl/act_mem_collar.sv 25 'bist_mode || clearing' "(mutant ? 1'b1 : bist_mode) || clearing"
+
+   python3 scripts/clock_gating.py --level tracker --work WORK/partition8 \
+       --mutate rtl/act_clock_gate.sv 8 'ICGx1_ASAP7_75t_L u_icg (' \
+       'bit mutant; initial mutant = $sformatf("%m") == "act_tracker_gating_tb.dut.u_bank1_state.u_sram.u_write_gate"; ICGx1_ASAP7_75t_L u_icg (' \
+       --mutate rtl/act_clock_gate.sv 11 '.SE(test_enable)' '.SE(mutant ? !test_enable : test_enable)'
+
+   python3 scripts/clock_gating.py --level tracker --work WORK/partition97 \
+       --mutate rtl/act_tracker.sv 271 '!bank_init_done[1]' "!1'b0"
+
+   python3 scripts/clock_gating.py --level tracker --work WORK/partition100 \
+       --mutate rtl/act_tracker.sv 235 '!bank_init_done[0]' "!1'b0"
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Result
+     - Macro with mismatches
+     - Read / write mismatches
+     - Run time
+   * - RTL as committed
+     - both
+     - ``clock_gating: PASS``, 22 macros
+     - none
+     - 0 / 0
+     - 9.9 s
+   * - Survivor 17
+     - top
+     - FAIL
+     - ``u_target_lo``
+     - 480 / 480
+     - 6.6 s
+   * - Survivor 18
+     - top
+     - FAIL
+     - ``u_tracker_sw.u_bank0_state``
+     - 502 / 0
+     - 6.6 s
+   * - Survivor 2
+     - partition
+     - FAIL
+     - ``u_bank0_acks``
+     - 319 / 319
+     - 3.2 s
+   * - Survivor 8
+     - partition
+     - FAIL
+     - ``u_bank1_state``
+     - 0 / 327
+     - 3.3 s
+   * - Survivor 97
+     - partition
+     - FAIL
+     - ``u_bank1_acks``
+     - 319 / 319
+     - 3.2 s
+   * - Survivor 100
+     - partition
+     - FAIL
+     - ``u_bank0_acks``
+     - 319 / 319
+     - 3.3 s
+
+Every failing run flagged only the mutated macro, and every other macro
+reported no mismatch. Survivor 8's 327 write mismatches are the 319 idle edges
+of the gated window and the 8 edges of the scan window. The run times include
+the build and were taken on a shared machine. ``python3 -m pytest -q tests``,
+run with its cache plugin off, took 14.4 s in all with 39 tests passed, and
+the two clock gate tests alone took 12.8 s.
+
+The test does not replace the sign-off mutants check, which runs only the
+locked bench and therefore still counts these six mutants as survivors. It
+checks the RTL only, and no netlist.
