@@ -705,3 +705,42 @@ What failed or is open
   table are not measured for release 1.2.
 * The branch of ``u_target_hi`` at the top came out 55 ps after the top's
   flops, where its target was 40 ps ahead (above).
+
+Release 1.2 clean build
+-----------------------
+
+``make -j2 THREADS=8 signoff`` ran in a checkout of ``2bc11ed`` with an empty
+build folder (the partition's stages started at ``b4af3b0``, whose partition
+inputs equal those of ``2bc11ed``), in 241 min, and exited with status 2. The
+partition repeated the release partition build exactly (same netlist and
+SPEF).
+
+* Partition: **SIGNOFF PASS**, 29 passed, record included. ``--record`` and
+  ``--release`` on the same databases also gave SIGNOFF PASS.
+* Top: SIGNOFF FAIL, 28 passed, failed clocks and record. Clocks: 116.55 ps of
+  clock transition at TT on ``spare_20_flop_0/CLK`` (2 of 6,282 pins over 60
+  ps), a spare flop in the channel between the east partitions that the tree
+  builder hung on a level-6 net 90 um away. Record: power 98.338 mW against
+  157.29 mW of release 1.1 (-37.5%), moved by design.
+* Own checks: four-state, scan-shift (64 chains, longest 393), check-floorplan,
+  flat-timing, ir-levels and clock-pins passed. check-targets failed on 12
+  missing mbist macro paths, because OpenSTA passes no edge through a clock gate
+  whose enable the mode holds high; the script now times with a copy of the
+  sequential Liberty without that condition, as the ECO stage does, and then
+  passed on the same databases (every macro path above 484 ps).
+* Top, final: setup +8.6 ps at SS, hold +2.6 ps at FF (+5.5 ps at SS), routed
+  with 0 router markers; the ECO added 66 cells. Flat timing across both
+  levels: setup +8.6 ps (SS), hold +5.5 ps (SS) and +2.6 ps (FF) in every mode.
+* Top power by kind (sign-off power group): clock 4.652, sequential 5.688,
+  combinational 1.415, macro 86.583 (estimate), standard cells 11.755 mW.
+* Top hold buffers: 1,641 (scan 799, macro or partition input 303, port 365,
+  register to register 174), against 1,821 in release 1.1 and the 600 asked.
+  The partition inputs ``lane_rx_data`` and ``lane_tx_data`` take 128 of them,
+  which the new views' input margins ask for.
+* Top cell area 6,148.3 um2, die 233.280 x 243.810 um.
+* A trial that took the spare flops off the tree and put each on its nearest
+  leaf net (from the clean build's placement) left one 102.3 um from its driver
+  and 1,739 hold buffers after the tree, against 1,468; it was not taken.
+* abstract-timing: 14 of 120 boundary groups read up to 9.7 ps better in the
+  views than flat, all bist and scan groups. The table in the documentation is
+  not regenerated.

@@ -127,9 +127,26 @@ foreach macro $macros {
 """
 
 
+# The kit's clock gates carry a when condition on their clock arcs, under which OpenSTA passes no edge
+# through a gate whose enable the mbist mode holds high, and the register files behind them read as
+# untimed. The check times with a run-time copy of the sequential Liberty without it, as the ECO stage does.
+GATE_CONDITION = 'when : "(ENA) + (!ENA * SE)";'
+
+
+def without_gate_condition(library, work):
+    text = open(library).read()
+    if library.endswith("_LVT_SS_nldm_220123.lib") and GATE_CONDITION not in text:
+        fail(f"{library} no longer holds the clock gate's condition")
+    copy = os.path.join(work, os.path.basename(library))
+    with open(copy, "w") as handle:
+        handle.write("\n".join(line for line in text.split("\n") if GATE_CONDITION not in line))
+    return copy
+
+
 def macro_slack(level, database, partition_view, spef, work, constraints, threads):
     libraries = sorted(glob.glob(os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*")))
     libraries = [library for library in libraries if re.search(r"_(LVT|RVT|SLVT)_SS_", library)]
+    libraries = [without_gate_condition(library, work) if "_SEQ_" in library else library for library in libraries]
     libraries.append(os.path.join(os.environ["FLOW_HOME"], f"platforms/asap7/lib/NLDM/{MACRO}.lib"))
     if level == "top":
         if not partition_view or not os.path.exists(partition_view):
