@@ -37,14 +37,12 @@ all three modes included (`runs/release_1.1.rst`). `signoff/pending` is empty. T
 Release 1.2 recovers power and area: register file clock gates, a clock branch of their own for
 the register files, hold repair against sign-off's port budgets, spare cells, an outline derived
 from the smaller cell area and timing views that are safe for hold at the outputs. It is **not
-signed off**, and main is not a release: the top of release 1.2 stopped in its clock tree stage
-(setup -144.8 ps at `axi_phase` and 2,881 hold buffers, cause not traced), so the top's figures, flat timing, the own checks and the hand-off are not measured for
-it. `runs/recovery.rst` holds the plan, the trial runs, the failed attempts and the before-and-after
-table. The partition's release 1.2 build (`9a205dc`, views at `ebad1a3`) gave 28 passed checks in
-`signoff run`, and failed only `record`, which compares power and wire length with release 1.1's
-`runs/signoff.csv`, where both moved by design. `signoff run --record` on the same database then gave
-**SIGNOFF PASS** for `act_tracker` and wrote its rows of `runs/signoff.csv`. The top, the own checks
-and `--release` are still to run.
+signed off**, and main is not a release. `make -j2 THREADS=8 signoff` from an empty build folder at
+`2bc11ed` gave **SIGNOFF PASS** for `act_tracker` (also with `--record` and `--release`), and
+SIGNOFF FAIL for `act_top` on two checks: clocks (116.55 ps of clock transition at TT on one spare
+flop, against 60 ps) and record (power 98.338 mW against release 1.1's 157.29 mW, -37.5%). The
+top's hold buffers are 1,641 against the 600 asked. `runs/recovery.rst` holds the plan, the trials,
+the failed attempts and the figures, and `signoff/pending` lists what is open.
 
 | Partition | Release 1.1 | Release 1.2 build |
 | --- | --- | --- |
