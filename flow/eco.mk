@@ -1,5 +1,6 @@
-# Hold repair on the routed top as sign-off times it, one mode and one corner a session with each mode's
-# own constraints, because the flow's two-corner sessions misread hold into axi_clk and no longer repair it.
+# Repair of the routed top as sign-off times it: the spare flops far from their clock drivers get a
+# buffer of their own, then hold is repaired one mode and one corner a session with each mode's own
+# constraints, because the flow's two-corner sessions misread hold into axi_clk and no longer repair it.
 eco = $(top)/eco
 eco_modes = func mbist shift
 eco_session = openroad -no_splash -exit -threads $(THREADS)
@@ -18,6 +19,13 @@ ECO_SETUP_TOLERANCE ?= 3
 # lane_rx_data[9] at 321 ps). The new nets are estimated again, so the margin covers their error.
 ECO_SLEW_MARGIN ?= 10
 
+# A spare flop farther than this many um from its clock driver gets a buffer of its own halfway
+# (flow/top/eco_clock.tcl): spare_20_flop_0 of the release 1.2 build, 93 um away, read 116.5 ps of
+# clock transition at TT against the specification's 60 ps, and the six flops beyond 30 um read 40 ps
+# and more.
+ECO_SPARE_CLOCK_DISTANCE ?= 30
+ECO_SPARE_CLOCK_BUFFER ?= BUFx4_ASAP7_75t_L
+
 # The kit's clock gates carry a when condition on their clock arcs, under which OpenSTA passes no edge
 # through the divider's gate while scan_mode holds its test enable high: shift hold read -146.1 ps on
 # 171 endpoints of the fourth top run's final database, and 2.9 ps without the condition, as sign-off reads it. The
@@ -34,22 +42,26 @@ $(eco)/lib/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 .PHONY: eco-top
 eco-top: $(top)/final/act_top.odb
 
-eco_inputs = flow/eco.mk flow/top/eco_load.tcl flow/top/eco_hold.tcl flow/top/eco_setup.tcl flow/top/eco_route.tcl \
+eco_inputs = flow/eco.mk flow/top/eco_clock.tcl flow/top/eco_load.tcl flow/top/eco_hold.tcl flow/top/eco_setup.tcl flow/top/eco_route.tcl \
 	flow/final_timing.tcl constraints/act_top_common.tcl $(foreach mode,$(eco_modes),constraints/act_top_$(mode).sdc)
 
 $(top)/stamps/eco: FORCE
-	$(call stamp,$(eco_inputs),$(ECO_HOLD_MARGIN) $(ECO_HOLD_LIMIT) $(ECO_SETUP_TOLERANCE) $(ECO_SLEW_MARGIN))
+	$(call stamp,$(eco_inputs),$(ECO_HOLD_MARGIN) $(ECO_HOLD_LIMIT) $(ECO_SETUP_TOLERANCE) $(ECO_SLEW_MARGIN) $(ECO_SPARE_CLOCK_DISTANCE) $(ECO_SPARE_CLOCK_BUFFER))
 
 # hold at FF, each mode on the database that the one before wrote
 $(eco)/work/hold.odb: $(top)/stamps/eco $(top)/routed/act_top.odb $(eco)/lib/$(call eco_seq,FF) $(eco)/lib/$(call eco_seq,SS)
 	rm -rf $(eco)/work $(eco)/logs $(eco)/reports $(eco)/results $(eco)/objects $(eco)/timing
 	mkdir -p $(eco)/work $(eco)/logs
-	ECO_MODE=func ECO_LIBS="$(eco_slow_libs)" ECO_ODB=$(top)/routed/act_top.odb ECO_SPEF=$(top)/routed/act_top.spef \
-	ECO_SDC=constraints/act_top_func.sdc ECO_CHANGED= ECO_DONT_USE="$(dont_use)" ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	ECO_ODB=$(top)/routed/act_top.odb ECO_SPARE_CLOCK_DISTANCE=$(ECO_SPARE_CLOCK_DISTANCE) \
+	ECO_SPARE_CLOCK_BUFFER=$(ECO_SPARE_CLOCK_BUFFER) ECO_ODB_OUT=$(eco)/work/clock.odb ECO_CHANGED_OUT=$(eco)/work/clock.cells \
+	$(eco_session) flow/top/eco_clock.tcl > $(eco)/logs/clock.log
+	grep '^spare clock: [0-9]' $(eco)/logs/clock.log
+	ECO_MODE=func ECO_LIBS="$(eco_slow_libs)" ECO_ODB=$(eco)/work/clock.odb ECO_SPEF=$(top)/routed/act_top.spef \
+	ECO_SDC=constraints/act_top_func.sdc ECO_CHANGED=$(eco)/work/clock.cells ECO_DONT_USE="$(dont_use)" ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_LIMIT=-1000000 \
 	ECO_ODB_OUT=$(eco)/work/slew.odb ECO_CHANGED_OUT=$(eco)/work/slew.cells \
 	$(eco_session) flow/top/eco_hold.tcl > $(eco)/logs/slew.log
-	odb=$(eco)/work/slew.odb; changed=$(eco)/work/slew.cells; \
+	odb=$(eco)/work/slew.odb; changed="$(eco)/work/clock.cells $(eco)/work/slew.cells"; \
 	for mode in $(eco_modes); do \
 		ECO_MODE=$$mode ECO_LIBS="$(eco_fast_libs)" ECO_ODB=$$odb ECO_SPEF=$(top)/routed/act_top.spef \
 		ECO_SDC=constraints/act_top_$$mode.sdc ECO_CHANGED="$$changed" ECO_DONT_USE="$(dont_use)" \
@@ -59,7 +71,7 @@ $(eco)/work/hold.odb: $(top)/stamps/eco $(top)/routed/act_top.odb $(eco)/lib/$(c
 		grep '^hold ' $(eco)/logs/hold_$$mode.log; \
 		odb=$(eco)/work/hold_$$mode.odb; changed="$$changed $(eco)/work/hold_$$mode.cells"; \
 	done
-	cat $(eco)/work/slew.cells $(foreach mode,$(eco_modes),$(eco)/work/hold_$(mode).cells) > $(eco)/work/hold.cells
+	cat $(eco)/work/clock.cells $(eco)/work/slew.cells $(foreach mode,$(eco_modes),$(eco)/work/hold_$(mode).cells) > $(eco)/work/hold.cells
 	cp $(eco)/work/hold_$(lastword $(eco_modes)).odb $@
 
 # setup at SS in each mode, before and after the repair
