@@ -144,11 +144,8 @@ def main():
             seen = results[mode, corner, "abstract"][key]
             if not seen or not truth:
                 continue
-            # A path from or to a top port counts from the mean clock arrival, which moves once the
-            # partitions' registers join the mean, so those paths are kept apart.
-            ends = "port" if "/" not in truth[1] or "/" not in truth[2] else "register"
-            if truth[0] - seen[0] < optimism.get((ends, key[2]), (0.0,))[0]:
-                optimism[ends, key[2]] = (truth[0] - seen[0], f"{mode} {corner} {key[0]} {key[1]} at {key[3]}")
+            if truth[0] - seen[0] < optimism.get(key[2], (0.0,))[0]:
+                optimism[key[2]] = (truth[0] - seen[0], f"{mode} {corner} {key[0]} {key[1]} at {key[3]}")
 
     for mode, corner, direction, group, check, seen, truth in rows:
         if seen and truth:
@@ -157,17 +154,21 @@ def main():
         else:
             print(f"{mode} {corner} {direction:3} {group:8} {check:5} "
                   f"abstract {'no path' if not seen else f'{seen[0]:.1f} ps'}, flat {'no path' if not truth else f'{truth[0]:.1f} ps'}")
-    for ends in ("register", "port"):
-        for check in ("setup", "hold"):
-            if (ends, check) in optimism:
-                difference, where = optimism[ends, check]
-                print(f"abstract_timing: {ends} paths: views optimistic by up to {-difference:.1f} ps in {check} ({where})")
-            else:
-                print(f"abstract_timing: {ends} paths: views never optimistic in {check}")
+    for check in ("setup", "hold"):
+        if check in optimism:
+            difference, where = optimism[check]
+            print(f"abstract_timing: views optimistic by up to {-difference:.1f} ps in {check} ({where})")
+        else:
+            print(f"abstract_timing: views never optimistic in {check}")
+    optimistic = [row for row in rows if row[5] and row[6] and row[5][0] > row[6][0]]
+    for mode, corner, direction, group, check, seen, truth in optimistic:
+        print(f"abstract_timing: {mode} {corner} {direction} {group} {check} reads {seen[0] - truth[0]:.2f} ps better in the views")
     if mismatches:
         for mismatch in mismatches:
             print(f"abstract_timing: {mismatch}")
         fail(f"{len(mismatches)} pin groups are timed in one session only")
+    if optimistic:
+        fail(f"{len(optimistic)} of {len(rows)} groups read better in the views than flat")
     print(f"abstract_timing: done, table in {options.out}/abstract_timing.rst")
 
 

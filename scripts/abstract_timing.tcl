@@ -31,8 +31,24 @@ if {$kind eq "flat"} {
   }
 }
 
+# The top's port budgets count from the mean clock arrival at its own registers, since sign-off reads
+# the partitions as blocks. Flat, the partitions' 14,400 registers would join that mean and move it
+# 10 ps later at SS, and every path from or to a top port with it, so both sessions stop the clock at
+# the top's buffer before each partition while the constraints are read.
+set partition_clocks {}
+foreach partition $partitions {
+  set instance [get_full_name $partition]
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $instance/clk]] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    puts "abstract_timing: FAIL: [llength $drivers] drivers of the clock into $instance"
+    exit 1
+  }
+  lappend partition_clocks {*}$drivers
+}
+set_disable_timing $partition_clocks
 set ::clock_tree_built 1
 read_sdc constraints/act_top_$mode.sdc
+unset_disable_timing $partition_clocks
 set_propagated_clock [all_clocks]
 
 # partition port groups, by direction
