@@ -4,9 +4,9 @@
 # the release 1.2 build spare_20_flop_0 sat 93 um from its level-6 driver, with a clock transition of
 # 116.5 ps at TT against the specification's 60 ps. A spare flop whose clock pin lies more than
 # ECO_SPARE_CLOCK_DISTANCE um (Manhattan) from its driver's output gets a buffer halfway between the
-# two, which drives that pin alone. A spare flop has no timing path of its own (D from its tied reset
-# gate, Q unloaded), so its later clock edge times nothing; the scan enable that reaches its SE pin is
-# timed in every mode by the hold and setup sessions that follow.
+# two, which drives that pin alone. A spare flop's D comes from its tied reset gate, so only its scan
+# chain links and its scan enable see the later edge, and the hold and setup sessions that follow
+# time them in every mode.
 read_db $::env(ECO_ODB)
 set db [ord::get_db]
 set block [ord::get_db_block]
