@@ -130,6 +130,9 @@ committed, to show that it fails.
    * - ``scripts/bist_map.py``
      - a floorplan database; a top database with 60 scan inputs against 64 in the RTL
      - "not stitched"; the port count mismatch, exit 1
+   * - ``scripts/abstract_timing.py``
+     - the release 1.2 build with the session script of ``4a128e0``, which reads the top's constraints with the partitions' registers in the mean clock arrival
+     - 14 lines such as "func SS in scan setup reads 9.68 ps better in the views", then "FAIL: 14 of 120 groups read better in the views than flat", exit 1
    * - ``make model``
      - the flush model without handle flags, the bank model with two forwarding stages, epochs read at the bank
      - each run fails as its expectation in the make fragment says, and ``make model`` checks that it does
@@ -269,6 +272,45 @@ passed::
 
 The hold miss of release 1.0 (-14.8 ps at FF into ``u_tracker_sw``) is closed
 at its cause (Top from placement to GDS, Tenth run).
+
+Release 1.2 build
+-----------------
+
+The checks ran on the final databases of the release 1.2 build: the
+partition of the clean build at ``2bc11ed`` and the top whose ECO stage and
+final set were rebuilt at ``57e875c`` (Power and area recovery, Spare flop
+clocks at the top). Every part passed::
+
+    four_state: PASS
+    scan_shift: PASS: 12 chains, longest 300 flops, every pattern shifted through
+    scan_shift: PASS: 64 chains, longest 393 flops, every pattern shifted through
+    check_targets: PASS
+    check_floorplan: tracker: PASS
+    check_floorplan: top: PASS
+    mode func FF hold: worst slack 2.6 ps, TNS 0.0 ps, 0 failing endpoints
+    flat_timing: PASS
+    ir_levels: PASS: 2 supply nets
+    clock_pin_transition: PASS, every partition clock pin at SS, TT, FF within the transition of constraints/act_tracker_views.sdc
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - four-state, RTL and final netlists
+     - pass, no unknown control output
+   * - scan shift
+     - pass: partition 12 chains of at most 300 flops; top 64 chains, the longest 393 flops, every pattern shifted through every chain
+   * - check-targets
+     - pass: partition utilization 53.4%; SLVT 0% at both levels; every register file path at least +484.8 ps into and +868.2 ps out of the macros at SS (estimates)
+   * - check-floorplan
+     - pass at both levels: channels 8.64 um, spine 24.19 um, longest chain 393; spares 240 cells in 20 groups (0.93%) in the partition and 492 in 41 groups (1.07%) at the top, every point of the standard-cell area within 16.7 and 18.1 um of a spare of each kind
+   * - flat timing
+     - pass in func, shift and mbist: setup +8.6 ps at SS and +98.8 ps at FF, hold +5.5 ps at SS and +2.6 ps at FF; skew top to partition +60.4 ps at SS and +37.5 ps at FF, partition to top -52.9 and -30.5 ps
+   * - drop over both levels
+     - pass: VDD 1.047%, VSS 1.019% at the partitions, against 3%
+   * - clock pin transition
+     - pass: delivered 18.4 to 19.6 ps at SS against the views' 21 ps
 
 Not yet checked
 ---------------

@@ -702,7 +702,8 @@ What failed or is open
 * The top: stopped in its clock tree stage (above). Its hold buffers by class, power, area, outline
   check, setup and hold, the flat timing across both levels, the own checks,
   ``--release`` at both levels, the hand-off views and their abstract-timing
-  table are not measured for release 1.2.
+  table were not measured at that point. They are in Release 1.2 of the top,
+  below.
 * The branch of ``u_target_hi`` at the top came out 55 ps after the top's
   flops, where its target was 40 ps ahead (above).
 
@@ -744,3 +745,129 @@ SPEF).
 * abstract-timing: 14 of 120 boundary groups read up to 9.7 ps better in the
   views than flat, all bist and scan groups. The table in the documentation is
   not regenerated.
+
+Spare flop clocks at the top
+----------------------------
+
+Six of the top's 41 spare flip-flops lay more than 30 um from the driver of
+their clock net on the final database of the clean build, because their groups
+stand in the channels between the partitions and along the north strip, where
+no design register lies. The worst, ``spare_20_flop_0``, sat 93 um from a
+level-6 buffer at (130.4, 131.6) and read 116.5 ps of clock transition at TT,
+``spare_40_flop_0`` 63.0 ps (76 um) and ``spare_39_flop_0`` 58.6 ps (51 um).
+The ECO stage now gives each spare flip-flop more than 30 um from its clock
+driver a ``BUFx4_ASAP7_75t_L`` of its own halfway (``flow/top/eco_clock.tcl``),
+before the slew and hold sessions, which then time the moved edges in every
+mode. ``make final-top`` at ``4a128e0`` reran the ECO stage from the clean
+build's routed database (54 min on 8 threads) and added 73 cells: the six
+clock buffers, 5 slew repairs and 62 hold buffers in the functional mode. The
+worst spare clock transition at TT fell to 27.5 ps (``spare_12_flop_0``, on a
+leaf net 7.8 um away), and the buffered flops read 15.6 to 24.7 ps. Setup at
+SS stayed at +8.6 ps and hold at FF at +2.6 ps, and routing ended with 0
+markers. The ECO stage was then run again at ``57e875c``, where only a comment
+of the script had changed, and gave the same cells and figures.
+
+Release 1.2 of the top
+----------------------
+
+The top's final set is that of the ECO stage at ``57e875c`` above, on the
+clean build's routed database. ``signoff run signoff/act_top.toml --record``
+on it gave SIGNOFF PASS (29 passed, the record written), and
+``--release`` @@RELEASE@@. The own checks ran on the same databases
+(Pambiche-ACT run records, Own checks). Register file, partition and total
+power rest on the typical-only model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Release 1.1 (rebuild at ``1080521``)
+     - Release 1.2
+     - Change
+   * - Power on the workload, total (estimate)
+     - 157.293 mW
+     - 98.342 mW
+     - -37.5%
+   * - Partitions and register files (estimate)
+     - 145.594 mW
+     - 86.583 mW
+     - -40.5%
+   * - Clock network
+     - 4.628 mW
+     - 4.657 mW
+     - +0.6%
+   * - Sequential cells
+     - 5.651 mW
+     - 5.687 mW
+     - +0.6%
+   * - Combinational cells
+     - 1.420 mW
+     - 1.415 mW
+     - -0.4%
+   * - Internal, switching, leakage (instance table)
+     - 17.614, 2.647, 0.850 mW
+     - 10.201, 2.668, 0.847 mW
+     - -
+   * - Standard-cell power (total less macros)
+     - 11.699 mW
+     - 11.759 mW
+     - +0.5%
+   * - Hold buffers: scan shift, register file or partition input, port input, register to register
+     - 662, 279, 447, 433 (1,821)
+     - 800, 303, 365, 174 (1,642)
+     - -9.8%
+   * - Cell area: logic, flip-flops, clock tree, hold, repair, spare
+     - 3,293.2, 2,274.8, 159.8, 132.8, 265.2, none (6,125.8 um2)
+     - 3,279.2, 2,274.8, 162.6, 119.7, 254.0, 58.6 (6,149.0 um2)
+     - +0.4%
+   * - Synthesized cells
+     - 43,484
+     - 43,531
+     - +47
+   * - Die
+     - 236.736 x 243.810 um (57,718.6 um2)
+     - 233.280 x 243.810 um (56,876.0 um2)
+     - -1.5%
+   * - Utilization (sign-off placement group)
+     - 76.1%
+     - 76.2%
+     - -
+   * - Setup at SS, worst mode (sign-off)
+     - +13.9 ps
+     - +8.6 ps
+     - -
+   * - Hold, worst mode and corner (sign-off)
+     - +2.2 ps (FF)
+     - +2.6 ps (FF)
+     - -
+   * - Flat timing across both levels, setup at SS and hold at FF
+     - +13.2, +4.6 ps
+     - +8.6, +2.6 ps
+     - -
+   * - Clock transition at TT, worst register pin
+     - 17.9 ps
+     - 27.5 ps (a spare flip-flop)
+     - -
+   * - Static drop at the partitions, VDD (estimate)
+     - 1.56%
+     - 0.90%
+     - -
+
+The top's power falls by 37.5% against the 20% asked, all of it in the
+partitions (20.256 mW each against 33.146 mW) and the two target register
+files, whose clocks are now gated. The top's own standard cells stay at
+11.8 mW. The spare cells' area counts the six clock buffers of the far spare
+flip-flops, which carry the spares' names. The hold buffers fall by 179, and
+miss the 600 asked (Targets and measured results in the README, and
+``signoff/pending``). The die is 3.456 um narrower, with the partitions'
+outline. Setup at SS is +8.6 ps against +13.9 ps, and met in every mode.
+
+On the same databases ``make handoff`` wrote the release 1.2 views of both
+levels, and ``make abstract-timing``, ``make port-budgets`` and
+``make bist-map-final`` regenerated the views against flat timing table, the
+port budget figures of the integration notes and the BIST and scan map. The
+14 boundary groups that read better in the views than flat on the clean build
+came from the reference of the port budgets, the mean clock arrival, which
+took in the partitions' registers only in the flat session. With both sessions
+on the top's own registers, as sign-off counts them, no group of 120 reads
+better in the views (Pambiche-ACT partition views against flat timing).

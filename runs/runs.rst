@@ -438,3 +438,36 @@ ideal clocks.
      - 352 endpoints below 0 ps at FF alone
      - ``0841b3d`` with HOLD_SLACK_MARGIN = 5 on the command line
      - Power and area recovery, Top clock tree trials
+   * - release 1.2 clean build, partition (``make -j2 THREADS=8 signoff`` from an empty folder)
+     - partition
+     - synthesis to GDS and views, sign-off with ``--record`` and ``--release``
+     - +27.8 (SS, extracted)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 router markers; sign-off DRC clean; SIGNOFF PASS
+     - 3,511.9 um2 of cells, 103.680 x 86.400 um, 20.256 mW
+     - ``2bc11ed``
+     - Power and area recovery, Release 1.2 clean build
+   * - release 1.2 clean build, top
+     - top
+     - synthesis to GDS through the ECO stage, sign-off
+     - +8.6 (SS, extracted)
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0 router markers; SIGNOFF FAIL on clocks (116.55 ps at a spare flop) and record
+     - 6,148.3 um2 of cells, 233.280 x 243.810 um, 1,641 hold buffers
+     - ``2bc11ed``
+     - Power and area recovery, Release 1.2 clean build
+   * - top ECO with spare flop clock buffers
+     - top
+     - ECO stage and final set from the clean build's routed database
+     - +8.6 (SS, extracted)
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0 router markers; worst spare clock transition 27.5 ps at TT
+     - 73 ECO cells, 1,642 hold buffers
+     - ``4a128e0``, again at ``57e875c``
+     - Power and area recovery, Spare flop clocks at the top
