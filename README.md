@@ -29,7 +29,8 @@ Release 1.2 recovers power and area: register file clock gates, a clock branch o
 the register files, hold repair against sign-off's port budgets, spare cells, an outline derived
 from the smaller cell area, and timing views that are safe for hold at the outputs.
 
-Release 1.2 is **signed off** at both levels. Its design and flow are those of `57e875c`. `make -j2 THREADS=8 signoff` from an empty build
+Release 1.2 is commit `81ef16a`, and it is **signed off** at both levels. Its design and flow are
+those of `57e875c`, and the release commit adds only records, documents and `signoff/pending`. `make -j2 THREADS=8 signoff` from an empty build
 folder at `2bc11ed` gave **SIGNOFF PASS** for the partition `act_tracker`, also with `--record` and
 `--release`, and failed the top on one spare flip-flop's clock transition (116.55 ps against 60 ps)
 and on the record of its power. The ECO stage now buffers far spare flip-flop clocks, and
