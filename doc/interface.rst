@@ -275,9 +275,11 @@ read from the macro, an odd count of flipped bits can be taken as a single-bit
 error at a data position and the corrected word then differs from the one
 written, while an event close enough behind takes the word before injection
 and counts a single-bit error for an odd count and a double-bit error for an
-even one. A second command before the injection has happened replaces the
-first. A handle that receives no event stays armed until the next command or
-core reset.
+even one. One injection is armed at a time for the whole block. The next
+``ECC_INJECT`` command, for a handle in any partition, replaces it before it
+has happened, and a handle that receives no event stays armed until that
+command or a core reset. Writes that issue no command and ``FLUSH_RELEASE``
+commands leave it armed.
 
 Software rules
 --------------
@@ -301,13 +303,17 @@ Software rules
 Throughput and latency
 ----------------------
 
-Each stream takes one event a cycle while its queue has credit. With handles
-spread over the eight banks the block sustains three events a cycle. Every
-bank retires one event a cycle, including back-to-back events to one handle.
-A bank's queue holds ``EVENT_QUEUE_DEPTH`` (8) events, so a burst of events to
-one bank stalls the streams once the queue is full. The transmit stream also
-stalls while the open at its head has no room among the 8 increments that
-each target macro's fold queue holds.
+Each stream takes one event a cycle while its queue has credit. Its input
+register holds two events, so a stream whose head event waits takes one more
+event before its ready falls. With handles spread over the eight banks the
+block sustains three events a cycle. Every bank retires one event a cycle,
+including back-to-back events to one handle. A bank's queue holds
+``EVENT_QUEUE_DEPTH`` (8) events, so a burst of events to one bank stalls the
+streams once the queue is full. Streams that wait for one bank's queue take
+its credits in the fixed order ``tx_``, ``rx_``, ``rt_``, so a later stream
+waits for as long as the earlier ones keep that queue full. The transmit
+stream also stalls while the open at its head has no room among the 8
+increments that each target macro's fold queue holds.
 
 The idle latency, from the edge at which an event is accepted at its pin to
 the edge at which its completion is accepted on ``cpl_valid``/``cpl_ready``, is
@@ -624,8 +630,8 @@ time, and both may be released at one edge.
      - While asserted
      - After release
    * - ``rst_n`` alone
-     - from the cycle after ``rst_n`` is first sampled low, every event, flush and completion port is not ready or not valid; ``axi_clk`` keeps running; AXI reads return reset values of core state, and commands get ``SLVERR``
-     - the banks and folds clear their macros for 128 cycles; ``tx_ready``, ``rx_ready``, ``rt_ready`` and ``flreq_ready`` rise when ``STATUS.init_done`` rises, at most 140 cycles after release
+     - from the cycle after ``rst_n`` is first sampled low, every event, flush and completion port is not ready or not valid; ``axi_clk`` keeps running; ``STATUS.init_done`` falls at the next ``clk`` edge, and AXI reads and commands taken after that edge return the reset values of core state and get ``SLVERR``
+     - the banks and folds clear their macros for 128 cycles; ``tx_ready``, ``rx_ready``, ``rt_ready`` and ``flreq_ready`` rise one ``clk`` edge after ``STATUS.init_done``, at most 140 cycles after release
    * - ``axi_rst_n`` alone
      - from the ``axi_clk`` edge at which it is first sampled low, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low; the event path runs on
      - an address or data can be taken from the second ``axi_clk`` edge at which ``axi_rst_n`` is sampled high

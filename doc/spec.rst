@@ -270,8 +270,8 @@ The ``ECC_INJECT`` register arms an injection for one handle with a 7-bit
 mask. The next write-back of that handle's state word, whatever event causes
 it, XORs the mask into bits [63:57], and the injection is then disarmed. One
 mask bit gives a correctable error on the next read of the handle, and two
-give a double-bit error. Writing the register again before the injection has
-happened replaces it.
+give a double-bit error. A second ``ECC_INJECT`` command before the injection
+has happened replaces it.
 
 Flush counts and epochs
 -----------------------
@@ -456,9 +456,11 @@ Credits and back-pressure
 
 The top keeps a credit count for each of the eight event queues, starting at
 ``EVENT_QUEUE_DEPTH``. Steering sends an event only against a credit, and each
-bank returns one credit for each event that it issues. A stream is held
-(ready low) when its input register is full, which happens when its head event
-has no credit in its queue. A bank that cannot retire returns no credits, so
+bank returns one credit for each event that it issues. The credits of one
+queue go to the streams in the fixed order ``tx_``, ``rx_``, ``rt_``. Each
+stream's input register holds two events, and the stream is held (ready low)
+while both are full, so it takes one event more after its head event finds no
+credit in its queue. A bank that cannot retire returns no credits, so
 back-pressure at ``cpl_ready`` reaches the streams without loss.
 
 The steering logic also keeps a credit count for the increment lane of each
