@@ -296,7 +296,11 @@ Software rules
   error). In short, a lost operation is released once, for the only
   outstanding flush of the object, and only if its open was accepted at or
   before that flush.
-* At most three releases may wait for one flush (Releases, below).
+* Opens are held while 2,048 lost operations of one kind are unreleased
+  (Pambiche-ACT specification, Release after a double-bit error). A flush
+  accepted behind the held open waits in the request buffer, so at least one
+  of the two that the buffer holds must be of an object that a lost operation
+  holds, or no release can end the hold.
 * The event and flush streams are idle when ``bist_mode`` rises, and a core
   reset follows every BIST pass before functional use.
 
@@ -396,8 +400,8 @@ not yet answered.
 
    * - Case
      - Outcome
-   * - Release while the flush of its object waits in the request buffer
-     - held with the request and applied when the flush is taken
+      * - Release while the flush of its object waits in the request buffer
+     - held with the request and applied when the flush is taken; any number can wait
    * - Release while the flush of its object is pending
      - the count of the flush's old epoch is lowered by one; the flush is answered with status 1 when that count reaches zero
    * - Release at the edge at which a decrement of the same count arrives
@@ -406,8 +410,7 @@ not yet answered.
      - no effect
    * - Release at the edge at which its flush is answered
      - the response carries status 1 and no count is lowered; this happens only when the rules for releases were broken, because a correct release holds the count above zero
-   * - More than three releases waiting for one flush (in the request buffer, or before a target's fold queue takes them)
-     - the fourth and later ones are lost, and the flush is never answered
+   
 
 Counters and status
 ~~~~~~~~~~~~~~~~~~~

@@ -42,12 +42,15 @@ Sizes
    * - Windows
      - 32
      - registers at the top
-   * - Target count
+      * - Target count
      - 16 bits per epoch
-     - four 16-bit counts per macro word
-   * - Window count
-     - 11 bits per epoch
-     - at most 1,024 open handles plus the rejected opens in flight
+          - four 16-bit counts per macro word
+         * - Window count
+     - 12 bits per epoch
+     - at most 1,024 open handles plus the rejected opens in flight (fewer than 2,048), and at most 2,047 lost operations left unreleased when an open is taken
+   * - Lost operations left unreleased
+     - 2,048 of each kind, then opens are held
+     - the room that a 12-bit window count leaves beside the open handles and rejected opens in flight
    * - Event queue depth
      - ``EVENT_QUEUE_DEPTH`` = 8
      - 8 to 32 allowed; the depth whose synthesized size comes nearest the estimate (Size)
@@ -338,10 +341,21 @@ still waits in the request buffer. It decrements the count of that flush's
 old epoch by one and marks the flush as released, and the flush is then
 answered with status 1 when the count reaches zero, which is at once if the
 lost operation was the last. A release for an object with no such flush has
-no effect. A flush that still waits in the request buffer holds at most three
-releases, and a fourth written before it is taken is lost, so that flush is
-never answered. This is a limit of the design: a flush can be released for at
-most three lost operations of its object while it waits.
+no effect. Any number of releases can wait for one flush, in the request
+buffer or in the pending table until the target's fold queue takes them.
+
+Nothing bounds how many lost operations software leaves unreleased, so the
+block counts them, with one figure for window counts and one for target
+counts. An error completion with window held set raises the first when it is
+merged into the completion output, and one with target held set raises the
+second. A release that finds a flush of its object lowers the figure of its
+kind at once, while it may still wait to reach the count. While either figure
+is 2,048 or more, the steering logic takes no open, and the transmit stream
+stalls behind the open at its head. Flush requests are still accepted, and
+releases to a flush that waits behind the held open lower the figure, so the
+hold ends. No window
+count then reaches 2^12 and no target count 2^16, so a flush is never answered
+while a count that it waits for is above zero.
 
 A release is right only when the lost operation is counted in that flush's
 old epoch. Software issues exactly one release for each lost operation and

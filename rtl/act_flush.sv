@@ -15,6 +15,9 @@ module act_flush (
   output logic            epoch_w,
   input  logic            open_take,
   input  logic [1:0]      open_waiting,
+  output logic            open_hold,
+  input  logic            lost_window,
+  input  logic            lost_target,
   input  logic [3:0]      wdec_valid,
   input  logic [3:0][4:0] wdec_window,
   input  logic [3:0]      wdec_epoch,
@@ -43,7 +46,7 @@ module act_flush (
   // request input register, head in slot 0
   logic [1:0]       slot_valid;
   logic [15:0]      slot_request [2];
-  logic [1:0]       slot_releases [2];
+  logic [LOST_W-1:0] slot_releases [2];
   logic [1:0]       slot_fresh;
   logic [1:0]       slot_counted [2];
   logic [1:0]       slot_opens [2];
@@ -77,7 +80,7 @@ module act_flush (
   logic [ENTRIES-1:0]            entry_released;
   logic [ENTRIES-1:0]            entry_armed;
   logic [ENTRIES-1:0]            entry_answered;
-  logic [1:0]                    entry_releases [ENTRIES];
+  logic [LOST_W-1:0]             entry_releases [ENTRIES];
 
   // epoch bits
   logic [TARGETS-1:0] target_epoch;
@@ -134,6 +137,39 @@ module act_flush (
     release_slot[1] = release_slot[1] && !release_slot[0];
   end
 
+  // lost operations that hold counts unreleased, one figure for each kind of object
+  // A release that finds a flush lowers the figure at once, although it may still wait to reach the
+  // count, so that a hold that keeps the flush in the request buffer always ends at the release.
+  logic [LOST_W-1:0] lost_windows;
+  logic [LOST_W-1:0] lost_targets;
+  logic [LOST_W-1:0] lost_windows_next;
+  logic [LOST_W-1:0] lost_targets_next;
+  logic              release_found;
+
+  always_comb begin
+    release_found = release_entry != '0 || release_slot != '0;
+    lost_windows_next = lost_windows + LOST_W'(lost_window);
+    lost_targets_next = lost_targets + LOST_W'(lost_target);
+    if (release_found && release_kind && lost_windows_next != '0) begin
+      lost_windows_next = lost_windows_next - 1'b1;
+    end
+    if (release_found && !release_kind && lost_targets_next != '0) begin
+      lost_targets_next = lost_targets_next - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_windows <= '0;
+      lost_targets <= '0;
+      open_hold <= 1'b0;
+    end else begin
+      lost_windows <= lost_windows_next;
+      lost_targets <= lost_targets_next;
+      open_hold <= lost_windows_next >= LOST_W'(LOST_LIMIT) || lost_targets_next >= LOST_W'(LOST_LIMIT);
+    end
+  end
+
   // take the head request into the table
   // A request whose object already has a flush in the table waits, and holds every request behind it.
   // A malformed request needs no entry and is answered as soon as the response register can take it.
@@ -145,7 +181,7 @@ module act_flush (
   logic               take_malformed;
   logic               grant_found;
   logic               spare_valid;
-  logic [1:0]         head_releases;
+  logic [LOST_W-1:0]  head_releases;
 
   always_comb begin
     conflict = 1'b0;
@@ -165,7 +201,7 @@ module act_flush (
     take_malformed = slot_valid[0] && !bist_mode && head_malformed && !grant_found && !spare_valid;
     take = take_entry || take_malformed;
     head_releases = slot_releases[0];
-    if (release_slot[0] && head_releases != 2'd3) begin
+    if (release_slot[0]) begin
       head_releases = head_releases + 1'b1;
     end
   end
@@ -331,7 +367,7 @@ module act_flush (
           entry_released[i] <= 1'b1;
         end
         if (release_entry[i] && !(window_lane_found && window_lane == ENTRY_W'(i))
-            && !(target_lane_found && target_lane == ENTRY_W'(i)) && entry_releases[i] != 2'd3) begin
+            && !(target_lane_found && target_lane == ENTRY_W'(i))) begin
           entry_releases[i] <= entry_releases[i] + 1'b1;
         end else if (!release_entry[i] && ((window_lane_found && window_lane == ENTRY_W'(i))
                      || (target_lane_found && target_lane == ENTRY_W'(i)))) begin
@@ -369,7 +405,7 @@ module act_flush (
   logic             push_request;
   logic [1:0]       slot_valid_next;
   logic [15:0]      slot_request_next [2];
-  logic [1:0]       slot_releases_next [2];
+  logic [LOST_W-1:0] slot_releases_next [2];
 
   // ready and valid fall with the reset register itself, so nothing passes at the edge that clears them
   logic request_ready;
@@ -382,7 +418,7 @@ module act_flush (
     for (int k = 0; k < 2; k++) begin
       slot_request_next[k] = slot_request[k];
       slot_releases_next[k] = slot_releases[k];
-      if (release_slot[k] && slot_releases[k] != 2'd3) begin
+      if (release_slot[k]) begin
         slot_releases_next[k] = slot_releases[k] + 1'b1;
       end
     end

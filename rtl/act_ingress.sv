@@ -26,6 +26,7 @@ module act_ingress
   input  logic                       epoch_t,
   input  logic                       epoch_w,
   output logic                       open_take,
+  input  logic                       open_hold,
   output logic [1:0]                 open_waiting,
   input  logic [1:0]                 fold_inc_credit
 );
@@ -217,7 +218,7 @@ module act_ingress
   // steering, one credit per event in the order tx, rx, rt
   assign tx_open = head_entry[TX][TX_KIND_BIT];
   assign tx_fold_room = fold_credit[head_entry[TX][TX_TARGET_LSB + 8]] != '0;
-  assign go[TX] = head_valid[TX] && has_one[queue[TX]] && (!tx_open || tx_fold_room) && !wait_later[TX][RX] && !wait_later[TX][RT];
+  assign go[TX] = head_valid[TX] && has_one[queue[TX]] && (!tx_open || (tx_fold_room && !open_hold)) && !wait_later[TX][RX] && !wait_later[TX][RT];
 
   assign rx_credit = (go[TX] && queue[TX] == queue[RX]) ? has_two[queue[RX]] : has_one[queue[RX]];
   assign go[RX] = head_valid[RX] && rx_credit && !wait_first[TX][RX] && !wait_later[RX][RT];

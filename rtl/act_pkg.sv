@@ -13,7 +13,10 @@ package act_pkg;
   localparam int TARGETS = 512;
   localparam int WINDOWS = 32;
   localparam int TARGET_COUNT_W = 16;
-  localparam int WINDOW_COUNT_W = 11;
+  localparam int WINDOW_COUNT_W = 12;
+  // opens are held while this many lost operations hold counts of one kind unreleased
+  localparam int LOST_LIMIT = 2048;
+  localparam int LOST_W = 12;
   localparam int COOKIE_W = 25;
   localparam int MAX_FRAGMENTS = 64;
 

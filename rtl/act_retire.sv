@@ -17,7 +17,9 @@ module act_retire
   output logic [3:0][4:0]           wdec_window,
   output logic [3:0]                wdec_epoch,
   output logic                      ded_valid,
-  output logic [9:0]                ded_handle
+  output logic [9:0]                ded_handle,
+  output logic                      lost_window,
+  output logic                      lost_target
 );
 
   // retire record fields
@@ -185,9 +187,13 @@ module act_retire
     if (!rst_n) begin
       ret_credit <= '0;
       ded_valid <= 1'b0;
+      lost_window <= 1'b0;
+      lost_target <= 1'b0;
     end else begin
       ret_credit <= pop;
       ded_valid <= granted && granted_record[RET_ERROR];
+      lost_window <= granted && granted_record[RET_ERROR] && granted_record[RET_WINDOW_HELD];
+      lost_target <= granted && granted_record[RET_ERROR] && granted_record[RET_TARGET_HELD];
     end
   end
 

@@ -106,6 +106,9 @@ module act_top
   logic [3:0] wdec_epoch;
   logic ded_valid;
   logic [9:0] ded_handle;
+  logic lost_window;
+  logic lost_target;
+  logic open_hold;
 
   logic inject_valid;
   logic [9:0] inject_handle;
@@ -189,6 +192,7 @@ module act_top
     .epoch_t(epoch_t),
     .epoch_w(epoch_w),
     .open_take(open_take),
+    .open_hold(open_hold),
     .open_waiting(open_waiting),
     .fold_inc_credit(fold_inc_credit)
   );
@@ -335,6 +339,9 @@ module act_top
     .epoch_w(epoch_w),
     .open_take(open_take),
     .open_waiting(open_waiting),
+    .open_hold(open_hold),
+    .lost_window(lost_window),
+    .lost_target(lost_target),
     .wdec_valid(wdec_valid),
     .wdec_window(wdec_window),
     .wdec_epoch(wdec_epoch),
@@ -497,7 +504,9 @@ module act_top
     .wdec_window(wdec_window),
     .wdec_epoch(wdec_epoch),
     .ded_valid(ded_valid),
-    .ded_handle(ded_handle)
+    .ded_handle(ded_handle),
+    .lost_window(lost_window),
+    .lost_target(lost_target)
   );
 
   // bist results, captured from the five controllers before the pins
