@@ -47,7 +47,7 @@
       "+test=reset",
       "+test=vectors",
       "+test=random +seed=7",
-      "+test=close_order,flush_overtake,stale_sent,release"
+      "+test=close_order,flush_overtake,stale_sent,release,count_wrap,release_depth,lost_hold"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3696,6 +3696,207 @@ module act_tb;
     check_counters("release");
   endtask
 
+  // 2,048 counts of window 0 in one epoch: 1,023 open operations and 1,025 lost ones
+  task automatic test_count_wrap();
+    int lost;
+    lost = HANDLES + 1;
+
+    // handles 1 to 1023 sent and not acknowledged
+    for (int h = 1; h < HANDLES; h++) begin /* verilator unroll_disable */
+      send_tx(ev_open(h, 1, 6, 0, h));
+      send_tx(ev_sent(h, h));
+    end
+    wait_streams(8 * HANDLES);
+
+    // handle 0 lost again and again, its open taking the injection and its resend finding it
+    for (int k = 0; k < lost; k++) begin /* verilator unroll_disable */
+      inject(0, 7'h03);
+      send_tx(ev_open(0, 1, 5, 0, k));
+      wait_streams();
+      send_rt(ev_remote(0, 0, k));
+      wait_streams();
+      cycles(12);
+    end
+    drain("lost operations");
+    if (uncorr_count != lost || lost_ops.size() != lost) begin
+      fail($sformatf("bench: %0d double-bit errors and %0d lost operations, meant %0d", uncorr_count, lost_ops.size(), lost));
+    end
+    expect_reg(REG_ECC_UNCORR_COUNT, 32'(lost), "ECC_UNCORR_COUNT after the losses");
+
+    // the flush waits for the acks and for every release
+    send_flush(1, 0, 1);
+    wait_accepted("fl", "flush of window 0", 40);
+    expect_flush_waits(1, 400);
+    for (int h = 1; h < HANDLES; h++) begin /* verilator unroll_disable */
+      send_rx(ev_remote(h, 0, h));
+    end
+    wait_events(8 * HANDLES);
+    expect_flush_waits(1, 100);
+    for (int k = 0; k < lost; k++) begin /* verilator unroll_disable */
+      write_reg(REG_FLUSH_RELEASE, {1'b1, 21'b0, 1'b1, 9'd0});
+      if (k == lost - 2) begin
+        expect_flush_waits(1, 40);
+      end
+    end
+    expect_flush_answered(1, 60);
+  endtask
+
+  // a stale resend (index 5 of a two-fragment operation) writes the word back and takes the
+  // injection. The model leaves open whether an unchanged word is written back, so the test
+  // applies the injection itself once the resend is taken.
+  task automatic lose_by_stale_resend(input int handle, input logic [6:0] mask);
+    logic [6:0] armed;
+    inject(handle, mask);
+    armed = model_inject[handle];
+    model_inject[handle] = '0;
+    send_rt(ev_remote(handle, 5, op_cookie[handle]));
+    wait_streams();
+    model_inject[handle] = armed;
+    write_back(handle);
+    cycles(12);
+    send_rt(ev_remote(handle, 5, op_cookie[handle]));
+    drain("lost by a stale resend");
+    if (model_open[handle] || lost_ops.size() == 0 || !lost_ops[$].target_held || !lost_ops[$].window_held) begin
+      fail($sformatf("bench: handle %0d not lost with its target and window held", handle));
+    end
+  endtask
+
+  // four releases of target 220, then of window 11, written while the flush waits in the
+  // request buffer behind a full pending table
+  task automatic test_release_depth();
+    int lost [4];
+    int object;
+    lost = '{100, 108, 116, 124};
+    for (int kind = 0; kind < 2; kind++) begin /* verilator unroll_disable */
+      if (kind == 1) begin
+        restart();
+      end
+      object = kind == 1 ? 11 : 220;
+
+      foreach (lost[i]) begin
+        open_and_send(lost[i], 2, 220, 11, 0);
+      end
+      drain("release depth");
+      foreach (lost[i]) begin
+        lose_by_stale_resend(lost[i], 7'h0C);
+      end
+
+      // eight flush-locals fill the pending table
+      for (int k = 0; k < 8; k++) begin /* verilator unroll_disable */
+        open_and_send(300 + k, 1, 400 + k, 0, 0);
+      end
+      wait_streams();
+      for (int k = 0; k < 8; k++) begin /* verilator unroll_disable */
+        send_flush(0, 400 + k, 40 + k);
+      end
+      send_flush(kind, object, 1);
+      wait_accepted("fl", "flush of the lost object", 100);
+      for (int k = 0; k < 8; k++) begin /* verilator unroll_disable */
+        expect_flush_waits(40 + k, k == 0 ? 40 : 0);
+      end
+
+      // four releases while the flush waits, each after the response of the one before
+      for (int r = 0; r < 4; r++) begin /* verilator unroll_disable */
+        release_flush(kind, object);
+      end
+      expect_flush_waits(1, 40);
+
+      for (int k = 0; k < 8; k++) begin /* verilator unroll_disable */
+        send_tx(ev_sent(300 + k, op_cookie[300 + k]));
+        send_acks(300 + k, 0, 0);
+      end
+      for (int k = 0; k < 8; k++) begin /* verilator unroll_disable */
+        expect_flush_answered(40 + k, 200);
+      end
+      expect_flush_answered(1, 200);
+      drain("release depth");
+    end
+  endtask
+
+  // lost operations that hold window counts unreleased, at which steering takes no open
+  localparam int HELD_LIMIT = 2048;
+
+  // every loss holds its window alone, because its fragment sent takes the injection and the
+  // ack that finds the error is dropped. Two of them are on window 5 and the rest on window 3.
+  task automatic test_lost_hold();
+    int lost;
+    int held;
+    longint start;
+    longint phase_start;
+    lost = 0;
+    phase_start = cycle;
+
+    while (lost < HELD_LIMIT) begin
+      for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
+        op_cookie[h] = cookie();
+        send_tx(ev_open(h, 1, h % TARGETS, lost + h < 2 ? 5 : 3, op_cookie[h]));
+      end
+      wait_streams(8 * HANDLES);
+      for (int h = 0; h < HANDLES && lost < HELD_LIMIT; h++) begin /* verilator unroll_disable */
+        arm_injection(h, double_mask(h));
+        send_tx(ev_sent(h, op_cookie[h]));
+        send_rx(ev_remote(h, 0, op_cookie[h]), 0, tx_accepted + 1);
+        start = cycle;
+        while (tx_items.size() != 0 && cycle - start < 100) begin
+          @(negedge clk);
+        end
+        // the next command arms at least ten edges after the fragment sent is taken, three
+        // after its write-back
+        cycles(4);
+        lost++;
+      end
+      drain("lost operations");
+    end
+    $display("lost_hold: %0d losses in %0d cycles", lost, cycle - phase_start);
+    held = 0;
+    foreach (lost_ops[i]) begin
+      if (lost_ops[i].window_held && !lost_ops[i].target_held) begin
+        held++;
+      end
+    end
+    if (held != HELD_LIMIT || lost_ops.size() != HELD_LIMIT) begin
+      fail($sformatf("bench: %0d of %0d lost operations hold their window alone, meant %0d", held, lost_ops.size(), HELD_LIMIT));
+    end
+
+    // the next open waits with its fragment sent in the input register, and the stream stalls
+    op_cookie[0] = cookie();
+    op_cookie[1] = cookie();
+    send_tx(ev_open(0, 1, 40, 5, op_cookie[0]));
+    send_tx(ev_sent(0, op_cookie[0]));
+    send_tx(ev_open(1, 1, 41, 6, op_cookie[1]));
+    send_rx(ev_remote(0, 0, op_cookie[0]), 0, tx_accepted + 2);
+    cycles(300);
+    if (rx_items.size() != 0) begin
+      fail("bench: ack of handle 0 not taken beside the held open");
+    end
+    if (tx_items.size() != 1 || tx_ready || expected_cpl[0].size() == 0) begin
+      fail($sformatf("open not held at %0d lost operations: %0d transmit events left, tx_ready %b, completion %0s",
+                     HELD_LIMIT, tx_items.size(), tx_ready, expected_cpl[0].size() == 0 ? "seen" : "not seen"));
+    end
+
+    // a flush of window 5 is still accepted, and one release lets the open go on
+    send_flush(1, 5, 1);
+    wait_accepted("fl", "flush of window 5 while opens are held", 40);
+    cycles(100);
+    if (tx_items.size() != 1 || tx_ready || expected_cpl[0].size() == 0) begin
+      fail("open not held after the flush was accepted");
+    end
+    release_flush(1, 5);
+    start = cycle;
+    while ((tx_items.size() != 0 || expected_cpl[0].size() != 0) && cycle - start < 200) begin
+      @(negedge clk);
+    end
+    if (tx_items.size() != 0 || expected_cpl[0].size() != 0) begin
+      fail("held open did not go on after a release to the waiting flush");
+    end
+    expect_flush_waits(1, 60);
+    release_flush(1, 5);
+    expect_flush_answered(1, 100);
+    send_tx(ev_sent(1, op_cookie[1]));
+    send_acks(1, 0, 0);
+    drain("lost hold");
+  endtask
+
   // memory bist over all 18 macros
 
   function automatic int bist_index(input string path);
@@ -3921,6 +4122,9 @@ module act_tb;
       "flush_overtake": test_flush_overtake();
       "stale_sent": test_stale_sent();
       "release": test_release();
+      "count_wrap": test_count_wrap();
+      "release_depth": test_release_depth();
+      "lost_hold": test_lost_hold();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
