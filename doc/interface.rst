@@ -296,11 +296,13 @@ Software rules
   error). In short, a lost operation is released once, for the only
   outstanding flush of the object, and only if its open was accepted at or
   before that flush.
-* Opens are held while 2,048 lost operations of one kind are unreleased
-  (Pambiche-ACT specification, Release after a double-bit error). A flush
-  accepted behind the held open waits in the request buffer, so at least one
-  of the two that the buffer holds must be of an object that a lost operation
-  holds, or no release can end the hold.
+* Software keeps fewer than 2,048 lost operations of each kind unreleased,
+  counting each error completion with window held or target held set once for
+  that kind, and each release once. At 2,048 the block takes no open until a
+  release lowers the figure (Pambiche-ACT specification, Release after a
+  double-bit error), and every flush accepted after the held open waits in the
+  request buffer. Two such flushes fill it, and if neither is of an object
+  that a lost operation holds, no release can be given and the block stops.
 * The event and flush streams are idle when ``bist_mode`` rises, and a core
   reset follows every BIST pass before functional use.
 
@@ -400,7 +402,7 @@ not yet answered.
 
    * - Case
      - Outcome
-      * - Release while the flush of its object waits in the request buffer
+   * - Release while the flush of its object waits in the request buffer
      - held with the request and applied when the flush is taken; any number can wait
    * - Release while the flush of its object is pending
      - the count of the flush's old epoch is lowered by one; the flush is answered with status 1 when that count reaches zero
@@ -410,7 +412,6 @@ not yet answered.
      - no effect
    * - Release at the edge at which its flush is answered
      - the response carries status 1 and no count is lowered; this happens only when the rules for releases were broken, because a correct release holds the count above zero
-   
 
 Counters and status
 ~~~~~~~~~~~~~~~~~~~

@@ -42,10 +42,10 @@ Sizes
    * - Windows
      - 32
      - registers at the top
-      * - Target count
+   * - Target count
      - 16 bits per epoch
-          - four 16-bit counts per macro word
-         * - Window count
+     - four 16-bit counts per macro word
+   * - Window count
      - 12 bits per epoch
      - at most 1,024 open handles plus the rejected opens in flight (fewer than 2,048), and at most 2,047 lost operations left unreleased when an open is taken
    * - Lost operations left unreleased
@@ -347,15 +347,18 @@ buffer or in the pending table until the target's fold queue takes them.
 Nothing bounds how many lost operations software leaves unreleased, so the
 block counts them, with one figure for window counts and one for target
 counts. An error completion with window held set raises the first when it is
-merged into the completion output, and one with target held set raises the
-second. A release that finds a flush of its object lowers the figure of its
-kind at once, while it may still wait to reach the count. While either figure
-is 2,048 or more, the steering logic takes no open, and the transmit stream
-stalls behind the open at its head. Flush requests are still accepted, and
-releases to a flush that waits behind the held open lower the figure, so the
-hold ends. No window
-count then reaches 2^12 and no target count 2^16, so a flush is never answered
-while a count that it waits for is above zero.
+accepted at the completion port, and one with target held set raises the
+second, so software can keep the same figures. A release that finds a flush of
+its object lowers the figure of its kind at once, while it may still wait to
+reach the count. While either figure is 2,048 or more, the steering logic
+takes no open, and the transmit stream stalls behind the open at its head. No
+window count then reaches 2^12 and no target count 2^16, so a flush is never
+answered while a count that it waits for is above zero. Flush requests are
+still accepted while opens are held, and releases to a flush that waits
+behind the held open lower the figure, so the hold ends. Every flush accepted
+after the held open waits for it in the request buffer, so software keeps
+fewer than 2,048 lost operations of each kind unreleased (Pambiche-ACT
+interface, Software rules).
 
 A release is right only when the lost operation is counted in that flush's
 old epoch. Software issues exactly one release for each lost operation and

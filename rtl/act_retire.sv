@@ -37,6 +37,11 @@ module act_retire
   localparam int RET_WINDOW_HELD = 56;
   localparam int RET_TARGET_HELD = 57;
 
+  // completion event fields
+  localparam int CPL_ERROR = 45;
+  localparam int CPL_WINDOW_HELD = 46;
+  localparam int CPL_TARGET_HELD = 47;
+
   logic [3:0] head_valid;
   logic [3:0][RET_W-1:0] head;
   logic [3:0] eligible;
@@ -192,8 +197,8 @@ module act_retire
     end else begin
       ret_credit <= pop;
       ded_valid <= granted && granted_record[RET_ERROR];
-      lost_window <= granted && granted_record[RET_ERROR] && granted_record[RET_WINDOW_HELD];
-      lost_target <= granted && granted_record[RET_ERROR] && granted_record[RET_TARGET_HELD];
+      lost_window <= cpl_valid && cpl_ready && cpl_data[CPL_ERROR] && cpl_data[CPL_WINDOW_HELD];
+      lost_target <= cpl_valid && cpl_ready && cpl_data[CPL_ERROR] && cpl_data[CPL_TARGET_HELD];
     end
   end
 
