@@ -346,9 +346,9 @@ buffer or in the pending table until the target's fold queue takes them.
 
 Nothing bounds how many lost operations software leaves unreleased, so the
 block counts them, with one figure for window counts and one for target
-counts. An error completion with window held set raises the first when it is
-accepted at the completion port, and one with target held set raises the
-second, so software can keep the same figures. A release that finds a flush of
+counts. An error completion with window held set raises the first at the
+``clk`` edge after it is accepted at the completion port, and one with target
+held set raises the second, so software can keep the same figures. A release that finds a flush of
 its object lowers the figure of its kind at once, while it may still wait to
 reach the count. While either figure is 2,048 or more, the steering logic
 takes no open, and the transmit stream stalls behind the open at its head. No

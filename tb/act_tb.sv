@@ -3813,7 +3813,7 @@ module act_tb;
     end
   endtask
 
-  // lost operations that hold window counts unreleased, at which steering takes no open
+  // lost operations of one kind left unreleased, at which steering takes no open
   localparam int HELD_LIMIT = 2048;
 
   // every loss holds its window alone, because its fragment sent takes the injection and the
@@ -3895,6 +3895,148 @@ module act_tb;
     send_tx(ev_sent(1, op_cookie[1]));
     send_acks(1, 0, 0);
     drain("lost hold");
+
+    restart();
+    lose_targets();
+  endtask
+
+  // the ack takes the injection and leaves the fragment unsent, and a second ack of the same
+  // index finds the error, so the loss holds its target alone
+  task automatic lose_holding_target(input int handle);
+    longint start;
+    arm_injection(handle, double_mask(handle));
+    send_rx(ev_remote(handle, 0, op_cookie[handle]));
+    send_rx(ev_remote(handle, 0, op_cookie[handle]));
+    start = cycle;
+    while (rx_items.size() != 0 && cycle - start < 100) begin
+      @(negedge clk);
+    end
+    cycles(4);
+  endtask
+
+  // 2,048 lost operations that hold target counts, two of them on target 40 and the rest on
+  // targets 64 to 319. The last error completion is held at cpl_ready, because the figure
+  // rises only when it is accepted.
+  task automatic lose_targets();
+    int lost;
+    int held;
+    int last;
+    longint start;
+    longint phase_start;
+    longint accepted;
+    longint taken_before;
+    lost = 0;
+    last = HANDLES - 1;
+    phase_start = cycle;
+
+    while (lost < HELD_LIMIT - 1) begin
+      for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
+        op_cookie[h] = cookie();
+        send_tx(ev_open(h, 1, lost + h < 2 ? 40 : 64 + h % 256, h % WINDOWS, op_cookie[h]));
+      end
+      wait_streams(8 * HANDLES);
+      for (int h = 0; h < HANDLES && lost < HELD_LIMIT - 1; h++) begin /* verilator unroll_disable */
+        lose_holding_target(h);
+        lost++;
+      end
+      drain("lost target operations");
+    end
+
+    // the last loss, with its error completion waiting at the port
+    if (!model_open[last] || expected_cpl[last].size() != 0) begin
+      fail($sformatf("bench: handle %0d not open for the last loss", last));
+    end
+    @(negedge clk);
+    cpl_hold = 1'b1;
+    lose_holding_target(last);
+    lost++;
+    start = cycle;
+    while (!cpl_valid && cycle - start < 100) begin
+      @(negedge clk);
+    end
+    if (!cpl_valid || cpl_data[9:0] != last[9:0] || cpl_data[47:45] != 3'b101) begin
+      fail($sformatf("bench: error completion of handle %0d with target held alone not waiting at cpl_ready (%b %h)",
+                     last, cpl_valid, cpl_data));
+    end
+    $display("lost_hold: %0d target losses in %0d cycles", lost, cycle - phase_start);
+    held = 0;
+    foreach (lost_ops[i]) begin
+      if (lost_ops[i].target_held && !lost_ops[i].window_held) begin
+        held++;
+      end
+    end
+    if (held != HELD_LIMIT || lost_ops.size() != HELD_LIMIT) begin
+      fail($sformatf("bench: %0d of %0d lost operations hold their target alone, meant %0d", held, lost_ops.size(), HELD_LIMIT));
+    end
+
+    // 2,047 are counted while it waits, so opens are still steered. The open is offered well
+    // after the completion is first valid, and the three fragments behind it are more than
+    // the input register holds behind a waiting open.
+    cycles(20);
+    op_cookie[2] = cookie();
+    send_tx(ev_open(2, 3, 20, 7, op_cookie[2]));
+    for (int f = 0; f < 3; f++) begin /* verilator unroll_disable */
+      send_tx(ev_sent(2, op_cookie[2]));
+    end
+    start = cycle;
+    while (tx_items.size() != 0 && cycle - start < 60) begin
+      @(negedge clk);
+    end
+    if (tx_items.size() != 0 || !cpl_valid || expected_cpl[last].size() == 0) begin
+      fail($sformatf("open held while the error completion of the %0dth loss waited at cpl_ready: %0d transmit events left, cpl_valid %b",
+                     HELD_LIMIT, tx_items.size(), cpl_valid));
+    end
+
+    // the open offered at the first edge after the completion is accepted waits
+    @(negedge clk);
+    cpl_hold = 1'b0;
+    start = cycle;
+    while (expected_cpl[last].size() != 0 && cycle - start < 40) begin
+      @(negedge clk);
+    end
+    accepted = cycle;
+    taken_before = tx_accepted;
+    op_cookie[0] = cookie();
+    op_cookie[1] = cookie();
+    send_tx(ev_open(0, 1, 40, 5, op_cookie[0]));
+    send_tx(ev_sent(0, op_cookie[0]));
+    send_tx(ev_open(1, 1, 41, 6, op_cookie[1]));
+    send_rx(ev_remote(0, 0, op_cookie[0]), 0, tx_accepted + 2);
+    @(negedge clk);
+    if (tx_accepted == taken_before) begin
+      $display("lost_hold: the open after the error completion was not taken at the first edge after it");
+    end
+    cycles(300);
+    if (rx_items.size() != 0) begin
+      fail("bench: ack of handle 0 not taken beside the held open");
+    end
+    if (tx_items.size() != 1 || tx_ready || expected_cpl[0].size() == 0) begin
+      fail($sformatf("open not held at %0d lost target operations (completion accepted at cycle %0d): %0d transmit events left, tx_ready %b, completion %0s",
+                     HELD_LIMIT, accepted, tx_items.size(), tx_ready, expected_cpl[0].size() == 0 ? "seen" : "not seen"));
+    end
+
+    // a flush-local of target 40 is still accepted, and one release lets the open go on
+    send_flush(0, 40, 1);
+    wait_accepted("fl", "flush-local of target 40 while opens are held", 40);
+    cycles(100);
+    if (tx_items.size() != 1 || tx_ready || expected_cpl[0].size() == 0) begin
+      fail("open not held after the flush-local was accepted");
+    end
+    release_flush(0, 40);
+    start = cycle;
+    while ((tx_items.size() != 0 || expected_cpl[0].size() != 0) && cycle - start < 200) begin
+      @(negedge clk);
+    end
+    if (tx_items.size() != 0 || expected_cpl[0].size() != 0) begin
+      fail("held open did not go on after a target release to the waiting flush");
+    end
+    expect_flush_waits(1, 60);
+    release_flush(0, 40);
+    expect_flush_answered(1, 100);
+    send_tx(ev_sent(1, op_cookie[1]));
+    send_acks(1, 0, 0);
+    send_acks(2, 0, 2);
+    drain("lost target hold");
   endtask
 
   // memory bist over all 18 macros
