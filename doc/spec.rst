@@ -349,8 +349,8 @@ block counts them, with one figure for window counts and one for target
 counts. An error completion with window held set raises the first at the
 ``clk`` edge after it is accepted at the completion port, and one with target
 held set raises the second, so software can keep the same figures. A release that finds a flush of
-its object lowers the figure of its kind at once, while it may still wait to
-reach the count. While either figure is 2,048 or more, the steering logic
+its object lowers the figure of its kind at once, unless it is zero, while the
+release may still wait to reach the count. While either figure is 2,048 or more, the steering logic
 takes no open, and the transmit stream stalls behind the open at its head. No
 window count then reaches 2^12 and no target count 2^16, so a flush is never
 answered while a count that it waits for is above zero. Flush requests are
@@ -377,8 +377,8 @@ operation opened after the flush is released for a later flush of the object.
 If a second flush of an object is accepted while the first is outstanding, an
 open accepted after the second can count before it, and a lost operation
 opened then has no known epoch. Software that may have to release therefore
-waits for a flush's response before it flushes the same object again. A
-release that breaks these rules leaves one epoch's count one too low, which
+waits for a flush's response before it flushes the same object again. A release that breaks these rules leaves one epoch's count and the
+figure of its kind one too low, which
 answers a later flush of the object early.
 
 Completions

@@ -3816,36 +3816,69 @@ module act_tb;
   // lost operations of one kind left unreleased, at which steering takes no open
   localparam int HELD_LIMIT = 2048;
 
-  // every loss holds its window alone, because its fragment sent takes the injection and the
-  // ack that finds the error is dropped. Two of them are on window 5 and the rest on window 3.
+  // the fragment sent takes the injection and the ack finds the error, so the loss holds its
+  // window alone
+  task automatic lose_holding_window(input int handle);
+    longint start;
+    arm_injection(handle, double_mask(handle));
+    send_tx(ev_sent(handle, op_cookie[handle]));
+    send_rx(ev_remote(handle, 0, op_cookie[handle]), 0, tx_accepted + 1);
+    start = cycle;
+    while (tx_items.size() != 0 && cycle - start < 100) begin
+      @(negedge clk);
+    end
+    // the next command arms at least ten edges after the fragment sent is taken, three
+    // after its write-back
+    cycles(4);
+  endtask
+
+  // 2,048 lost operations that hold window counts, two of them on window 5 and the rest on
+  // window 3, and one before them that holds target 7. The last error completion is held at
+  // cpl_ready, because the figure rises only when it is accepted.
   task automatic test_lost_hold();
     int lost;
     int held;
+    int last;
     longint start;
     longint phase_start;
+    longint accepted;
     lost = 0;
+    last = HANDLES - 1;
     phase_start = cycle;
 
-    while (lost < HELD_LIMIT) begin
+    op_cookie[0] = cookie();
+    send_tx(ev_open(0, 1, 7, 3, op_cookie[0]));
+    wait_streams();
+    lose_holding_target(0);
+
+    while (lost < HELD_LIMIT - 1) begin
       for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
         op_cookie[h] = cookie();
         send_tx(ev_open(h, 1, h % TARGETS, lost + h < 2 ? 5 : 3, op_cookie[h]));
       end
       wait_streams(8 * HANDLES);
-      for (int h = 0; h < HANDLES && lost < HELD_LIMIT; h++) begin /* verilator unroll_disable */
-        arm_injection(h, double_mask(h));
-        send_tx(ev_sent(h, op_cookie[h]));
-        send_rx(ev_remote(h, 0, op_cookie[h]), 0, tx_accepted + 1);
-        start = cycle;
-        while (tx_items.size() != 0 && cycle - start < 100) begin
-          @(negedge clk);
-        end
-        // the next command arms at least ten edges after the fragment sent is taken, three
-        // after its write-back
-        cycles(4);
+      for (int h = 0; h < HANDLES && lost < HELD_LIMIT - 1; h++) begin /* verilator unroll_disable */
+        lose_holding_window(h);
         lost++;
       end
       drain("lost operations");
+    end
+
+    // the last loss, with its error completion waiting at the port
+    if (!model_open[last] || expected_cpl[last].size() != 0) begin
+      fail($sformatf("bench: handle %0d not open for the last loss", last));
+    end
+    @(negedge clk);
+    cpl_hold = 1'b1;
+    lose_holding_window(last);
+    lost++;
+    start = cycle;
+    while (!cpl_valid && cycle - start < 100) begin
+      @(negedge clk);
+    end
+    if (!cpl_valid || cpl_data[9:0] != last[9:0] || cpl_data[47:45] != 3'b011) begin
+      fail($sformatf("bench: error completion of handle %0d with window held alone not waiting at cpl_ready (%b %h)",
+                     last, cpl_valid, cpl_data));
     end
     $display("lost_hold: %0d losses in %0d cycles", lost, cycle - phase_start);
     held = 0;
@@ -3854,11 +3887,36 @@ module act_tb;
         held++;
       end
     end
-    if (held != HELD_LIMIT || lost_ops.size() != HELD_LIMIT) begin
-      fail($sformatf("bench: %0d of %0d lost operations hold their window alone, meant %0d", held, lost_ops.size(), HELD_LIMIT));
+    if (held != HELD_LIMIT || lost_ops.size() != HELD_LIMIT + 1 || !lost_ops[0].target_held || lost_ops[0].window_held) begin
+      fail($sformatf("bench: %0d of %0d lost operations hold their window alone, meant %0d and one that holds its target",
+                     held, lost_ops.size(), HELD_LIMIT));
+    end
+
+    // 2,047 are counted while it waits, so an open with more fragments behind it than the
+    // input register holds is still steered
+    cycles(20);
+    op_cookie[2] = cookie();
+    send_tx(ev_open(2, 3, 20, 7, op_cookie[2]));
+    for (int f = 0; f < 3; f++) begin /* verilator unroll_disable */
+      send_tx(ev_sent(2, op_cookie[2]));
+    end
+    start = cycle;
+    while (tx_items.size() != 0 && cycle - start < 60) begin
+      @(negedge clk);
+    end
+    if (tx_items.size() != 0 || !cpl_valid || expected_cpl[last].size() == 0) begin
+      fail($sformatf("open held while the error completion of the %0dth window loss waited at cpl_ready: %0d transmit events left, cpl_valid %b",
+                     HELD_LIMIT, tx_items.size(), cpl_valid));
     end
 
     // the next open waits with its fragment sent in the input register, and the stream stalls
+    @(negedge clk);
+    cpl_hold = 1'b0;
+    start = cycle;
+    while (expected_cpl[last].size() != 0 && cycle - start < 40) begin
+      @(negedge clk);
+    end
+    accepted = cycle;
     op_cookie[0] = cookie();
     op_cookie[1] = cookie();
     send_tx(ev_open(0, 1, 40, 5, op_cookie[0]));
@@ -3870,9 +3928,19 @@ module act_tb;
       fail("bench: ack of handle 0 not taken beside the held open");
     end
     if (tx_items.size() != 1 || tx_ready || expected_cpl[0].size() == 0) begin
-      fail($sformatf("open not held at %0d lost operations: %0d transmit events left, tx_ready %b, completion %0s",
-                     HELD_LIMIT, tx_items.size(), tx_ready, expected_cpl[0].size() == 0 ? "seen" : "not seen"));
+      fail($sformatf("open not held at %0d lost operations (completion accepted at cycle %0d): %0d transmit events left, tx_ready %b, completion %0s",
+                     HELD_LIMIT, accepted, tx_items.size(), tx_ready, expected_cpl[0].size() == 0 ? "seen" : "not seen"));
     end
+
+    // a target release lowers the target figure alone, and its flush-local waits behind the open
+    send_flush(0, 7, 2);
+    wait_accepted("fl", "flush-local of target 7 while opens are held", 40);
+    release_flush(0, 7);
+    cycles(100);
+    if (tx_items.size() != 1 || tx_ready || expected_cpl[0].size() == 0) begin
+      fail("open not held after a target release to a waiting flush-local");
+    end
+    expect_flush_waits(2, 0);
 
     // a flush of window 5 is still accepted, and one release lets the open go on
     send_flush(1, 5, 1);
@@ -3881,6 +3949,7 @@ module act_tb;
     if (tx_items.size() != 1 || tx_ready || expected_cpl[0].size() == 0) begin
       fail("open not held after the flush was accepted");
     end
+    expect_flush_waits(2, 0);
     release_flush(1, 5);
     start = cycle;
     while ((tx_items.size() != 0 || expected_cpl[0].size() != 0) && cycle - start < 200) begin
@@ -3889,11 +3958,13 @@ module act_tb;
     if (tx_items.size() != 0 || expected_cpl[0].size() != 0) begin
       fail("held open did not go on after a release to the waiting flush");
     end
+    expect_flush_answered(2, 60);
     expect_flush_waits(1, 60);
     release_flush(1, 5);
     expect_flush_answered(1, 100);
     send_tx(ev_sent(1, op_cookie[1]));
     send_acks(1, 0, 0);
+    send_acks(2, 0, 2);
     drain("lost hold");
 
     restart();
@@ -3915,8 +3986,8 @@ module act_tb;
   endtask
 
   // 2,048 lost operations that hold target counts, two of them on target 40 and the rest on
-  // targets 64 to 319. The last error completion is held at cpl_ready, because the figure
-  // rises only when it is accepted.
+  // targets 64 to 319, and one before them that holds window 9. The last error completion is
+  // held at cpl_ready, because the figure rises only when it is accepted.
   task automatic lose_targets();
     int lost;
     int held;
@@ -3928,6 +3999,11 @@ module act_tb;
     lost = 0;
     last = HANDLES - 1;
     phase_start = cycle;
+
+    op_cookie[0] = cookie();
+    send_tx(ev_open(0, 1, 30, 9, op_cookie[0]));
+    wait_streams();
+    lose_holding_window(0);
 
     while (lost < HELD_LIMIT - 1) begin
       for (int h = 0; h < HANDLES; h++) begin /* verilator unroll_disable */
@@ -3965,8 +4041,9 @@ module act_tb;
         held++;
       end
     end
-    if (held != HELD_LIMIT || lost_ops.size() != HELD_LIMIT) begin
-      fail($sformatf("bench: %0d of %0d lost operations hold their target alone, meant %0d", held, lost_ops.size(), HELD_LIMIT));
+    if (held != HELD_LIMIT || lost_ops.size() != HELD_LIMIT + 1 || lost_ops[0].target_held || !lost_ops[0].window_held) begin
+      fail($sformatf("bench: %0d of %0d lost operations hold their target alone, meant %0d and one that holds its window",
+                     held, lost_ops.size(), HELD_LIMIT));
     end
 
     // 2,047 are counted while it waits, so opens are still steered. The open is offered well
@@ -4015,6 +4092,16 @@ module act_tb;
                      HELD_LIMIT, accepted, tx_items.size(), tx_ready, expected_cpl[0].size() == 0 ? "seen" : "not seen"));
     end
 
+    // a window release lowers the window figure alone, and its flush waits behind the open
+    send_flush(1, 9, 2);
+    wait_accepted("fl", "flush of window 9 while opens are held", 40);
+    release_flush(1, 9);
+    cycles(100);
+    if (tx_items.size() != 1 || tx_ready || expected_cpl[0].size() == 0) begin
+      fail("open not held after a window release to a waiting flush");
+    end
+    expect_flush_waits(2, 0);
+
     // a flush-local of target 40 is still accepted, and one release lets the open go on
     send_flush(0, 40, 1);
     wait_accepted("fl", "flush-local of target 40 while opens are held", 40);
@@ -4022,6 +4109,7 @@ module act_tb;
     if (tx_items.size() != 1 || tx_ready || expected_cpl[0].size() == 0) begin
       fail("open not held after the flush-local was accepted");
     end
+    expect_flush_waits(2, 0);
     release_flush(0, 40);
     start = cycle;
     while ((tx_items.size() != 0 || expected_cpl[0].size() != 0) && cycle - start < 200) begin
@@ -4030,6 +4118,7 @@ module act_tb;
     if (tx_items.size() != 0 || expected_cpl[0].size() != 0) begin
       fail("held open did not go on after a target release to the waiting flush");
     end
+    expect_flush_answered(2, 60);
     expect_flush_waits(1, 60);
     release_flush(0, 40);
     expect_flush_answered(1, 100);
