@@ -12,6 +12,8 @@ set_input_transition [dict get {SS 17 TT 12 FF 10} $::env(VIEWS_CORNER)] [get_po
 
 # axi_clk is the output of the divider's clock gate, one high phase of core_clk in every second cycle.
 # Its source is the clock port because OpenSTA does not return from a generated clock whose source is the gate's own CLK pin.
+# flow/views.tcl finds the AXI4-Lite ports by their budgets against it, and deletes it before the
+# model is written, so that the view times its registers against clk.
 set axi_gate [get_full_name [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name =~ *u_clock_div*" *]]
 create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} [get_pins $axi_gate/GCLK]
 

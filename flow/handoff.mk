@@ -8,6 +8,11 @@ handoff: $(tracker)/final/act_tracker.odb $(tracker)/views/act_tracker.lef $(top
 abstract-timing: $(tracker)/final/act_tracker.odb $(tracker)/views/act_tracker.lef $(top)/final/act_top.odb
 	python3 scripts/abstract_timing.py --build $(BUILD) --out $(BUILD)/abstract_timing --threads $(THREADS)
 
+# the top's ports timed with its own views and flat, per mode and corner
+.PHONY: top-views-timing
+top-views-timing: $(tracker)/views/act_tracker.lef $(top)/final/act_top.odb $(top)/views/act_top.lef
+	python3 scripts/top_views_timing.py --build $(BUILD) --out $(BUILD)/top_views_timing --threads $(THREADS)
+
 # the BIST and scan map, traced through the final databases
 BIST_MAP_LABEL ?=
 .PHONY: bist-map-final

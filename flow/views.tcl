@@ -11,8 +11,6 @@ set_propagated_clock [all_clocks]
 
 # the model holds the insertion delay from the clock pin, with no source latency
 set_clock_latency -source 0 [all_clocks]
-set design [[ord::get_db_block] getName]
-write_timing_model -library_name ${design}_$::env(VIEWS_CORNER) -cell_name $design $::env(VIEWS_LIB)
 
 # write_timing_model sets the constraints' derating factors aside while it measures (OpenSTA,
 # MakeTimingModel::saveSdc), so the setup and hold margins that the view gives an input carry no
@@ -25,14 +23,14 @@ write_timing_model -library_name ${design}_$::env(VIEWS_CORNER) -cell_name $desi
 # register or macro check from the input, one transition at a time), first without the derates,
 # where the figure must equal the view's own or the session fails, and then with them at each input
 # transition of a table, which the view takes in place of its figure.
-proc input_margins {clock} {
+proc input_margins {clock ports {to {}}} {
   set period [get_property $clock period]
   set margins {}
-  foreach port [all_inputs -no_clocks] {
+  foreach port $ports {
     set name [get_full_name $port]
     foreach rf {rise fall} {
       foreach {check delay} {hold min setup max} {
-        set paths [find_timing_paths -${rf}_from $port -path_delay $delay -group_path_count 100 -endpoint_path_count 1]
+        set paths [find_timing_paths -${rf}_from $port {*}$to -path_delay $delay -group_path_count 100 -endpoint_path_count 1]
         set found 0
         foreach path $paths {
           if {[get_property [get_property $path endpoint] is_port]} continue
@@ -90,9 +88,8 @@ proc output_arrivals {clock arcs delays} {
   return $arrivals
 }
 
-# cell derates of the global kind, read back from the constraints as the timer holds them
-proc cell_derates {} {
-  set derates {early 1.0 late 1.0}
+# constraints as the timer holds them, one command a line
+proc sdc_lines {} {
   set channel [file tempfile path .sdc]
   close $channel
   write_sdc -no_timestamp $path
@@ -100,7 +97,13 @@ proc cell_derates {} {
   set lines [split [read $file] \n]
   close $file
   file delete $path
-  foreach line $lines {
+  return $lines
+}
+
+# cell derates of the global kind, read back from the constraints
+proc cell_derates {} {
+  set derates {early 1.0 late 1.0}
+  foreach line [sdc_lines] {
     if {![string match set_timing_derate* $line] || [string match {*\[get_*} $line]} continue
     set words [lrange $line 1 end]
     if {[lsearch -regexp $words {^-(rise|fall|clock|data)$}] >= 0} {
@@ -130,6 +133,111 @@ proc table_value {axis values load} {
   return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
+# A clock divided from core_clk by a clock gate (axi_clk at the top) is defined on the gate's output,
+# which is no port, so write_timing_model leaves the inputs and outputs of its registers without checks
+# and arcs. Each divided clock is deleted before the model is written. core_clk then reaches those
+# registers through the gate with the same insertion delay, and the view times them against clk as if
+# they took every clk edge, which they do in shift mode. The level above gives the ports that the
+# constraints budget against a divided clock as many clk periods as the divider's ratio, because
+# the other side launches and samples them only at the edges at which the divided clock rises. An
+# input of that kind that also reaches core_clk registers (axi_rst_n, into the divider) must keep
+# one period there, so its setup margins into them are measured first, with the derates, at each
+# input transition, and the view takes them moved later by the periods added. An output of that kind
+# must not be launched by core_clk registers as well, or the session fails. One that only core_clk
+# registers launch (axi_phase) keeps its one-period arc.
+set clock [get_clocks core_clk]
+set transitions {10 30 60 120 240 480}
+set moved {}
+set divided {}
+foreach other [all_clocks] {
+  if {[get_full_name $other] ne [get_full_name $clock]} {
+    lappend divided $other
+  }
+}
+if {[llength $divided] > 0} {
+  # The outputs' loads go to 0 ahead of the first delay calculation, because OpenSTA keeps the delays
+  # it has calculated with the constraints' 5 fF when write_timing_model sets the loads aside, and
+  # every clock-to-output arc of the view would take them on top of its own load.
+  set_load 0 [all_outputs]
+  set budgets {}
+  foreach line [sdc_lines] {
+    if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].*\[get_ports \{([^\}]+)\}\]$} $line -> name ports]} {
+      foreach port $ports {
+        dict set budgets $port $name
+      }
+    }
+  }
+  set_clock_uncertainty -setup 0 [all_clocks]
+  set_clock_uncertainty -hold 0 [all_clocks]
+  foreach other $divided {
+    set name [get_full_name $other]
+    if {![get_property $other is_generated]} {
+      utl::error FLW 980 "$name is not a generated clock"
+    }
+    set inputs {}
+    set outputs {}
+    set kept {}
+    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+      if {[dict exists $budgets [get_full_name $port]] && [dict get $budgets [get_full_name $port]] eq $name} {
+        lappend [expr {[get_property $port direction] eq "input" ? "inputs" : "outputs"}] $port
+      }
+    }
+    if {[llength $inputs] == 0} {
+      utl::error FLW 984 "no input is budgeted against $name"
+    }
+
+    # setup into core_clk registers, from the inputs budgeted against the divided clock
+    set_input_delay 0 -clock $clock $inputs
+    foreach transition $transitions {
+      set_input_transition $transition $inputs
+      set one_period($transition) [input_margins $clock $inputs [list -to $clock]]
+    }
+    set_input_transition 0 $inputs
+
+    # the divider's ratio, and an edge of clk at every rise of the divided clock
+    set ratio [expr {[get_property $other period] / [get_property $clock period]}]
+    if {$ratio < 2 || $ratio != round($ratio) || [$other time rise] != [$clock time rise]} {
+      utl::error FLW 981 [format "%s does not rise at every %.2fth rising edge of %s" $name $ratio [get_full_name $clock]]
+    }
+    set shift [expr {[get_property $other period] - [get_property $clock period]}]
+    foreach port $inputs {
+      foreach rf {rise fall} {
+        set key [get_full_name $port],$rf,setup
+        if {[dict exists $one_period(10) $key]} {
+          dict set moved $key [lmap transition $transitions {expr {[dict get $one_period($transition) $key] + $shift}}]
+        }
+      }
+    }
+
+    # outputs by the registers that launch them
+    foreach port $outputs {
+      set launches {}
+      foreach launch [list $clock $other] {
+        foreach path [find_timing_paths -from $launch -to $port -path_delay max -group_path_count 10 -endpoint_path_count 10] {
+          if {![get_property [get_property $path startpoint] is_port]} {
+            lappend launches [get_full_name $launch]
+            break
+          }
+        }
+      }
+      if {[llength $launches] == 2} {
+        utl::error FLW 982 "[get_full_name $port] is budgeted against $name and launched by registers of both clocks"
+      } elseif {$launches eq [get_full_name $clock]} {
+        lappend kept [get_full_name $port]
+      }
+    }
+    delete_generated_clock $other
+    utl::info FLW 983 [format "%d inputs and %d outputs budgeted against %s take %d periods of %s at the level above" \
+      [llength $inputs] [expr {[llength $outputs] - [llength $kept]}] $name [expr {round($ratio)}] [get_full_name $clock]]
+    if {[llength $kept] > 0} {
+      utl::info FLW 985 "one period at the level above for [join $kept], which only [get_full_name $clock] registers launch"
+    }
+  }
+}
+
+set design [[ord::get_db_block] getName]
+write_timing_model -library_name ${design}_$::env(VIEWS_CORNER) -cell_name $design $::env(VIEWS_LIB)
+
 set file [open $::env(VIEWS_LIB)]
 set lines [split [read $file] \n]
 close $file
@@ -150,7 +258,6 @@ foreach line $lines {
   }
 }
 
-set clock [get_clocks core_clk]
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 set_input_delay 0 -clock $clock [all_inputs -no_clocks]
@@ -158,14 +265,20 @@ set_output_delay 0 -clock $clock [all_outputs]
 set_load 0 [all_outputs]
 set derates [cell_derates]
 set derated_outputs [output_arrivals $clock $arcs {max min}]
-set transitions {10 30 60 120 240 480}
 foreach transition $transitions {
   set_input_transition $transition [all_inputs -no_clocks]
-  set derated($transition) [input_margins $clock]
+  set derated($transition) [input_margins $clock [all_inputs -no_clocks]]
+}
+dict for {key values} $moved {
+  foreach transition $transitions value $values {
+    if {![dict exists $derated($transition) $key] || $value > [dict get $derated($transition) $key]} {
+      dict set derated($transition) $key $value
+    }
+  }
 }
 set_input_transition 0 [all_inputs -no_clocks]
 unset_timing_derate
-set plain [input_margins $clock]
+set plain [input_margins $clock [all_inputs -no_clocks]]
 set plain_outputs [output_arrivals $clock $arcs max]
 
 # The level above times the view's pins as lumps: its clock buffer into the whole capacitance of the
