@@ -133,6 +133,9 @@ committed, to show that it fails.
    * - ``scripts/abstract_timing.py``
      - the release 1.2 build with the session script of ``4a128e0``, which reads the top's constraints with the partitions' registers in the mean clock arrival
      - 14 lines such as "func SS in scan setup reads 9.68 ps better in the views", then "FAIL: 14 of 120 groups read better in the views than flat", exit 1
+   * - ``scripts/top_views_timing.py``
+     - the top views of the release 1.2 build written without the AXI4-Lite checks and arcs (``flow/views.tcl`` before ``30ac430``)
+     - "FAIL: 1056 port figures without a check or arc in the view, 270 better in the view than flat", exit 1
    * - ``make model``
      - the flush model without handle flags, the bank model with two forwarding stages, epochs read at the bank
      - each run fails as its expectation in the make fragment says, and ``make model`` checks that it does
@@ -311,6 +314,36 @@ clocks at the top). Every part passed::
      - pass: VDD 1.047%, VSS 1.019% at the partitions, against 3%
    * - clock pin transition
      - pass: delivered 18.4 to 19.6 ps at SS against the views' 21 ps
+
+Flush count change
+------------------
+
+The checks ran on the final databases of the flush count change's layout:
+the partition of the release 1.2 build from an empty folder at ``ea09179``
+and the top built at ``09c595b`` (Pambiche-ACT run records, Flush count
+change). Two parts failed, both on the top's chain length::
+
+    four_state: PASS
+    scan_shift: PASS: 12 chains, longest 300 flops, every pattern shifted through
+    scan_shift: FAIL: 15 problems in 64 chains
+    check_targets: PASS
+    check_floorplan: tracker: PASS
+    check_floorplan: top: FAIL chain from scan_in[48] holds 405 flops, over 400
+    flat_timing: PASS
+    ir_levels: PASS: 2 supply nets
+    clock_pin_transition: PASS, every partition clock pin at SS, TT, FF within the transition of constraints/act_tracker_views.sdc
+
+Flat timing met setup by +11.5 ps at SS and +106.7 ps at FF and hold by +8.4
+ps at SS and +4.1 ps at FF in every mode. The drop over both levels was
+0.980% VDD and 1.115% VSS, with the top's feed points regenerated from its
+grid. abstract-timing found no group of 120 better in the views (1.9 to 5.6
+ps worse at SS and 2.7 to 5.0 ps at FF, the functional BIST inputs far
+worse), and one output pin 0.3 ps better in setup at FF. top-views-timing, on the top's views
+written at ``30ac430``, found a check or arc for every port that flat timing
+times and failed on 360 figures that read better in the views: hold from
+``scan_in[0]`` to ``scan_in[23]`` by up to 13.0 ps at SS, setup to their
+``scan_out`` by up to 7.8 ps, and setup to ``cpl_data`` by up to 5.3 ps at FF
+and 3.0 ps at SS.
 
 Not yet checked
 ---------------

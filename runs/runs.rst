@@ -471,3 +471,25 @@ ideal clocks.
      - 73 ECO cells, 1,642 hold buffers
      - ``4a128e0``, again at ``57e875c``
      - Power and area recovery, Spare flop clocks at the top
+   * - release 1.2 from an empty folder (``make -j2 THREADS=8 signoff``)
+     - both
+     - synthesis to GDS at both levels, ECO stage, sign-off and own checks
+     - partition +27.8, top +8.6 (SS, extracted)
+     - 0
+     - partition +4.8, top +2.6 (FF)
+     - 0
+     - 0 router markers; SIGNOFF PASS at both levels, every own check passed; ``make`` status 2 on the stale bump feed points
+     - partition 3,511.9 um2, top 6,149.0 um2 of cells, 98.342 mW
+     - ``ea09179``
+     - Flush count change, Bump feed points
+   * - flush count change, top
+     - top
+     - synthesis to GDS through the ECO stage on the ``ea09179`` partition, sign-off with ``--record`` and ``--release``
+     - +10.5 (SS, extracted)
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 router markers; sign-off DRC clean; SIGNOFF PASS; 15 scan chains of 405 flops
+     - 6,568.0 um2 of cells, 233.280 x 243.810 um, 98.719 mW, 2,213 hold buffers
+     - ``09c595b``
+     - Flush count change
