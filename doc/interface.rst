@@ -118,9 +118,9 @@ Ports
      - memory BIST result
 
 ``SCAN_CHAINS`` is 4 x ``TRACKER_SCAN_CHAINS`` + ``TOP_SCAN_CHAINS``, which is
-64 with 12 chains in each partition and 16 at the top. Bits 0 to 11 belong to
+65 with 12 chains in each partition and 17 at the top. Bits 0 to 11 belong to
 ``u_tracker_se``, 12 to 23 to ``u_tracker_ne``, 24 to 35 to ``u_tracker_sw``,
-36 to 47 to ``u_tracker_nw`` and 48 to 63 to the top.
+36 to 47 to ``u_tracker_nw`` and 48 to 64 to the top.
 
 Event formats
 -------------

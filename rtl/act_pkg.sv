@@ -7,7 +7,7 @@ package act_pkg;
   localparam int FLUSH_PENDING = 8;
   localparam int FOLD_INC_DEPTH = 8;
   localparam int TRACKER_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS = 16;
+  localparam int TOP_SCAN_CHAINS = 17;
   localparam int SCAN_CHAINS = 4 * TRACKER_SCAN_CHAINS + TOP_SCAN_CHAINS;
   localparam int ROWS = 128;
   localparam int TARGETS = 512;

@@ -98,3 +98,18 @@ differed from those that ``scripts/bump_sources.py`` writes from the final
 top. Release 1.2's drop figures therefore rest on feed points from the older
 outline. The file is regenerated from the final top of this build, whose
 grid gives the same points as the release 1.2 build's.
+
+Seventeen top chains
+--------------------
+
+``TOP_SCAN_CHAINS`` went from 16 to 17, which adds ``scan_in[64]`` and
+``scan_out[64]`` on the west edge. The top was built once through placement on
+the same partition databases (``make place-top THREADS=8``, 10 minutes). The
+floorplan check passed on the placed database::
+
+    check_floorplan: top: 65 chains, 6473 flops, longest 381
+    check_floorplan: top: PASS
+
+Placement timing in the functional mode met by +5.9 ps, against +27.1 ps at
+the placement of the 16-chain top. The top has not been routed with 17 chains,
+so neither sign-off nor the other own checks have run on it.

@@ -493,3 +493,14 @@ ideal clocks.
      - 6,568.0 um2 of cells, 233.280 x 243.810 um, 98.719 mW, 2,213 hold buffers
      - ``09c595b``
      - Flush count change
+   * - seventeen top chains
+     - top
+     - synthesis to placement on the ``ea09179`` partition
+     - +5.9 (func, placement)
+     - 0
+     - n/a
+     - n/a
+     - floorplan check PASS, 65 chains, longest 381
+     - 46,899 cells at placement
+     - seventeen-chain commit
+     - Flush count change, Seventeen top chains

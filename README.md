@@ -37,7 +37,12 @@ seventeenth chain or fewer flops, and another layout. The comparison of the top'
 timing also fails: it finds a check or arc for every port, and 360 figures of the scan ports and of
 `cpl_data` that read up to 13.0 ps better in the views than flat, which the views' 4 ps guard does
 not cover. `signoff/pending` lists these two misses and the top's hold buffers, and
-`runs/flush_counts.rst` holds the record. `make` at the head rebuilds the change's design.
+`runs/flush_counts.rst` holds the record.
+
+The head then gives the top a seventeenth scan chain (`TOP_SCAN_CHAINS` = 17, one more `scan_in`
+and `scan_out` bit on the west edge). It was taken through placement once, where the top's
+chains hold at most 381 flops and the floorplan check passes, and it has not been routed or signed
+off. Every layout figure below is that of `09c595b`, with 16 chains.
 
 The partition's databases of that layout come from one `make -j2 THREADS=8 signoff` from an empty
 build folder at `ea09179` (release 1.2's design and flow), because the partition's synthesized
