@@ -502,5 +502,5 @@ ideal clocks.
      - n/a
      - floorplan check PASS, 65 chains, longest 381
      - 46,899 cells at placement
-     - seventeen-chain commit
+     - ``37fb078``
      - Flush count change, Seventeen top chains
