@@ -169,4 +169,4 @@ order, spare cells and views).
      - The top's own views that took only a parent's clock transition, timed from an ideal edge, would leave out the top's insertion delay.
      - low
      - None needed. ``write_timing_model`` propagates the clock from the ``clk`` port through the top's tree, so the views' arcs include the insertion delay, and the transition is set on that port.
-     - ``make top-views-timing``: every port of the top with its views against flat timing, at SS, TT and FF; every port has its checks and arcs, and the run fails on scan port and ``rst_n`` figures that read up to 13.1 ps better in the views (Pambiche-ACT top views against flat timing)
+     - ``make top-views-timing``: every port of the top with its views against flat timing, at SS, TT and FF; every port has its checks and arcs, and the run fails on scan port and ``cpl_data`` figures that read up to 12.5 ps better in the views on the seventeen-chain layout (Pambiche-ACT top views against flat timing)

@@ -103,13 +103,81 @@ Seventeen top chains
 --------------------
 
 ``TOP_SCAN_CHAINS`` went from 16 to 17, which adds ``scan_in[64]`` and
-``scan_out[64]`` on the west edge. The top was built once through placement on
-the same partition databases (``make place-top THREADS=8``, 10 minutes). The
-floorplan check passed on the placed database::
+``scan_out[64]`` on the west edge (commit ``37fb078``). The top was first built
+through placement on the same partition databases (``make place-top
+THREADS=8``, 10 minutes), where the floorplan check passed with 65 chains, the
+longest 381, and placement timing in the functional mode met by +5.9 ps,
+against +27.1 ps at the placement of the 16-chain top.
 
-    check_floorplan: top: 65 chains, 6473 flops, longest 381
+The layout was then finished by one ``make -j2 THREADS=8 signoff`` at
+``a2d57d9`` (08:53 to 11:12 UTC), with the partition's files held by ``make
+-o``. The stamps of the placement trial's synthesis, floorplan and placement
+matched the inputs of ``a2d57d9`` by content, so the run started at the
+clock tree. Detailed routing and the ECO stage's routing ended with 0
+violations. The partition's ``signoff run`` in the same command gave
+``SIGNOFF PASS act_tracker: 29 passed``, the top's ``SIGNOFF PASS act_top: 30
+passed``, the bump feed points written from the final top equalled
+``signoff/act_top_bumps.toml``, and ``make checks`` ended with ``checks:
+PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top)
+     - Sixteen chains (``09c595b``)
+     - Seventeen chains (``a2d57d9``)
+   * - Cells after synthesis
+     - 46,729
+     - 46,730
+   * - Setup slack, worst mode at SS
+     - +10.5 ps
+     - +12.7 ps
+   * - Hold slack, worst mode at FF
+     - +3.2 ps
+     - +4.5 ps
+   * - Power on the workload (estimate)
+     - 98.719 mW
+     - 98.680 mW
+   * - Clock transition, worst at TT
+     - 27.8 ps
+     - 30.2 ps
+   * - Hold buffers
+     - 2,213
+     - 1,452 (scan 754, partition and register file inputs 178, ports 344, register to register 176)
+   * - Longest top scan chain
+     - 405, in 15 of 16 chains
+     - 381
+   * - Drop at the partitions, top / sum with the partition
+     - 0.830% / 0.980% VDD, 0.964% / 1.115% VSS
+     - 0.830% / 0.980% VDD, 0.964% / 1.115% VSS
+
+The own checks on the final databases::
+
+    four_state: PASS
+    scan_shift: PASS: 12 chains, longest 300 flops, every pattern shifted through
+    scan_shift: PASS: 65 chains, longest 381 flops, every pattern shifted through
+    check_targets: PASS
+    check_floorplan: tracker: PASS
     check_floorplan: top: PASS
+    flat_timing: PASS
+    ir_levels: PASS: 2 supply nets
+    clock_pin_transition: PASS, every partition clock pin at SS, TT, FF within the transition of constraints/act_tracker_views.sdc
+    checks: PASS
 
-Placement timing in the functional mode met by +5.9 ps, against +27.1 ps at
-the placement of the 16-chain top. The top has not been routed with 17 chains,
-so neither sign-off nor the other own checks have run on it.
+Flat timing met setup by +12.7 ps at SS and hold by +9.4 ps at SS and +4.5
+ps at FF in every mode. ``make abstract-timing`` found no group and no pin
+better in the partition's views (1.1 to 5.9 ps worse at SS, 2.4 to 5.2 ps at
+FF). ``make views-top THREADS=4`` wrote the top's views, and ``make
+top-views-timing`` found a check or arc for every port and failed on 382
+figures that read better in the views than flat: hold from ``scan_in[0]`` to
+``scan_in[23]`` by up to 12.5 ps at SS, setup to their ``scan_out`` by up to
+8.0 ps at FF, and setup to ``cpl_data`` by up to 3.6 ps at FF. ``make
+handoff`` passed (28 files), and ``make port-budgets`` and ``make
+bist-map-final`` wrote the figures of the integration notes and the BIST and
+scan map.
+
+``signoff run --record`` at ``a2d57d9`` gave ``SIGNOFF PASS act_top: 29
+passed`` and ``SIGNOFF PASS act_tracker: 28 passed``, and ``--release`` gave
+``SIGNOFF PASS act_top: 30 passed`` and ``SIGNOFF PASS act_tracker: 29
+passed``, with ``signoff/pending`` holding only the top's hold buffers and the
+top views' comparison with flat timing.

@@ -345,6 +345,37 @@ times and failed on 360 figures that read better in the views: hold from
 ``scan_out`` by up to 7.8 ps, and setup to ``cpl_data`` by up to 5.3 ps at FF
 and 3.0 ps at SS.
 
+Seventeen-chain layout
+----------------------
+
+The checks ran on the final databases of the seventeen-chain layout: the
+same partition and the top finished by ``make -j2 THREADS=8 signoff`` at
+``a2d57d9`` (Pambiche-ACT run records, Flush count change). Every check of
+``make checks`` passed::
+
+    four_state: PASS
+    scan_shift: PASS: 12 chains, longest 300 flops, every pattern shifted through
+    scan_shift: PASS: 65 chains, longest 381 flops, every pattern shifted through
+    check_targets: PASS
+    check_floorplan: tracker: PASS
+    check_floorplan: top: PASS
+    flat_timing: PASS
+    ir_levels: PASS: 2 supply nets
+    clock_pin_transition: PASS, every partition clock pin at SS, TT, FF within the transition of constraints/act_tracker_views.sdc
+    checks: PASS
+
+Flat timing met setup by +12.7 ps at SS and hold by +9.4 ps at SS and +4.5
+ps at FF in every mode. The drop over both levels was 0.980% VDD and 1.115%
+VSS. abstract-timing found no group and no pin better in the views (1.1 to
+5.9 ps worse at SS and 2.4 to 5.2 ps at FF, the functional BIST inputs far
+worse). top-views-timing, on the views that ``make views-top`` wrote from
+this top, found a check or arc for every port that flat timing times and
+failed on 382 figures that read better in the views: hold from
+``scan_in[0]`` to ``scan_in[23]`` by up to 12.5 ps at SS, setup to their
+``scan_out`` by up to 8.0 ps at FF, and setup to ``cpl_data`` by up to 3.6 ps
+at FF and 1.5 ps at SS. ``scripts/hold_buffers.py`` counted 1,452 hold
+buffers in the top, against 600.
+
 Not yet checked
 ---------------
 

@@ -504,3 +504,14 @@ ideal clocks.
      - 46,899 cells at placement
      - ``37fb078``
      - Flush count change, Seventeen top chains
+   * - seventeen top chains, layout
+     - top
+     - clock tree to GDS through the ECO stage on the ``ea09179`` partition, sign-off with ``--record`` and ``--release``, own checks
+     - +12.7 (SS, extracted)
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0 router markers; sign-off DRC clean; SIGNOFF PASS; every own check of ``make checks`` passed; top-views-timing failed on 382 figures
+     - 6,504.2 um2 of cells, 233.280 x 243.810 um, 98.680 mW, 1,452 hold buffers
+     - ``a2d57d9``
+     - Flush count change, Seventeen top chains

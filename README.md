@@ -29,34 +29,30 @@ frozen at `72ad410`.
 The head of main adds the flush count change to it. Window counts are 12 bits, the block counts
 the lost operations that hold counts unreleased and takes no open while 2,048 of either kind are
 left, and any number of releases can wait for one flush (specification, Release after a double-bit
-error). The top's timing views carry the AXI4-Lite checks and arcs against `clk`. The change was
-laid out once, and it is **not signed off**. `signoff run` gave **SIGNOFF PASS** at both levels,
-with `--record` and with `--release`, but the top's scan chains miss their target: 15 of its 16
-chains hold 405 flops against 400, because the change adds 191 flops to the top. The top needs a
-seventeenth chain or fewer flops, and another layout. The comparison of the top's own views with flat
-timing also fails: it finds a check or arc for every port, and 360 figures of the scan ports and of
-`cpl_data` that read up to 13.0 ps better in the views than flat, which the views' 4 ps guard does
-not cover. `signoff/pending` lists these two misses and the top's hold buffers, and
-`runs/flush_counts.rst` holds the record.
+error). The top's timing views carry the AXI4-Lite checks and arcs against `clk`. The top has a
+seventeenth scan chain (`TOP_SCAN_CHAINS` = 17, one more `scan_in` and `scan_out` bit on the west
+edge), because the change's 191 flops took 15 of 16 chains to 405 flops against 400.
 
-The head then gives the top a seventeenth scan chain (`TOP_SCAN_CHAINS` = 17, one more `scan_in`
-and `scan_out` bit on the west edge). It was taken through placement once, where the top's
-chains hold at most 381 flops and the floorplan check passes, and it has not been routed or signed
-off. Every layout figure below is that of `09c595b`, with 16 chains.
+The seventeen-chain layout is built and gives **SIGNOFF PASS** at both levels, with `--record` and
+with `--release`, and every own check of `make checks` passes on it, the top's chains at 381 flops
+at most. Two own targets are still missed, and both stand in `signoff/pending`: the top's 1,452
+hold buffers against 600, and the comparison of the top's own views with flat timing, which finds a
+check or arc for every port and 382 figures of the scan ports and `cpl_data` that read up to
+12.5 ps better in the views than flat, which the views' 4 ps guard does not cover.
+`runs/flush_counts.rst` holds the record.
 
 The partition's databases of that layout come from one `make -j2 THREADS=8 signoff` from an empty
 build folder at `ea09179` (release 1.2's design and flow), because the partition's synthesized
-netlist at `09c595b` is byte-identical to that build's. The top was built once by `make final-top
-THREADS=8` at `09c595b` on them. The from-empty build of release 1.2 passed sign-off at both levels
-and every own check, and its `make signoff` still failed on the comparison of the bump feed points,
-which had been written from the grid of an older outline. They are regenerated, and release 1.2's
-drop figures rest on the older points. Release 1.1 is commit `1080521` (`runs/release_1.1.rst`).
+netlist at the head is byte-identical to that build's. The top was built on them by one `make -j2
+THREADS=8 signoff` at `a2d57d9` with the partition's files held by `make -o`, from the tree stage
+on: synthesis, floorplan and placement came from the placement trial of the same inputs at
+`37fb078`, whose stamps matched. Release 1.1 is commit `1080521` (`runs/release_1.1.rst`).
 
 ## Targets and measured results
 
-The figures are those of the flush count change's layout: the partition from the from-empty build
-at `ea09179` and its `signoff run --record` at the head, the top from `make final-top` at `09c595b`
-and its `signoff run --record`. The own checks ran on those final databases.
+The figures are those of the seventeen-chain layout of the flush count change: the partition from
+the from-empty build at `ea09179`, the top from `make signoff` at `a2d57d9`, and the `signoff run
+--record` of each level at `a2d57d9`. The own checks ran on those final databases.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -65,7 +61,7 @@ and its `signoff run --record`. The own checks ran on those final databases.
 | Full BIST pass over 18 macros | 50,000 cycles | 5,128 on the RTL and the final netlists; a stuck bit in each of three named macros is reported by exactly its fail flag | bench and gate-level `+test=mbist` |
 | Line and branch coverage | 90% | partition 100% / 100%; top 99.8% / 99.3% | sign-off coverage |
 | Mutants caught, all / control | 85% / 70% | partition 93.3% / 90.0%; top 93.3% / 95.0%; the survivors lie in the register files' clock gates and their enables, which the own clock-gate test catches, and the top's mutant 107 in the BIST controller, which the run records argue (without proof) that no use in the specification can observe (`runs/mutants.rst`) | sign-off mutants, `tests/test_clock_gating.py` |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 groups with `--record`, 29 with `--release` | head, on the `ea09179` build |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 groups with `--record`, 29 with `--release` | `a2d57d9`, on the `ea09179` build |
 | Routed setup slack, partition, worst mode (SS, OCV, extracted) | not negative | +27.8 ps (func and mbist) | `ea09179` build |
 | Routed hold slack, partition, worst mode and corner | not negative | +4.8 ps (FF) | `ea09179` build |
 | Clock slew, partition | 60 ps | 15.5 ps (TT) | `ea09179` build |
@@ -74,34 +70,34 @@ and its `signoff run --record`. The own checks ran on those final databases.
 | Partition utilization | 54% within 2 points | 53.4% of the core | check-targets |
 | Cells after synthesis, partition | about 24,000 (sign-off bound 1.5 x 48,000) | 25,235 | `ea09179` build |
 | Partition outline | from 54% | 103.680 x 86.400 um (8,958.0 um2; release 1.1 105.408 x 86.400 um) | `ea09179` build |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 groups with `--record`, 30 with `--release` | top at `09c595b` |
-| Routed setup slack, top, worst mode (SS, OCV, extracted) | not negative | +10.5 ps (func and mbist) | top at `09c595b` |
-| Routed hold slack, top, worst mode and corner | not negative | +3.2 ps (FF, shift mode, after the hold ECO) | top at `09c595b` |
-| Clock slew, top | 60 ps | 27.8 ps (TT) | top `--record` run |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 groups with `--record`, 30 with `--release` | top at `a2d57d9` |
+| Routed setup slack, top, worst mode (SS, OCV, extracted) | not negative | +12.7 ps (func and mbist) | top at `a2d57d9` |
+| Routed hold slack, top, worst mode and corner | not negative | +4.5 ps (FF, every mode, after the hold ECO) | top at `a2d57d9` |
+| Clock slew, top | 60 ps | 30.2 ps (TT, at a spare flip-flop's clock pin) | top `--record` run |
 | Static IR drop, top / sum with the partition | 2.0% / 3% | top VDD 0.83%, VSS 0.96% at the partitions (estimate, 1.8 mW per register file); sum 0.98% VDD, 1.12% VSS | top `--record` run; ir-levels |
-| Top power on the workload | at least 20% below release 1.1 (157.293 mW) | 98.719 mW, -37.2% (estimate, each partition counted at 20.256 mW) | top `--record` run |
-| Die outline | from the floorplan | 233.280 x 243.810 um (56,875.6 um2; release 1.1 236.736 x 243.810 um) | top at `09c595b` |
-| Cells after synthesis, top | about 43,000 (sign-off bound 1.5 x 43,000) | 46,729 | top `--record` run |
+| Top power on the workload | at least 20% below release 1.1 (157.293 mW) | 98.680 mW, -37.3% (estimate, each partition counted at 20.256 mW) | top `--record` run |
+| Die outline | from the floorplan | 233.280 x 243.810 um (56,876.0 um2; release 1.1 236.736 x 243.810 um) | top at `a2d57d9` |
+| Cells after synthesis, top | about 43,000 (sign-off bound 1.5 x 43,000) | 46,730 | top `--record` run |
 | Detailed route markers and DRC, both levels | 0 | 0 router markers; sign-off DRC clean at both levels | both builds, ECO stage |
-| Flat timing over both levels, extracted, func / shift / mbist | setup and hold not negative | met in every mode: setup +11.5 ps (SS), hold +8.4 ps (SS) and +4.1 ps (FF) | flat-timing |
-| Partition views against flat timing, every boundary group, SS and FF | no better in the views | met: 1.9 to 5.6 ps worse at SS, 2.7 to 5.0 ps at FF, the BIST inputs in the functional mode far worse; one output pin reads 0.3 ps better in setup at FF | abstract-timing on the head's layout (release 1.2: `doc/abstract_timing.rst`) |
-| Top views against flat timing, every port, SS, TT and FF | a check or arc for every timed port, none better in the views | missed: every port has its checks and arcs, the AXI4-Lite ports among them; 360 figures read better in the views, hold from `scan_in[0:23]` by up to 13.0 ps, setup to their `scan_out` by up to 7.8 ps and setup to `cpl_data` by up to 5.3 ps (FF) and 3.0 ps (SS) | top-views-timing (release 1.2 build: `doc/top_views_timing.rst`) |
+| Flat timing over both levels, extracted, func / shift / mbist | setup and hold not negative | met in every mode: setup +12.7 ps (SS), hold +9.4 ps (SS) and +4.5 ps (FF) | flat-timing |
+| Partition views against flat timing, every boundary group, SS and FF | no better in the views | met: 1.1 to 5.9 ps worse at SS, 2.4 to 5.2 ps at FF, the BIST inputs in the functional mode far worse; no pin better | abstract-timing (`doc/abstract_timing.rst`) |
+| Top views against flat timing, every port, SS, TT and FF | a check or arc for every timed port, none better in the views | missed: every port has its checks and arcs, the AXI4-Lite ports among them; 382 figures read better in the views, hold from `scan_in[0:23]` by up to 12.5 ps, setup to their `scan_out` by up to 8.0 ps and setup to `cpl_data` by up to 3.6 ps (FF) and 1.5 ps (SS) | top-views-timing (`doc/top_views_timing.rst`) |
 | SLVT share | at most 28% | 0% at both levels (LVT only) | check-targets |
-| Macro path setup slack (SS) | at least 50 ps | partition into +484.8 ps, out of +868.2 ps; top into +626.6 ps, out of +871.7 ps (estimate, typical-only register file model) | check-targets |
+| Macro path setup slack (SS) | at least 50 ps | partition into +484.8 ps, out of +868.2 ps; top into +659.1 ps, out of +871.0 ps (estimate, typical-only register file model) | check-targets |
 | Four-state reset simulation, RTL and final netlist | no unknown control output | none | four-state |
-| Scan chain length, and a pattern through every chain | at most 400 | partition 300 (12 chains); top 405 in 15 of 16 chains (missed); every pattern shifted through every chain | scan-shift, check-floorplan |
-| Spare cells | about 1%, spread evenly | partition 240 cells in 20 groups (0.93%), top 492 in 41 (0.99%); every point of the standard-cell area within 16.7 and 17.9 um of a spare of each kind | check-floorplan |
-| Hold buffers in the final databases | partition 500, top 600 | partition 433; top 2,213 (missed) | `scripts/hold_buffers.py` |
+| Scan chain length, and a pattern through every chain | at most 400 | partition 300 (12 chains); top 381 (17 chains); every pattern shifted through every chain | scan-shift, check-floorplan |
+| Spare cells | about 1%, spread evenly | partition 240 cells in 20 groups (0.93%), top 492 in 41 (1.00%); every point of the standard-cell area within 16.7 and 17.7 um of a spare of each kind | check-floorplan |
+| Hold buffers in the final databases | partition 500, top 600 | partition 433; top 1,452 (missed) | `scripts/hold_buffers.py` |
 
-The top misses two targets. Its chains hold 6,473 flops with the spares, and the 191 flops of the
-flush count change (window count bits, release counts and the lost figures) take 15 chains to 405.
-It also misses its hold buffer target: 2,213 on the final database, 946 on scan shift links, 529 on
-partition and register file inputs, 297 on port inputs and 441 from register to register, against
-1,642 in release 1.2. The scan links join flip-flops across the tree's leaves with the capture edge
-later than the launch, the port inputs are repaired against the port budgets' 0 ps minimum delay
-with the flow's 10 ps margin, and the lane inputs of the partitions take the margins that the views
-ask for. Three tree trials of release 1.2 gave 2,145, 1,783 and 1,170 buffers after the tree (Power
-and area recovery, Top clock tree trials). Both rows stay in `signoff/pending`.
+The top misses its hold buffer target: 1,452 on the final database, 754 on scan shift links, 178
+on partition and register file inputs, 344 on port inputs and 176 from register to register,
+against 1,642 in release 1.2 and 2,213 on the sixteen-chain layout of the flush count change. The
+scan links join flip-flops across the tree's leaves with the capture edge later than the launch,
+the port inputs are repaired against the port budgets' 0 ps minimum delay with the flow's 10 ps
+margin, and the lane inputs of the partitions take the margins that the views ask for. Three tree
+trials of release 1.2 gave 2,145, 1,783 and 1,170 buffers after the tree (Power and area recovery,
+Top clock tree trials). The row stays in `signoff/pending`, with the top views' comparison with
+flat timing.
 
 Figures that rest on the register files' typical-only model or on the partition's timing views are
 estimates. Sign-off's `rtl` check of the partition is not a full proof: on the release 1.2 build of
